@@ -1,0 +1,48 @@
+{
+  "top": "qdp_part",
+  "files": [
+    "rtl/lib/qdp_clock_gate.sv",
+    "rtl/lib/sram_128x64.sv",
+    "rtl/part/fp32_sub.sv",
+    "rtl/part/deriv_unit.sv",
+    "rtl/part/layer_convert.sv",
+    "rtl/part/part_ingress.sv",
+    "rtl/part/part_sequencer.sv",
+    "rtl/part/lane_xbar.sv",
+    "rtl/part/bank_scheduler.sv",
+    "rtl/part/staging_buffer.sv",
+    "rtl/part/link_tx.sv",
+    "rtl/part/qdp_part.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "qdp_top_tb",
+    "files": [
+      "rtl/lib/qdp_sync2.sv",
+      "rtl/lib/qdp_reset_sync.sv",
+      "rtl/lib/sram_64x64.sv",
+      "rtl/top/reg_port.sv",
+      "rtl/top/cfg_fanout.sv",
+      "rtl/top/link_rx.sv",
+      "rtl/top/issue_order.sv",
+      "rtl/top/egress_buffer.sv",
+      "rtl/top/port_tx.sv",
+      "rtl/top/qdp_top.sv",
+      "tb/qdp_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": []
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/qdpmodel/__init__.py",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/qdp_part/config.mk", "sdc": ["flow/sdc/qdp_part.sdc"]},
+  "goal": {"figure": "bench_coarse_sample_cycles", "claimed": 12},
+  "lineage": {"kind": "own", "documents": []}
+}
