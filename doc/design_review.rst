@@ -1,0 +1,127 @@
+========================
+Tyrone-QDP design review
+========================
+
+The architecture plan was reviewed before design work by reviewers who had no part in it. They
+worked concrete cases through the plan and reported only faults they could show. Each finding
+below changed the plan as stated, and R1 to R13 keep their numbers in the other documents. D1 to
+D3 are the changes found while designing. Testbench runs are named by their ``+test`` argument.
+Entries marked "to be run" belong to flow runs that have not happened yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Four links start a port row in the same cycle and all need egress group 0, but each SRAM
+       has one write port. The port falls to a quarter of its rate (48 cycles a coarse sample).
+     - serious
+     - Link p writes group (t + p) mod 4 in cycle t, rows keep their start group and
+       ``port_tx`` turns them back. ``link_tx`` sends port rows whole.
+     - ``workload`` (all sub-cores start together), Murphi egress model (``make model``)
+   * - R2
+     - With the record order u0-u3, v0-v3, derivatives, the derivative words fall in the banks
+       their partner lanes need, so coarse misses 12 cycles and fine writes about four words a
+       cycle.
+     - serious
+     - Record orders and the bank write schedule designed together and given as cycle tables in
+       the specification.
+     - ``workload``, ``fine``, the model's schedule check (``model/tests``)
+   * - R3
+     - Explicit and array records fill whole rows, so both quads of a beat write the same banks
+       and an explicit message takes 48 cycles.
+     - minor
+     - Odd records stored rotated by two banks and turned back in ``link_tx``. Rates of every
+       kind given.
+     - ``random`` seeds 1 and 2 (cycles per kind), schedule check
+   * - R4
+     - Five or six subtractors give no rate over four and overflow a fixed twelve-source
+       crossbar.
+     - minor
+     - Crossbar sized from ``SUBTRACTORS``, which is set between 2 and 4 by size. The estimate is
+       corrected rather than the design padded.
+     - First synthesis record in ``runs/`` (to be run)
+   * - R5
+     - The kit's Verilog SRAM views have other ports and OR each write into the old word, which
+       corrupts a reused staging row.
+     - minor
+     - Own SRAM models with the LEF pins. No row is read in its write cycle.
+     - SRAM model assertion in every bench run, bench on both netlists at sign-off (to be run)
+   * - R6
+     - A core reset alone clears the register acknowledge while the request is high. The access
+       is replayed and every later acknowledge answers the previous request.
+     - serious
+     - Core-side handshake flops reset by ``reg_rst_n`` synchronized into ``core_clk``. Register
+       values return to reset.
+     - ``core_reset_phases`` (a core reset in each of the four phases), ``registers``
+   * - R7
+     - A descriptor with every lane a helper gives a message with no rows, and ``port_tx`` waits
+       for its first row forever.
+     - serious
+     - Header-only message of one beat, one staging row and one egress row.
+     - ``random`` (all-helper warps), Murphi egress model
+   * - R8
+     - A descriptor held in a skid buffer, or a longer link from a western partition, delays
+       ``issue_valid`` and sends a younger message first.
+     - serious
+     - Issue age is the handshake cycle at the top port. ``issue_valid`` takes the same stages
+       from every partition, and ties go to the lower sub-core.
+     - ``backpressure``, ordering check of the bench scoreboard
+   * - R9
+     - A core reset returns the credit count to 16 while the sampler still holds beats. The
+       block overruns it and the count wraps when the old credits return.
+     - serious
+     - The sampler receiver shares ``core_rst_n``, stated in the interface document. The bench
+       sampler flags a count above the reset value.
+     - ``resets`` (core reset during credit starvation)
+   * - R10
+     - A double-width clock trunk is illegal on M6 and M7 (0.064 um breaks the deck), and no
+       wider M7 wire fits between reserved tracks.
+     - serious
+     - M6 trunk 0.16 um wide with 0.072 um spacing. M7 taps and straps at minimum width on free
+       tracks.
+     - Top routing, DRC and rule report of the first full run (to be run)
+   * - R11
+     - Nothing delays the top's registers to match the partitions' insertion, so link and
+       configuration paths see 150 to 220 ps of skew against the 100 ps cap.
+     - serious
+     - Partition insertion mean given to the top tree at each partition clock pin, with budgets
+       of 60 ps, 330 ps and 40 ps.
+     - Flat timing script (to be run)
+   * - R12
+     - The partition outline of 88 x 105 um leaves out the 15% for buffers and reaches about 60%
+       utilization instead of 54%.
+     - serious
+     - About 93 x 111 um, top about 478 x 159 um, recomputed from the first synthesis.
+     - Utilization script (to be run), first synthesis record (to be run)
+   * - R13
+     - Over the egress SRAMs only M6 runs east to west, and about 300 wires must cross each SRAM
+       row against about 265 usable tracks.
+     - serious
+     - 5 um horizontal channels between the SRAM rows.
+     - Top global route overflow (to be run)
+   * - D1
+     - With one subtractor result register the schedule check found coarse at 13 to 16 cycles,
+       because u and v derivative groups must meet to fill the banks.
+     - serious
+     - Derivative queue of three groups (result register and two holding entries), crossbar of
+       8 + 3 x ``SUBTRACTORS`` sources.
+     - Schedule check, ``workload``, ``latency``
+   * - D2
+     - Headers cannot ride in the 1,024-bit egress rows, so the plan had no place or flow
+       control for them.
+     - serious
+     - Four-entry header FIFO per partition at the top, four header credits and the
+       ``link_hdr_credit`` port.
+     - Murphi egress model, ``random`` (credit starvation), ``workload``
+   * - D3
+     - The four-beat FIFO the plan put in ``link_rx`` for a beat after a pause has no use.
+     - minor
+     - FIFO removed. ``link_tx`` never pauses inside a port row and the link pipeline has one
+       fixed depth.
+     - Bench assertion that ``link_valid`` stays high inside a row, Murphi egress model

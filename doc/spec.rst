@@ -1,0 +1,630 @@
+========================
+Tyrone-QDP specification
+========================
+
+Design
+======
+
+Tyrone-QDP is the quad derivative and gradient packing unit of the shader core. The GPU has 96
+shader cores, and each holds one Tyrone-QDP between the register-read stages of its four
+sub-cores and the texture sampler. A sub-core sends a sample instruction as a 64-bit descriptor
+followed by register-major operand beats (eight FP32 lanes per 256-bit beat). The block computes
+the screen-space derivatives of u and v, converts array layers to integers, passes explicit
+gradients through, and reorders the lanes into quad-major records. Each warp instruction becomes
+one sampler message, and messages leave on a 1,024-bit credit-controlled port in the
+order their descriptors were accepted.
+
+Every sub-core owns one partition (``qdp_part``), placed four times. A partition does all the
+arithmetic and packing for its sub-core and stages whole messages in four 128x64 SRAMs. The top
+(``qdp_top``) collects the four 256-bit partition links into a sixteen-SRAM egress buffer, merges
+them in issue order onto the sampler port, and holds a small register file behind an
+asynchronous request/acknowledge port. The block runs at 1.1 GHz (909 ps) on ASAP7.
+
+Levels and units
+================
+
+=========  ============  ========================================  ================  ============  ============================================
+Level      Module        Instances                                 Cells (estimate)  Cell ceiling  Macros
+=========  ============  ========================================  ================  ============  ============================================
+Partition  ``qdp_part``  ``u_part0`` to ``u_part3``, west to east  25,000            50,000        4 x ``fakeregfile_128x64``
+Top        ``qdp_top``   1                                         15,000 own        30,000        16 x ``fakeregfile_64x64``, 4 x ``qdp_part``
+=========  ============  ========================================  ================  ============  ============================================
+
+The cell counts are estimates from the cell areas of the architecture plan. They will be replaced
+by the figures of the first synthesis run recorded in ``runs/``, and the partition parameter
+``SUBTRACTORS`` (default 4, legal 2 to 6) is then set between 2 and 4 so that the partition comes
+nearest 25,000 cells. If it is still off, the estimate is corrected. The design is not padded or
+cut to meet it. The rates in this document assume ``SUBTRACTORS`` = 4.
+
+Data flows north to south in a partition. Each unit below is one module file.
+
+.. list-table:: Partition units
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``part_ingress``
+     - Descriptor and operand input registers, each followed by a two-entry skid buffer. Ready
+       comes from flops. Reports each descriptor handshake as ``issue_valid`` one cycle later.
+   * - ``part_sequencer``
+     - Decodes the descriptor, resolves the default kind, computes the live mask, the record
+       count and the row counts, reserves a message slot and staging rows, builds the link
+       header and steps through the operand beats.
+   * - ``layer_convert``
+     - FP32 array layer to unsigned integer, eight lanes per beat.
+   * - ``deriv_unit``
+     - ``SUBTRACTORS`` three-stage FP32 subtractors (``fp32_sub``) fed from the beat register.
+   * - ``lane_xbar``
+     - Selects the eight 32-bit bank write slots from the eight lanes of the beat register and
+       the three groups of the derivative queue (8 + 3 x ``SUBTRACTORS`` = 20 sources).
+   * - ``bank_scheduler``
+     - Places each word at its bank, half and row, writes at most one row per bank each
+       cycle, and tracks completed rows in message order.
+   * - ``staging_buffer``
+     - Four ``sram_128x64`` wrappers (bank b is SRAM b), a 128-row ring of at most 16 messages
+       (10.7 full coarse messages).
+   * - ``link_tx``
+     - Reads completed rows in order and sends each port row as four back-to-back link beats,
+       under row and header credits from the top.
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``link_rx`` (x4)
+     - Two register stages on each link signal and on ``issue_valid``, a four-entry header
+       FIFO, and two register stages on the credits back to the partition.
+   * - ``issue_order``
+     - 128-entry FIFO of partition numbers in descriptor acceptance order.
+   * - ``egress_buffer``
+     - Sixteen ``sram_64x64`` wrappers in four groups of four. Each group holds one 256-bit
+       quarter of a port row. Partition p owns rows 16p to 16p+15 as a ring.
+   * - ``port_tx``
+     - Sends the head message of ``issue_order`` row by row, turning each row back to link
+       order, under sampler credits.
+   * - ``reg_port``
+     - ``reg_clk`` front end, four-phase crossing, register file in ``core_clk``.
+   * - ``cfg_fanout``
+     - Two register stages carrying the derivative default to the partitions.
+
+Clocks, resets and modes
+========================
+
+============  ==========================  ========  =====  =====================================================
+Clock         Source                      Function  Shift  Domain
+============  ==========================  ========  =====  =====================================================
+``core_clk``  top port, southwest corner  0.909 ns  10 ns  everything except the register port front end
+``reg_clk``   top port, west edge         5.0 ns    10 ns  register port front end, asynchronous to ``core_clk``
+============  ==========================  ========  =====  =====================================================
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes. Setup is signed off at SS
+(0.63 V, 100 C) and hold at SS and FF. The timing modes are functional and scan shift
+(``scan_en`` = 1, ``test_mode`` = 1, both clocks at 100 MHz). There is no capture mode in
+sign-off.
+
+``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous at the top ports. Each passes a
+two-flop synchronizer (``qdp_reset_sync``) in its own domain, and all logic behind it uses
+synchronous reset, because no ASAP7 scan flop has an asynchronous reset. In test mode the
+synchronizer is bypassed so that scan controls the reset. The synchronized core reset drives the
+top's core logic and the ``rst_n`` pin of each partition, which registers it once more at its
+south edge. ``reg_rst_n`` is synchronized a second time into ``core_clk`` for the core-side
+handshake flops of ``reg_port`` (review finding R6). What a reset of one domain alone does at
+the ports is specified in the interface document, section Resets.
+
+Message layout
+==============
+
+Records
+-------
+
+A message is a sequence of quad records in quad order. Quad q holds lanes 4q to 4q+3 (top-left,
+top-right, bottom-left, bottom-right). A quad is live when any of its lanes is live, and only
+live quads get a record. Helper lanes in a live quad carry zero in every per-lane word, but
+their operand values still feed the derivatives. Word names use the lane in the quad (u0 is
+the top-left u).
+
+.. list-table:: Record word order
+   :header-rows: 1
+
+   * - Kind
+     - Words (S)
+     - Word order
+   * - Coarse
+     - 12
+     - u0 u1 u2 u3 dudx dudy v0 v1 v2 v3 dvdx dvdy
+   * - Fine
+     - 16
+     - u0 u1 u2 u3 dudx_top dudx_bot dudy_left dudy_right v0 v1 v2 v3 dvdx_top dvdx_bot
+       dvdy_left dvdy_right
+   * - Coarse with array
+     - 16
+     - Coarse order, then L0 L1 L2 L3
+   * - Fine with array
+     - 20
+     - u0 u1 dudx_top dudx_bot u2 u3 dudy_left dudy_right v0 v1 dvdx_top dvdx_bot v2 v3
+       dvdy_left dvdy_right L0 L1 L2 L3
+   * - Explicit
+     - 24
+     - u0-u3, v0-v3, dudx0-dudx3, dudy0-dudy3, dvdx0-dvdx3, dvdy0-dvdy3
+   * - Explicit with array
+     - 28
+     - Explicit order, then L0 L1 L2 L3
+
+The fine-with-array order interleaves the derivatives with the lanes because the plain order
+does not reach 20 cycles. The schedule check of the reference model chose it, so the model owns it
+and the RTL takes it from there.
+
+Arithmetic
+----------
+
+Coarse derivatives are dudx = u1 - u0 and dudy = u2 - u0. Fine derivatives are
+dudx_top = u1 - u0, dudx_bot = u3 - u2, dudy_left = u2 - u0 and dudy_right = u3 - u1. The v
+derivatives follow the same pattern. Every subtraction uses the raw operands of all four lanes,
+helpers included.
+
+Subtraction is IEEE binary32 with round to nearest even, with three exceptions that keep the
+subtractor small. Denormal inputs are flushed to zero with their sign kept before subtracting,
+a denormal result is flushed to zero with its sign kept, and every NaN result (a NaN input, or
+infinity minus infinity) is the single quiet NaN 0x7FC0_0000. Exact zero results follow the
+IEEE rules, so x - x is +0 and (-0) - (+0) is -0.
+
+The array layer becomes an unsigned integer in the low 16 bits of its word, rounded to nearest
+even. NaN, every negative value (-0 included) and every denormal give 0, and values above 65,535
+(+infinity included) give 65,535. For example, 2.5 gives 2, 3.5 gives 4 and 70,000.0 gives
+65,535. The reference model matches these rules bit for bit.
+
+Words, beats and rows
+---------------------
+
+Records are numbered r = 0, 1, 2 in the order of the live quads. Word W = r x S + offset of
+the message is placed in message beat b = W / 8 at position p = W mod 8 (bits 32p+31 to 32p of
+the 256-bit beat). A message beat is one staging row and one link beat. For n live quads the
+message has D = ceil(n x S / 8) data beats and R = max(1, ceil(D / 4)) port rows, and the link
+carries 4R beats. Words after the last record and beats D to 4R-1 are zero.
+
+Full messages (32 lanes live):
+
+=======================  =====  ==========  =========
+Kind                     Words  Data beats  Port rows
+=======================  =====  ==========  =========
+Coarse                   96     12          3
+Fine, coarse with array  128    16          4
+Fine with array          160    20          5
+Explicit                 192    24          6
+Explicit with array      224    28          7
+=======================  =====  ==========  =========
+
+Banks and rotation
+------------------
+
+A staging row is 256 bits across four 64-bit banks. Position p goes to bank (p / 2 + rot) mod 4
+and to half p mod 2 (half 0 is bits 31 to 0 of the bank word). The rotation rot is 2 when S is a
+multiple of 8 (fine, coarse with array, explicit) and the record of the row, b / (S / 8), is odd.
+Otherwise rot is 0. ``link_tx`` undoes the rotation when it reads the row, so the link always
+carries position order.
+
+The rotation matters because a record of 16 or 24 words fills whole rows. Without it, both
+quads of an operand beat would put their lanes in the same two banks on different rows. For
+example, the u beat of quads 0 and 1 in an explicit message would write u0-u3 of record 0 to
+banks 0 and 1 of row 0, and u0-u3 of record 1 to banks 0 and 1 of row 3. That takes two cycles
+per beat, so an explicit message would take 48 cycles (review finding R3). With the rotation,
+record 1 lands in banks 2 and 3 and the beat writes in one cycle.
+
+Write schedule
+==============
+
+Pipeline
+--------
+
+The sequencer pops a descriptor when a message slot (16 per partition) and max(D, 1) staging
+rows of the 128-row ring are free. It then feeds the operand beats, one at a time, into the beat
+register B, after layer conversion and helper zeroing. A beat holds two quads (beat j of a
+register carries quads 2j and 2j+1). Its lane words go straight from B to the banks, while its
+derivative words are issued to the subtractors as groups of ``SUBTRACTORS`` words, one group a
+cycle, in quad order and, inside a quad, in record order. Dead quads are skipped.
+
+Three cycles after issue a group appears in the subtractor result register. The result register
+and two holding entries behind it form the derivative queue of three groups. All three are
+sources of the crossbar, so a group can be written in the cycle its result appears. When the
+pipeline advances, a partly written result moves into a free holding entry. The subtractors
+stall as a whole when the result register is occupied and both holding entries are full.
+
+Every cycle each bank picks one row. B's pending lanes come first, then the queue groups, oldest
+first. The bank then writes all pending words of B and of the queue that belongs to that row,
+both halves together when both are pending. B is released once all its lanes are written and all
+its groups are issued, and the next beat loads on the same edge. A staging row is complete when
+every word of it is written. The scheduler reports completed rows to ``link_tx`` in order.
+
+Steady state
+------------
+
+The two tables below show one period of a stream of identical full messages, starting in the
+first cycle in which the u beat of quads 0 and 1 is in B. The issued column names the
+group taken by the subtractors in that cycle. Each bank cell gives the staging row, counted from
+the first row of the message, then the quad and the words written. Negative rows belong to the
+message before. The tables are printed by ``python3 model/schedule_table.py --depth 2``. The
+model counts the subtractor stages before the queue, and our third stage is the first entry
+of the queue, hence depth 2.
+
+Coarse, 12 cycles per message:
+
+=====  ======  =======  ===============  ===============  ===============  ===============
+cycle  beat    issued   bank 0           bank 1           bank 2           bank 3
+=====  ======  =======  ===============  ===============  ===============  ===============
+0      u q0,1  du q0,1   0 q0 u0 u1       0 q0 u2 u3       1 q1 u0 u1       1 q1 u2 u3
+1      u q2,3  -         3 q2 u0 u1       3 q2 u2 u3       4 q3 u0 u1       4 q3 u2 u3
+2      u q2,3  du q2,3  -1 q7 dudx dudy  -8 q2 dvdx dvdy  -3 q6 dudx dudy  -7 q3 dvdx dvdy
+3      u q4,5  du q4,5   6 q4 u0 u1       6 q4 u2 u3       7 q5 u0 u1       7 q5 u2 u3
+4      u q6,7  -         9 q6 u0 u1       9 q6 u2 u3      10 q7 u0 u1      10 q7 u2 u3
+5      u q6,7  du q6,7   2 q1 dudx dudy  -5 q4 dvdx dvdy   0 q0 dudx dudy  -4 q5 dvdx dvdy
+6      v q0,1  dv q0,1   1 q0 v2 v3       2 q1 v0 v1       2 q1 v2 v3       0 q0 v0 v1
+7      v q2,3  -         4 q2 v2 v3       5 q3 v0 v1       5 q3 v2 v3       3 q2 v0 v1
+8      v q2,3  dv q2,3   5 q3 dudx dudy  -2 q6 dvdx dvdy   3 q2 dudx dudy  -1 q7 dvdx dvdy
+9      v q4,5  dv q4,5   7 q4 v2 v3       8 q5 v0 v1       8 q5 v2 v3       6 q4 v0 v1
+10     v q6,7  -        10 q6 v2 v3      11 q7 v0 v1      11 q7 v2 v3       9 q6 v0 v1
+11     v q6,7  dv q6,7   8 q5 dudx dudy   1 q0 dvdx dvdy   6 q4 dudx dudy   2 q1 dvdx dvdy
+=====  ======  =======  ===============  ===============  ===============  ===============
+
+Every operand beat fills all four banks, so the derivatives can only be written in the cycles
+where B waits for the subtractors. The u derivatives of a pair of quads use banks 0 and 2 and
+the v derivatives use banks 1 and 3, so one u group and one v group fill the banks together.
+The queue has to hold enough groups that such a pair is always present. In steady state the u
+derivatives of one message pair with the v derivatives of the message before it.
+
+Fine, 16 cycles per message:
+
+=====  ======  ======  =======================  ==========================  =======================  ==========================
+cycle  beat    issued  bank 0                   bank 1                      bank 2                   bank 3
+=====  ======  ======  =======================  ==========================  =======================  ==========================
+0      u q0,1  du q0    0 q0 u0 u1               0 q0 u2 u3                  2 q1 u0 u1               2 q1 u2 u3
+1      u q0,1  du q1   -5 q5 dvdx_top dvdx_bot  -5 q5 dvdy_left dvdy_right  -3 q6 dvdx_top dvdx_bot  -3 q6 dvdy_left dvdy_right
+2      u q2,3  du q2    4 q2 u0 u1               4 q2 u2 u3                  6 q3 u0 u1               6 q3 u2 u3
+3      u q2,3  du q3   -1 q7 dvdx_top dvdx_bot  -1 q7 dvdy_left dvdy_right   0 q0 dudx_top dudx_bot   0 q0 dudy_left dudy_right
+4      u q4,5  du q4    8 q4 u0 u1               8 q4 u2 u3                 10 q5 u0 u1              10 q5 u2 u3
+5      u q4,5  du q5    2 q1 dudx_top dudx_bot   2 q1 dudy_left dudy_right   4 q2 dudx_top dudx_bot   4 q2 dudy_left dudy_right
+6      u q6,7  du q6   12 q6 u0 u1              12 q6 u2 u3                 14 q7 u0 u1              14 q7 u2 u3
+7      u q6,7  du q7    6 q3 dudx_top dudx_bot   6 q3 dudy_left dudy_right   8 q4 dudx_top dudx_bot   8 q4 dudy_left dudy_right
+8      v q0,1  dv q0    1 q0 v0 v1               1 q0 v2 v3                  3 q1 v0 v1               3 q1 v2 v3
+9      v q0,1  dv q1   10 q5 dudx_top dudx_bot  10 q5 dudy_left dudy_right  12 q6 dudx_top dudx_bot  12 q6 dudy_left dudy_right
+10     v q2,3  dv q2    5 q2 v0 v1               5 q2 v2 v3                  7 q3 v0 v1               7 q3 v2 v3
+11     v q2,3  dv q3   14 q7 dudx_top dudx_bot  14 q7 dudy_left dudy_right   1 q0 dvdx_top dvdx_bot   1 q0 dvdy_left dvdy_right
+12     v q4,5  dv q4    9 q4 v0 v1               9 q4 v2 v3                 11 q5 v0 v1              11 q5 v2 v3
+13     v q4,5  dv q5    3 q1 dvdx_top dvdx_bot   3 q1 dvdy_left dvdy_right   5 q2 dvdx_top dvdx_bot   5 q2 dvdy_left dvdy_right
+14     v q6,7  dv q6   13 q6 v0 v1              13 q6 v2 v3                 15 q7 v0 v1              15 q7 v2 v3
+15     v q6,7  dv q7    7 q3 dvdx_top dvdx_bot   7 q3 dvdy_left dvdy_right   9 q4 dvdx_top dvdx_bot   9 q4 dvdy_left dvdy_right
+=====  ======  ======  =======================  ==========================  =======================  ==========================
+
+A fine beat needs two cycles, one for its lanes and one for its eight derivatives. Because odd
+records are rotated, one quad's four derivative words sit in banks 0 and 1 and the next quad's
+in banks 2 and 3, so the derivative cycle is always full. This works for any subtractor depth.
+
+Rates
+-----
+
+Four banks of 64 bits take eight 32-bit words a cycle, and each message word is written once,
+so a message cannot leave a partition faster than its word count divided by eight. The
+schedule reaches that bound for all six kinds.
+
+Cycles per message with all lanes live:
+
+===================  =====  =============  ==================
+Kind                 Words  Operand beats  Cycles per message
+===================  =====  =============  ==================
+Coarse               96     8              12
+Fine                 128    8              16
+Coarse with array    128    12             16
+Fine with array      160    12             20
+Explicit             192    24             24
+Explicit with array  224    28             28
+===================  =====  =============  ==================
+
+The rest of the path is matched to the same figure. A link carries 256 bits (eight words) a
+cycle, and the sampler port takes four partitions at 256 bits each. So at these rates each
+kind fills its link and, with all four sub-cores busy, the sampler port completely. With two
+subtractors a coarse beat needs two issue cycles and a fine beat four, which gives 16 and 32
+cycles. Five or six subtractors add area but no rate, because one beat has at most eight
+subtractions.
+
+Link and egress
+===============
+
+Link
+----
+
+``link_tx`` sends the port rows of a message in order, each as soon as its four staging rows are
+complete (beats past D are zero and need no row). The four link beats of a port row always go
+out in four consecutive cycles. Between rows the link may idle, either to wait for the next row
+or for a credit. Every message starts a new port row, the header travels on
+``link_header`` with the first beat, and ``link_last`` marks beat 4R-1.
+
+``link_tx`` holds two credit counts from the top. It takes a row credit (16 after reset, one per
+egress ring row) at the first beat of each port row, and a header credit (4 after reset, one per
+header FIFO entry) at the first beat of each message. A row stays in the staging ring until its
+link beat has left, and the message slot is freed after its last link beat.
+
+Egress write slots
+------------------
+
+Each egress SRAM has one write port, and each link writes a 256-bit quarter row into one group
+of four SRAMs. To keep the four links from meeting on a group, a free-running two-bit slot
+counter t (reset 0) gives link p group (t + p) mod 4 in each cycle. Beat 0 of a port row is
+written to its slot group s, and the row keeps s (two bits for each of the 64 rows). Because the
+four beats of a row arrive in consecutive cycles, beat j always lands in group (s + j) mod 4,
+which is its slot in that cycle. ``port_tx`` reads a complete row from all four groups at once and
+turns it back so that quarter j of ``smp_data`` comes from group (s + j) mod 4.
+
+As an example, take four coarse messages whose first beats reach the egress in the same cycle,
+with t = 0 in that cycle. Without the slot rule all four would need group 0 at once, and the port
+would fall to a quarter of its rate (48 cycles a coarse sample, review finding R1). With it:
+
+=====  ===========  ===========  ===========  ===========
+Cycle  Link 0       Link 1       Link 2       Link 3
+=====  ===========  ===========  ===========  ===========
+t = 0  beat 0 -> 0  beat 0 -> 1  beat 0 -> 2  beat 0 -> 3
+t = 1  beat 1 -> 1  beat 1 -> 2  beat 1 -> 3  beat 1 -> 0
+t = 2  beat 2 -> 2  beat 2 -> 3  beat 2 -> 0  beat 2 -> 1
+t = 3  beat 3 -> 3  beat 3 -> 0  beat 3 -> 1  beat 3 -> 2
+=====  ===========  ===========  ===========  ===========
+
+The rows start in groups 0, 1, 2 and 3. When partition 2's row is sent, quarter 0 is read from
+group 2, quarter 1 from group 3, quarter 2 from group 0 and quarter 3 from group 1. A row that
+starts in any other cycle simply takes the slot of that cycle as its s. Two links cannot share a
+group in one cycle, because their slots differ by p.
+
+Issue order
+-----------
+
+The issue age of a message is the cycle of its descriptor handshake at the top port. Ties go to
+the lower sub-core. Each partition raises ``issue_valid`` one cycle after each descriptor
+handshake, straight from its ingress register, and ``link_rx`` passes it through the same two
+register stages for every partition. So each handshake reaches ``issue_order`` three
+cycles after it happened, whatever the partition or its backpressure (review finding R8).
+``issue_order`` accepts up to four pushes a cycle in sub-core order and is popped when
+``port_tx`` starts a message.
+
+``port_tx`` sends the head message of ``issue_order`` row by row, each row once it is complete in
+the egress buffer and a sampler credit is held, and does not interleave messages. It must sustain
+one row per cycle across message boundaries, since a coarse workload on all four sub-cores needs
+the full port. For each row sent it returns a row credit to the partition, and at every message
+start it takes the header from the header FIFO of that partition and returns a header credit.
+
+A head message can always complete. Its older messages from the same partition have left, so its
+rows are the oldest in the ring of its partition, and the longest message (seven rows) fits in the
+sixteen rows of the ring.
+
+``issue_order`` holds at most the descriptors of one partition that are in its ingress (three),
+in its message slots (16) and past ``link_tx`` but not started at the port (bounded by the four
+header credits). That is 23 per partition and 92 in all, which the 128 entries cover.
+
+Headers
+-------
+
+The header cannot share the egress rows, because a row holds just the 1,024 data bits of a port
+beat. ``link_rx`` therefore pushes the header of each first beat into a four-entry FIFO per
+partition, and the four header credits keep that FIFO from overflowing. On the port the header
+is ``{HDR_TAG, 2'b0, sub-core, link header[59:0]}`` and is repeated on each beat of the message.
+The field layout is in the interface document, section Headers.
+
+Header-only messages
+--------------------
+
+A descriptor whose 32 lanes are all helpers still gives one message, so that ``issue_order``
+stays in step. It has D = 0 and R = 1. It reserves one staging row and one message slot, sends
+four zero link beats with one row credit and one header credit, and fills one egress row. At the
+sampler it is one beat with ``smp_first`` and ``smp_last`` both set and zero data. Without this
+rule ``port_tx`` would wait for a first row that never comes (review finding R7).
+
+Latency
+=======
+
+Latency runs from the cycle in which the last operand beat of a warp is taken at
+``sc{k}_opnd_valid`` and ``sc{k}_opnd_ready`` (cycle 0) to the first cycle with ``smp_valid``
+for that message. With no other traffic it is at most 18 cycles. The worst case is a fine
+message whose only live quads are 6 and 7, because its only records come from the last beat and
+that beat carries two derivative groups.
+
+Latency budget of a fine message with quads 6 and 7 live:
+
+=============================================================================  ======  =============
+Step                                                                           Cycles  Ends in cycle
+=============================================================================  ======  =============
+Last operand beat into the ingress register                                    1       1
+Layer conversion and helper zeroing into B, lanes written, first group issued  1       2
+Second derivative group issued                                                 1       3
+Three subtractor stages, result register arbitrated                            3       6
+Crossbar into the SRAM write register, staging row written                     1       7
+``link_tx`` reads the first staging row of the port row                        1       8
+Read data into the link register                                               1       9
+Link beats 0 to 3 on the partition pins                                        4       13
+Beat 3 through both ``link_rx`` stages and written into the egress             2       15
+``port_tx`` reads the complete egress row                                      1       16
+Row turned back into the port register                                         1       17
+``smp_valid``                                                                  1       18
+=============================================================================  ======  =============
+
+A coarse message with the same live quads has one group and takes 17 cycles. Two rules of the
+design hold this budget. First, the result register is part of the derivative queue, and a
+separate queue stage would add a cycle (19). Second, ``link_tx`` sends a port row as soon as its
+rows are complete. If it waited for the whole message, a full fine message would take 21 cycles
+or more, because its sixteen cycles of bank writes start long before the last beat and end well
+after it. Latency under contention (other messages ahead at the port, or held credits) is not
+bounded by this figure.
+
+Egress protocol model
+=====================
+
+The egress merge is a link ordering protocol, so it is modelled in Murphi (``make model``, outside
+CI) with the write slot rule, row and header credits, sampler credits, header-only messages and
+core reset. The model is cut down to two partitions, rings of two rows, two header and two sampler
+credits, two message slots and messages of one or two port rows, which is the smallest size at
+which links collide on a group and a head message waits for credits. It leaves out message
+contents, the partition pipeline before ``link_tx`` and the ``reg_clk`` domain, and treats a core
+reset as one step that clears the partitions, the top and the sampler together. It checks issue
+order, that each port row carries the four beats of one row of its message, credit conservation
+and freedom from deadlock. Each counterexample it finds becomes a testbench case.
+
+Departures from the plan
+========================
+
+Three changes to the architecture plan were found while designing. The design review table lists
+them with the tests that cover them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Derivative queue of three groups (the result register and two holding entries), and a
+       crossbar of 8 + 3 x ``SUBTRACTORS`` sources instead of 8 + ``SUBTRACTORS``
+     - With a single result register the schedule check found coarse at 13 to 16
+       cycles, because the u and v derivative groups must meet in the banks to fill them.
+       Three groups give 12.
+   * - Header credits, a four-entry header FIFO per partition at the top and the
+       ``link_hdr_credit`` partition port
+     - Headers cannot ride in the 1,024-bit egress rows, so they need their own storage and
+       flow control.
+   * - No four-beat FIFO in ``link_rx``
+     - ``link_tx`` never pauses inside a port row and the link pipeline has the same fixed depth
+       for all partitions, so each beat arrives in its slot. The testbench asserts that
+       ``link_valid`` stays high inside a port row.
+
+Floorplan
+=========
+
+All sizes in this section are estimates from the cell areas of the architecture plan (scan flop
+``SDFHx1`` 0.365 um2, mean logic cell 0.095 um2). They are recomputed from the first synthesis
+run, and until that run is recorded in ``runs/`` no figure here is a measurement.
+
+Partition
+---------
+
+Partition outline (estimate):
+
+=============================  ======================  ==========
+Item                           Basis                   Area (um2)
+=============================  ======================  ==========
+Flops                          5,500 x 0.365           2,010
+Other cells                    19,500 x 0.095          1,850
+Tree, repair and hold buffers  15% of the cells        580
+Standard cells                 sum of the above        4,440
+SRAMs                          4 x 8.36 x 33.6 um      1,124
+Outline at 54% utilization     (4,440 + 1,124) / 0.54  10,300
+=============================  ======================  ==========
+
+At 1:1.2 this gives about 93 x 111 um (10,323 um2, 53.9%). An earlier outline of 88 x 105 um left
+out the 15% for buffers and came to about 60% (review finding R12). Padding is not counted in
+utilization, but every scan flop, clock gate and wide cell (five or more signal pins) gets one
+site of 0.054 x 0.27 um on each side, about 0.03 um2 a cell or about 200 um2 in all. The
+placement density must leave room for it. The cell rows then hold 4,640 um2 of cells and padding
+in about 9,200 um2, about 50%.
+
+The ingress registers sit along the north edge under their pins, the subtractors and layer
+converters in the middle, the crossbar just north of the SRAMs, and the four SRAMs in a row along
+the south edge in R0/MY pairs. Their pins (left edge, M4) face pin channels of about 6 um, and
+``link_tx`` sits between the SRAMs and the south pins. Signals use M1 to M6. Every north pin
+stands directly below its top port.
+
+Top
+---
+
+The four partitions stand against the north edge in sub-core order, 2 um from the die edge, with
+10 um channels between them (the limit is 12 um). The top can only cross a partition on vertical
+M7, so all its east-west wiring runs in a strip of about 46 um below them. The strip carries the
+four links east, the ``link_rx`` stages, ``issue_order``, and at its west end the register port
+and the reset synchronizers. At its east end it uses about 62% of the horizontal tracks.
+
+The egress buffer stands in an east column of about 60 um beside partition 3 as a 4 x 4 array of
+SRAMs (8.36 x 28 um each, pins facing west toward the write data). Over an SRAM only M6 runs east
+to west, and about 300 read and write wires must cross each SRAM row against about 265 usable M6
+tracks. We therefore leave 5 um horizontal channels between the SRAM rows (review finding R13),
+each opening about 78 M6 and 104 M4 tracks. Four rows of 28 um and three channels make the array
+127 um tall. ``port_tx`` stands against the east edge, where the 1,024 data pins spread over the
+whole edge on M4 and M6.
+
+Top outline (estimate):
+
+=========  =======================================================================  ===
+Direction  Basis                                                                    um
+=========  =======================================================================  ===
+Width      2 + 4 x 93 + 3 x 10 + 10 (channel) + 60 (egress column) + 4 (east edge)  478
+Height     2 + 111 (partitions) + 46 (strip)                                        159
+=========  =======================================================================  ===
+
+That is about 478 x 159 um, 3:1 as required. The outline becomes a goal on the die area at RTL
+freeze.
+
+Clock plan
+==========
+
+``core_clk`` enters at the southwest corner. At the top a buffered trunk runs east along the
+strip on M6, with M7 taps north to each partition clock pin (middle of its south edge) and into
+the egress column. Inside a partition the tree above the leaf buffers stays on M5 and M6. SRAM
+clock pins hang on the register tree, not on a separate macro tree.
+
+The M6 trunk uses a 0.16 um wire with 0.072 um spacing. The ASAP7 width table allows 0.032 and
+0.16 um, so a double-width wire (0.064 um) would break the deck. No wider M7 wire fits between
+two reserved tracks 0.256 um apart, so the M7 taps use the default width on free tracks and are
+kept short (review finding R10).
+
+Clock budgets at SS:
+
+=================================================  =============================================
+Quantity                                           Budget
+=================================================  =============================================
+Top port to each partition clock pin               330 ps
+Partition clock pin to its registers (mean)        220 ps
+Spread of register arrivals inside a partition     60 ps
+Top registers from the port                        pin latency plus partition mean, within 40 ps
+Total insertion                                    550 ps (limit 600 ps)
+Skew across both levels, SRAM clock pins included  100 ps
+=================================================  =============================================
+
+The partition tree delays its registers by its own insertion, and nothing would delay the top's
+registers to match. Link and configuration paths would then see 150 to 220 ps of skew (review
+finding R11). So the partition run measures its mean insertion and spread, and the top tree takes
+that mean as the insertion delay of each partition clock pin. A top register then arrives within
+40 ps of the partition mean and a partition register within 60 ps of it, so the worst pair is
+100 ps apart. The four partition clock pins are balanced as sinks of one tree, and their spread
+counts against the 40 ps. The insertion total leaves 50 ps for the corners. Insertion, skew and
+the SLVT share are measured by scripts of the project on flat timing across both levels.
+
+Power plan
+==========
+
+In a partition M1 and M2 carry the follow-pins, M5 carries vertical straps over the rows and over
+each SRAM (whose supply pins are on M4), and M6 carries horizontal straps that are the block's
+supply pins. The top has the same grid in its own rows, plus M7 vertical straps at the minimum
+width (0.032 um, the only width that fits between reserved tracks) at a dense pitch on free
+tracks, and an M8 and M9 mesh. We assume feed points on the M9 straps every 40 um for each rail,
+standing in for the bump grid of the shader core.
+
+The 3% static IR limit is shared out because the drops of the two levels add. The partition gets
+1.0%, measured from its M6 pins, and the top gets 2.0%, from the M9 feed points down to the
+partition pins. The top takes the larger share because its grid carries all four partitions'
+current and its own 48 mW of SRAM. For the analysis each 128x64 SRAM counts 4 mW and each 64x64
+SRAM 3 mW, and the logic takes the activity of the sustained workload run of the testbench.
+
+Manufacturability rules
+=======================
+
+The flow applies three rules by scripts that find objects by query. Clock nets above the leaf
+buffers route on M5 and M6 in a partition and on M6 and M7 at the top. Every master with five or
+more signal pins, and every clock-gate master, gets one site of placement padding on each side
+before every legalization. At the top every fourth M7 track over the whole die is blocked for
+routing and power, counting from the first M7 track of the die grid (x = 0.016 um) as track 0.
+The rule report of each level reads the routed database and lists reserved-track metal, unpadded
+listed cells and clock wires outside their layers (pin access excepted).
+
+Scan, clock gating and Vt
+=========================
+
+Clock gates are inferred as ``ICGx1`` behind ``qdp_clock_gate``, with SE tied to ``scan_en``.
+They gate the wide registers that load rarely (beat register, subtractor stages, link and egress
+data registers, port data register, header FIFOs, register file). Flops become ``SDFHx1`` after
+floorplan and are stitched by location after global placement, using QN, so the chains invert.
+Each partition has 8 chains. The top adds seven ``core_clk`` chains and one ``reg_clk`` chain of
+its own, and no chain mixes domains.
+
+Flops and clock buffers are LVT. RVT and SLVT are allowed in repair, with SLVT at most 35% of the
+cells at each level.
