@@ -116,13 +116,18 @@ class Schedule:
 
             cycle = Cycle(number, beat)
 
-            # row per bank, lanes first
+            # Each bank takes the row of the first word in this order. A beat without
+            # derivative groups lets the groups of older messages go first, so that they are not
+            # held back behind a stream of explicit or layer beats.
+            queued = [word for group in queue for word in group]
+            if beat is not None and not beat.groups:
+                older = [word for word in queued if word.message != beat.message]
+                candidates = older + pending + queued
+            else:
+                candidates = pending + queued
             chosen = {}
-            for word in pending:
+            for word in candidates:
                 chosen.setdefault(word.bank, word.row)
-            for group in queue:
-                for word in group:
-                    chosen.setdefault(word.bank, word.row)
 
             # write every word that meets its bank row
             for bank in range(BANKS):

@@ -119,6 +119,14 @@ def test_mixed_sequences_finish(depth, subtractors):
         assert len(written) == len(set(written)) == len(schedule.words)
 
 
+@pytest.mark.parametrize("depth", DEPTHS)
+def test_explicit_beats_let_older_derivatives_pass(depth):
+    layouts = [full_layout(COARSE, False), full_layout(EXPLICIT, False)]
+    schedule = Schedule(depth, 4).run(layouts).check()
+    assert schedule.completions[0] == 13
+    assert schedule.completions[0] < schedule.completions[1]
+
+
 def test_queue_without_room_deadlocks():
     with pytest.raises(Deadlock):
         Schedule(3, 4, 0).run([full_layout(COARSE, False)])
