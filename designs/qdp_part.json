@@ -15,8 +15,18 @@
     "rtl/part/qdp_part.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "qdp_top_tb",
     "files": [
@@ -36,13 +46,37 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_part0",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=fine",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=core_reset_phases",
+      "+test=resets",
+      "+test=fp_corners"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/qdpmodel/__init__.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/qdp_part/config.mk", "sdc": ["flow/sdc/qdp_part.sdc"]},
-  "goal": {"figure": "bench_coarse_sample_cycles", "claimed": 12},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/qdp_part/config.mk",
+    "sdc": [
+      "flow/sdc/qdp_part.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_coarse_sample_cycles",
+    "claimed": 12
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

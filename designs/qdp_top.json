@@ -26,24 +26,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "qdp_top_tb",
-    "files": ["tb/qdp_top_tb.sv"],
+    "files": [
+      "tb/qdp_top_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=fine",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=core_reset_phases",
+      "+test=resets",
+      "+test=fp_corners"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/qdpmodel/__init__.py",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "qdp_part"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "qdp_part"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/qdp_top/config.mk", "sdc": ["flow/sdc/qdp_top.sdc"]},
-  "goal": {"figure": "bench_coarse_sample_cycles", "claimed": 12},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/qdp_top/config.mk",
+    "sdc": [
+      "flow/sdc/qdp_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_coarse_sample_cycles",
+    "claimed": 12
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
