@@ -47,6 +47,7 @@ module bank_scheduler #(
   output logic [7:0][31:0]                     lane_data,
   output logic [3*SUBTRACTORS-1:0][31:0]       queue_words,
   output logic [3:0][1:0][3:0]                 lane_select,
+  output logic [3:0]                           lane_write,
   output logic [3:0][1:0][3*SUBTRACTORS-1:0]   queue_select,
   output logic [3:0]                           write_enable,
   output logic [3:0][6:0]                      write_row,
@@ -140,8 +141,15 @@ module bank_scheduler #(
   end
 
   // queue grants
+  // Each bank takes the row of its first request, oldest entry first. Row equality between queued
+  // words is registered when a group is pushed, so a word's grant is an AND-OR of registered
+  // matches instead of a row mux and compare.
+  localparam int WORDS = ENTRIES * SUBTRACTORS;
+
+  logic [WORDS-1:0][WORDS-1:0]              same_row;
   logic [3:0][ENTRIES-1:0][SUBTRACTORS-1:0] queue_first;
   logic [3:0][6:0]                          queue_row_pick;
+  logic [3:0][ENTRIES-1:0][SUBTRACTORS-1:0] queue_match;
   logic [3:0][ENTRIES-1:0][SUBTRACTORS-1:0] queue_grant_bank;
   logic [ENTRIES-1:0][SUBTRACTORS-1:0]      queue_grant;
 
@@ -166,11 +174,28 @@ module bank_scheduler #(
       end
     end
 
+    for (int b = 0; b < 4; b++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        for (int s = 0; s < SUBTRACTORS; s++) begin
+          int   w;
+          logic shared;
+          w = e * SUBTRACTORS + s;
+          shared = queue_first[b][e][s];
+          for (int v = 0; v < WORDS; v++) begin
+            if (v != w) begin
+              shared = shared | (queue_first[b][v / SUBTRACTORS][v % SUBTRACTORS] & same_row[w][v]);
+            end
+          end
+          queue_match[b][e][s] = queue_request[b][e][s] & shared;
+        end
+      end
+    end
+
     queue_grant = '0;
     for (int b = 0; b < 4; b++) begin
       for (int e = 0; e < ENTRIES; e++) begin
         for (int s = 0; s < SUBTRACTORS; s++) begin
-          queue_grant_bank[b][e][s] = queue_request[b][e][s] & !lane_any[b] & (queue_row[e][s] == queue_row_pick[b]);
+          queue_grant_bank[b][e][s] = queue_match[b][e][s] & !lane_any[b];
           queue_grant[e][s] = queue_grant[e][s] | queue_grant_bank[b][e][s];
         end
       end
@@ -178,6 +203,8 @@ module bank_scheduler #(
   end
 
   // bank writes and crossbar selects
+  // The queue selects leave out the lane grants, which come late, and lane_write makes the final
+  // choice between lane and queue words in the crossbar.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       write_enable[b] = lane_any[b] | (|queue_entry_request[b]);
@@ -195,7 +222,7 @@ module bank_scheduler #(
         end
         for (int e = 0; e < ENTRIES; e++) begin
           for (int s = 0; s < SUBTRACTORS; s++) begin
-            queue_select[b][h][e*SUBTRACTORS+s] = queue_grant_bank[b][e][s] & (queue_half[e][s] == h[0]);
+            queue_select[b][h][e*SUBTRACTORS+s] = queue_match[b][e][s] & (queue_half[e][s] == h[0]);
             write_half[b][h] = write_half[b][h] | queue_select[b][h][e*SUBTRACTORS+s];
           end
         end
@@ -203,11 +230,17 @@ module bank_scheduler #(
     end
   end
 
+  assign lane_write = lane_any;
   assign lane_data = beat_lane;
   assign queue_words = queue_data;
 
-  // queue room counts the entries written out in this cycle
+  // queue room
+  // The subtractors may advance into an entry that is written out in this cycle, which the rates
+  // need. Whether an entry would be written out is found from registered terms beside the lane
+  // grants, so only lane_any arrives late on the way to advance.
   logic [ENTRIES-1:0][SUBTRACTORS-1:0] queue_pending_next;
+  logic [ENTRIES-1:0]                  entry_clear;
+  logic [ENTRIES-1:0][3:0]             entry_banks;
   logic [ENTRIES-1:0]                  queue_free;
   logic [ENTRIES-1:0]                  queue_push;
   logic                                push;
@@ -216,9 +249,21 @@ module bank_scheduler #(
     logic taken;
     queue_pending_next = queue_pending & ~queue_grant;
     for (int e = 0; e < ENTRIES; e++) begin
-      queue_free[e] = !(|queue_pending_next[e]);
+      entry_clear[e] = 1'b1;
+      for (int s = 0; s < SUBTRACTORS; s++) begin
+        logic matched;
+        matched = 1'b0;
+        for (int b = 0; b < 4; b++) begin
+          matched = matched | queue_match[b][e][s];
+        end
+        entry_clear[e] = entry_clear[e] & (!queue_pending[e][s] | matched);
+      end
+      for (int b = 0; b < 4; b++) begin
+        entry_banks[e][b] = queue_entry_request[b][e];
+      end
+      queue_free[e] = entry_clear[e] & !(|(entry_banks[e] & lane_any));
     end
-    advance = !(result_valid & !(|queue_free));
+    advance = !result_valid | (|queue_free);
     push = result_valid & advance;
     taken = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
@@ -251,6 +296,34 @@ module bank_scheduler #(
             queue_older[e][f] <= 1'b0;
             if (f != e) begin
               queue_older[f][e] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // row matches of the result group, against itself and the other entries
+  // Every entry that is free after this cycle takes the matches of the result group, not only the
+  // one it is pushed into, to keep the push decision off these enables. The matches of an entry
+  // are only read while it is pending, and it is pending only after a push has rewritten them.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (queue_free[e]) begin
+        for (int s = 0; s < SUBTRACTORS; s++) begin
+          for (int v = 0; v < WORDS; v++) begin
+            int         w;
+            logic [6:0] row;
+            logic [6:0] other_row;
+            w = e * SUBTRACTORS + s;
+            row = result_tag[SEQ_WIDTH + 11*s +: 7];
+            other_row = queue_row[v / SUBTRACTORS][v % SUBTRACTORS];
+            if (v / SUBTRACTORS == e) begin
+              other_row = result_tag[SEQ_WIDTH + 11*(v % SUBTRACTORS) +: 7];
+            end
+            if (v != w) begin
+              same_row[w][v] <= row == other_row;
+              same_row[v][w] <= row == other_row;
             end
           end
         end
@@ -296,7 +369,6 @@ module bank_scheduler #(
   assign beat_load = opnd_ready & opnd_valid;
   assign plan_taken = beat_load;
 
-  assign beat_has_groups = beat_full & (beat_left != 3'd0);
   assign beat_issue = beat_has_groups & advance;
   assign incoming_issue = !beat_has_groups & beat_load & (plan_groups != 3'd0) & advance;
 
@@ -305,12 +377,14 @@ module bank_scheduler #(
       beat_full <= 1'b0;
       beat_pending <= 4'b0000;
       beat_left <= 3'd0;
+      beat_has_groups <= 1'b0;
       beat_pointer <= 3'd0;
       load_seq <= '0;
     end else if (beat_load) begin
       beat_full <= 1'b1;
       beat_pending <= plan_pair_live;
       beat_left <= plan_groups - {2'b00, incoming_issue};
+      beat_has_groups <= plan_groups != {2'b00, incoming_issue};
       beat_pointer <= {2'b00, incoming_issue};
       load_seq <= load_seq + 1'b1;
     end else begin
@@ -320,7 +394,34 @@ module bank_scheduler #(
       end
       if (beat_issue) begin
         beat_left <= beat_left - 3'd1;
+        beat_has_groups <= beat_left != 3'd1;
         beat_pointer <= beat_pointer + 3'd1;
+      end
+    end
+  end
+
+  // lane selects of the next group in the beat register
+  // The selects of the group at beat_pointer are registered, so that the issue mux in front of the
+  // subtractors is steered by flops.
+  logic [SUBTRACTORS-1:0][7:0] group_minuend_select;
+  logic [SUBTRACTORS-1:0][7:0] group_subtrahend_select;
+
+  function automatic logic [7:0] word_select(input logic [7:0][7:0] select, input int group, input int lane);
+    return group * SUBTRACTORS + lane < 8 ? select[(group * SUBTRACTORS + lane) % 8] : 8'd0;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SUBTRACTORS; s++) begin
+      if (beat_load) begin
+        group_minuend_select[s] <= word_select(plan_word_minuend, incoming_issue ? 1 : 0, s);
+        group_subtrahend_select[s] <= word_select(plan_word_subtrahend, incoming_issue ? 1 : 0, s);
+      end else if (beat_issue) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          if (beat_pointer == 3'(g)) begin
+            group_minuend_select[s] <= word_select(beat_word_minuend, g + 1, s);
+            group_subtrahend_select[s] <= word_select(beat_word_subtrahend, g + 1, s);
+          end
+        end
       end
     end
   end
@@ -377,16 +478,14 @@ module bank_scheduler #(
       lanes = opnd_data;
       if (beat_has_groups) begin
         word_valid = 1'b0;
-        minuend_lane = '0;
-        subtrahend_lane = '0;
         word_bank = '0;
         word_half = 1'b0;
         word_row = '0;
+        minuend_lane = group_minuend_select[s];
+        subtrahend_lane = group_subtrahend_select[s];
         for (int g = 0; g < GROUPS; g++) begin
           if ((beat_pointer == 3'(g)) && (g * SUBTRACTORS + s < 8)) begin
             word_valid = beat_word_valid[(g * SUBTRACTORS + s) % 8];
-            minuend_lane = beat_word_minuend[(g * SUBTRACTORS + s) % 8];
-            subtrahend_lane = beat_word_subtrahend[(g * SUBTRACTORS + s) % 8];
             word_bank = beat_word_bank[(g * SUBTRACTORS + s) % 8];
             word_half = beat_word_half[(g * SUBTRACTORS + s) % 8];
             word_row = beat_word_row[(g * SUBTRACTORS + s) % 8];

@@ -57,38 +57,39 @@ module fp32_sub (
   logic        minuend_first;
   logic [7:0]  minuend_lead;
   logic [7:0]  subtrahend_lead;
-  logic [7:0]  exponent_difference;
   logic [7:0]  large_exponent;
   logic [23:0] large_significand;
-  logic [23:0] small_significand;
 
   assign minuend_first = minuend_exponent >= subtrahend_exponent;
   assign minuend_lead = minuend_exponent - subtrahend_exponent;
   assign subtrahend_lead = subtrahend_exponent - minuend_exponent;
-  assign exponent_difference = minuend_first ? minuend_lead : subtrahend_lead;
   assign large_exponent = minuend_first ? minuend_exponent : subtrahend_exponent;
   assign large_significand = minuend_first ? minuend_significand : subtrahend_significand;
-  assign small_significand = minuend_first ? subtrahend_significand : minuend_significand;
-
-  // align the smaller significand
-  logic [4:0]  shift_amount;
-  logic [25:0] shifted;
-  logic [23:0] lost_mask;
-  logic        sticky_in;
-  logic [26:0] aligned;
-
-  assign shift_amount = (|exponent_difference[7:5]) ? 5'd31 : exponent_difference[4:0];
-  assign shifted = {small_significand, 2'b00} >> shift_amount;
 
   // Three bits below the significand (guard, round, sticky) are enough for exact RNE. Bit j of
-  // the small significand falls below the round bit when the shift is at least j + 3, and we
-  // build that sticky bit from a mask beside the shifter to keep it off the shifter's path.
-  for (genvar j = 0; j < 24; j++) begin : lost_bits
-    assign lost_mask[j] = shift_amount >= 5'(j + 3);
-  end
+  // the significand falls below the round bit when the shift is at least j + 3, and we build
+  // that sticky bit from a mask beside the shifter to keep it off the shifter's path. For a
+  // subtraction the result is inverted, with ones shifted in, and the adder adds the missing
+  // one as its carry in.
+  function automatic logic [26:0] align(input logic [23:0] significand, input logic [7:0] lead, input logic invert);
+    logic [4:0]  amount;
+    logic [23:0] lost_mask;
+    logic [25:0] shifted;
+    amount = (|lead[7:5]) ? 5'd31 : lead[4:0];
+    for (int j = 0; j < 24; j++) begin
+      lost_mask[j] = amount >= 5'(j + 3);
+    end
+    shifted = 26'($signed({invert, {significand, 2'b00} ^ {26{invert}}}) >>> amount);
+    return {shifted, (|(significand & lost_mask)) ^ invert};
+  endfunction
 
-  assign sticky_in = |(small_significand & lost_mask);
-  assign aligned = {shifted, sticky_in};
+  // Both significands are aligned, each by its own lead, so the exponent compare only picks one
+  // of the two shifter outputs instead of steering a single shifter.
+  logic [26:0] aligned_subtrahend;
+  logic [26:0] aligned_minuend;
+
+  assign aligned_subtrahend = align(subtrahend_significand, minuend_lead, subtract);
+  assign aligned_minuend = align(minuend_significand, subtrahend_lead, subtract);
 
   // Equal exponents can still leave the subtrahend larger. The swap is decided beside the
   // shifter, so the adder always takes the larger operand first and the difference is never
@@ -108,8 +109,6 @@ module fp32_sub (
   assign zero_result = equal_magnitude & (subtract | ~minuend_normal);
 
   // stage 1 registers
-  // For a subtraction the second operand is stored inverted, and the adder adds the missing one
-  // as its carry in.
   logic [26:0] stage1_first;
   logic [26:0] stage1_second;
   logic [7:0]  stage1_exponent;
@@ -122,8 +121,14 @@ module fp32_sub (
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      stage1_first <= swap ? aligned : {large_significand, 3'b000};
-      stage1_second <= (swap ? {large_significand, 3'b000} : aligned) ^ {27{subtract}};
+      stage1_first <= swap ? {subtrahend_significand, 3'b000} : {large_significand, 3'b000};
+      if (swap) begin
+        stage1_second <= {minuend_significand, 3'b000} ^ {27{subtract}};
+      end else if (minuend_first) begin
+        stage1_second <= aligned_subtrahend;
+      end else begin
+        stage1_second <= aligned_minuend;
+      end
       stage1_exponent <= large_exponent;
       stage1_subtract <= subtract;
       stage1_sign <= large_sign & ~(zero_result & subtract);

@@ -9,6 +9,7 @@ module lane_xbar #(
   input  logic [3*SUBTRACTORS-1:0][31:0]       queue_words,
   input  logic [3:0][1:0][3:0]                 lane_select,
   input  logic [3:0][1:0][3*SUBTRACTORS-1:0]   queue_select,
+  input  logic [3:0]                           lane_write,
   input  logic [3:0]                           write_enable,
   input  logic [3:0][6:0]                      write_row,
   input  logic [3:0][1:0]                      write_half,
@@ -26,13 +27,17 @@ module lane_xbar #(
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       for (int h = 0; h < 2; h++) begin
-        half_data[b][h] = '0;
+        logic [31:0] lane_word;
+        logic [31:0] queue_word;
+        lane_word = '0;
+        queue_word = '0;
         for (int i = 0; i < 4; i++) begin
-          half_data[b][h] = half_data[b][h] | (lane_select[b][h][i] ? lane_data[2*i+h] : 32'd0);
+          lane_word = lane_word | (lane_select[b][h][i] ? lane_data[2*i+h] : 32'd0);
         end
         for (int c = 0; c < 3 * SUBTRACTORS; c++) begin
-          half_data[b][h] = half_data[b][h] | (queue_select[b][h][c] ? queue_words[c] : 32'd0);
+          queue_word = queue_word | (queue_select[b][h][c] ? queue_words[c] : 32'd0);
         end
+        half_data[b][h] = lane_write[b] ? lane_word : queue_word;
       end
     end
   end

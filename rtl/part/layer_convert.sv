@@ -12,11 +12,10 @@ module layer_convert (
     logic        nan;
     logic        below_half;
     logic        saturate;
-    logic [4:0]  shift_amount;
-    logic [39:0] fixed_point;
+    logic        carry_out;
     logic [15:0] integer_part;
     logic        round_up;
-    logic [16:0] rounded;
+    logic [15:0] rounded;
     logic [15:0] result;
 
     assign sign = operand[32 * lane + 31];
@@ -28,22 +27,36 @@ module layer_convert (
     assign below_half = exponent < 8'd126;
     assign saturate = exponent > 8'd142;
 
-    // Exponents 126 to 142 cover 0.5 up to 65,536. Bit 24 of fixed_point has weight 1, and the
-    // 24 bits below it give the guard and sticky bits.
-    assign shift_amount = 5'(exponent - 8'd126);
-    assign fixed_point = {16'd0, 1'b1, fraction} << shift_amount;
-    assign integer_part = fixed_point[39:24];
-    assign round_up = fixed_point[23] & ((|fixed_point[22:0]) | integer_part[0]);
-    assign rounded = {1'b0, integer_part} + {16'd0, round_up};
+    // Rounding past 65,535 only happens at exponent 142 with the fraction above the round bit
+    // all ones, so the carry out is found from the input instead of the incrementer.
+    assign carry_out = (exponent == 8'd142) & (&fraction[22:7]);
+
+    // Exponents 126 to 142 cover 0.5 up to 65,536. Each exponent is its own case, so the integer
+    // part and the rounding decision come out of one mux on the exponent with no shifter or
+    // shift amount adder in front of the incrementer.
+    always_comb begin
+      integer_part = 16'd0;
+      round_up = 1'b0;
+      for (int k = 0; k <= 16; k++) begin
+        logic [39:0] fixed_point;
+        fixed_point = {16'd0, 1'b1, fraction} << k;
+        if (exponent[4:0] == 5'(126 + k)) begin
+          integer_part = fixed_point[39:24];
+          round_up = fixed_point[23] & ((|fixed_point[22:0]) | fixed_point[24]);
+        end
+      end
+    end
+
+    assign rounded = integer_part + {15'd0, round_up};
 
     // select
     always_comb begin
       if (sign | nan | below_half) begin
         result = 16'd0;
-      end else if (saturate | rounded[16]) begin
+      end else if (saturate | carry_out) begin
         result = 16'hFFFF;
       end else begin
-        result = rounded[15:0];
+        result = rounded;
       end
     end
 

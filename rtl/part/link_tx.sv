@@ -139,12 +139,27 @@ module link_tx #(
   logic [3:0][7:0]  plan_keep;
   logic [3:0]       plan_rotate;
 
+  // need_seq takes two register stages, one for the slot mux and one for the add, so plan_ready
+  // is delayed by the same two stages to qualify it. A row start keeps the row busy for three
+  // cycles, which covers the extra stage after every pointer move.
+  logic                  plan_slot_valid;
+  logic [SEQ_WIDTH-1:0]  need_base;
+  logic [1:0]            need_offset;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      plan_slot_valid <= 1'b0;
       plan_ready <= 1'b0;
     end else begin
-      plan_ready <= slot_valid[plan_message];
+      plan_slot_valid <= slot_valid[plan_message];
+      plan_ready <= plan_slot_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    need_base <= slot_final_seq[plan_message];
+    need_offset <= slot_row_beat[plan_message][plan_row];
+    need_seq <= need_base + {{(SEQ_WIDTH-2){1'b0}}, need_offset};
   end
 
   always_ff @(posedge clk) begin
@@ -159,7 +174,6 @@ module link_tx #(
     plan_first_row <= plan_row == 3'd0;
     plan_last_row <= plan_row == (slot_header[plan_message][37:35] - 3'd1);
     plan_address <= slot_base_row[plan_message] + {2'b00, first_beat};
-    need_seq <= slot_final_seq[plan_message] + {{(SEQ_WIDTH-2){1'b0}}, slot_row_beat[plan_message][plan_row]};
     for (int k = 0; k < 4; k++) begin
       beat = first_beat + 5'(k);
       plan_data[k] <= beat < data_beats;

@@ -162,6 +162,7 @@ module qdp_part #(
   logic [3*SUBTRACTORS-1:0][31:0]     queue_words;
   logic [3:0][1:0][3:0]               lane_select;
   logic [3:0][1:0][3*SUBTRACTORS-1:0] queue_select;
+  logic [3:0]                         lane_write;
   logic [3:0]                         write_enable;
   logic [3:0][6:0]                    write_row;
   logic [3:0][1:0]                    write_half;
@@ -207,6 +208,7 @@ module qdp_part #(
     .queue_words(queue_words),
     .lane_select(lane_select),
     .queue_select(queue_select),
+    .lane_write(lane_write),
     .write_enable(write_enable),
     .write_row(write_row),
     .write_half(write_half),
@@ -249,6 +251,7 @@ module qdp_part #(
     .queue_words(queue_words),
     .lane_select(lane_select),
     .queue_select(queue_select),
+    .lane_write(lane_write),
     .write_enable(write_enable),
     .write_row(write_row),
     .write_half(write_half),
