@@ -1,0 +1,190 @@
+FLOW_HOME ?= /opt/orfs/flow
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+# Threads of one level run; give CORES=4 to each of two runs side by side
+CORES ?= 8
+# Stage whose database the early sign-off and the floorplan check read
+PLACED ?= 3_place
+
+# The platform sets its own list after the design's, so ours goes on the command line.
+# DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+part := build/qdp_part
+part_results := $(part)/results/asap7/qdp_part/base
+part_logs := $(part)/logs/asap7/qdp_part/base
+part_views := $(part)/views
+part_flow := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/qdp_part/config.mk WORK_HOME=$(CURDIR)/$(part) \
+  NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+top := build/qdp_top
+top_results := $(top)/results/asap7/qdp_top/base
+top_flow := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/qdp_top/config.mk WORK_HOME=$(CURDIR)/$(top) \
+  NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+scripts := flow/scripts
+
+.DEFAULT_GOAL := all
+
+# A stage restarts when the content of its inputs changes, not their dates. A stamp is rewritten
+# only when the checksums of its files differ, so a fresh checkout keeps what build/ holds.
+stamps := build/stamps
+stamp = $(stamps)/$(1).sha256
+
+define stamp_rule
+$(stamps)/$(1).sha256: FORCE
+	@mkdir -p $(stamps)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp_rule,part_synth,$(call design_files,designs/qdp_part.json) designs/qdp_part.json flow/qdp_part/config.mk flow/sdc/qdp_part.func.sdc))
+$(eval $(call stamp_rule,part_floorplan_py,flow/floorplan.py))
+$(eval $(call stamp_rule,part_pins,$(scripts)/pins_part.tcl $(scripts)/partition_pins.tcl $(scripts)/scan_swap.tcl $(scripts)/routing_layers.tcl))
+$(eval $(call stamp_rule,part_macros,$(scripts)/macros_part.tcl))
+$(eval $(call stamp_rule,part_pdn,$(scripts)/pdn_part.tcl))
+$(eval $(call stamp_rule,part_place,$(scripts)/padding.tcl $(scripts)/scan_stitch.tcl))
+$(eval $(call stamp_rule,part_views,$(scripts)/write_views.tcl))
+$(eval $(call stamp_rule,top_synth,$(call design_files,designs/qdp_top.json) designs/qdp_top.json flow/qdp_top/config.mk flow/sdc/qdp_top.func.sdc $(scripts)/synth_blackboxes.tcl))
+$(eval $(call stamp_rule,top_floorplan_py,flow/floorplan.py))
+$(eval $(call stamp_rule,top_pins,$(scripts)/pins_top.tcl $(scripts)/partition_pins.tcl $(scripts)/scan_swap.tcl $(scripts)/routing_layers.tcl))
+$(eval $(call stamp_rule,top_macros,$(scripts)/macros_top.tcl))
+$(eval $(call stamp_rule,top_pdn,$(scripts)/pdn_top.tcl $(scripts)/reserve_tracks.tcl))
+$(eval $(call stamp_rule,top_place,$(scripts)/padding.tcl $(scripts)/scan_stitch.tcl))
+
+.PHONY: FORCE all synth-part floorplan-part place-part views-part synth-top floorplan-top place-top \
+  early early-part early-top check-floorplan check-floorplan-part check-floorplan-top \
+  ci-flow ci ci-signoff test-model test-unit model
+
+all: place-part views-part place-top
+
+# Partition synthesis
+synth-part: $(part_results)/1_synth.odb
+
+$(part_results)/1_synth.odb: $(call stamp,part_synth)
+	$(part_flow) do-yosys-canonicalize do-yosys do-1_synth
+
+$(part)/floorplan.mk: $(part_results)/1_synth.odb $(call stamp,part_floorplan_py)
+	python3 flow/floorplan.py part $(part_results)/1_2_yosys.v $@
+
+# Partition floorplan
+# The scan swap recreates every flop, which drops the flops from the constraints held in that
+# session, so the floorplan passes the synthesis constraints on unchanged.
+floorplan-part: $(part_results)/2_floorplan.odb
+
+$(part_results)/2_1_floorplan.odb: $(part_results)/1_synth.odb $(part)/floorplan.mk $(call stamp,part_pins)
+	$(part_flow) do-2_1_floorplan
+	cp $(part_results)/1_synth.sdc $(part_results)/2_1_floorplan.sdc
+
+$(part_results)/2_2_floorplan_macro.odb: $(part_results)/2_1_floorplan.odb $(call stamp,part_macros)
+	$(part_flow) do-2_2_floorplan_macro
+
+$(part_results)/2_3_floorplan_tapcell.odb: $(part_results)/2_2_floorplan_macro.odb
+	$(part_flow) do-2_3_floorplan_tapcell
+
+$(part_results)/2_floorplan.odb: $(part_results)/2_3_floorplan_tapcell.odb $(call stamp,part_pdn)
+	$(part_flow) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# Partition placement
+# Timing is repaired once after detailed placement, and the repaired database is the placement.
+place-part: $(part_results)/3_place.odb
+
+$(part_results)/3_3_place_gp.odb: $(part_results)/2_floorplan.odb $(call stamp,part_place)
+	$(part_flow) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(part_results)/3_place.odb: $(part_results)/3_3_place_gp.odb
+	$(part_flow) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+	cp $(part_results)/3_6_place_repair_timing.odb $@
+
+# Partition views for the top, one corner a session
+views-part: $(part_views)/qdp_part.lef
+
+$(part_views)/qdp_part.lef $(part_views)/qdp_part_slow.lib $(part_views)/qdp_part_fast.lib \
+    $(part_views)/qdp_part_typical.lib &: $(part_results)/3_place.odb $(call stamp,part_views)
+	for corner in slow fast typical; do \
+	  $(part_flow) run RUN_SCRIPT=$(CURDIR)/$(scripts)/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=3_place VIEW_DIR=$(CURDIR)/$(part_views) || exit 1; \
+	done
+
+# Top synthesis, with the partitions as black boxes until their views are linked
+synth-top: $(top_results)/1_2_yosys.v
+
+$(top_results)/1_2_yosys.v: $(call stamp,top_synth)
+	$(top_flow) do-yosys-canonicalize do-yosys
+
+$(top_results)/1_synth.odb: $(top_results)/1_2_yosys.v $(part_views)/qdp_part.lef
+	$(top_flow) do-1_synth
+
+$(top)/floorplan.mk: $(top_results)/1_2_yosys.v $(part)/floorplan.mk $(call stamp,top_floorplan_py)
+	python3 flow/floorplan.py top $(top_results)/1_2_yosys.v $(part)/floorplan.mk $@
+
+# Top floorplan
+floorplan-top: $(top_results)/2_floorplan.odb
+
+$(top_results)/2_1_floorplan.odb: $(top_results)/1_synth.odb $(top)/floorplan.mk $(call stamp,top_pins)
+	$(top_flow) do-2_1_floorplan
+	cp $(top_results)/1_synth.sdc $(top_results)/2_1_floorplan.sdc
+
+$(top_results)/2_2_floorplan_macro.odb: $(top_results)/2_1_floorplan.odb $(call stamp,top_macros)
+	$(top_flow) do-2_2_floorplan_macro
+
+$(top_results)/2_3_floorplan_tapcell.odb: $(top_results)/2_2_floorplan_macro.odb
+	$(top_flow) do-2_3_floorplan_tapcell
+
+$(top_results)/2_floorplan.odb: $(top_results)/2_3_floorplan_tapcell.odb $(call stamp,top_pdn)
+	$(top_flow) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# Top placement
+place-top: $(top_results)/3_place.odb
+
+$(top_results)/3_3_place_gp.odb: $(top_results)/2_floorplan.odb $(call stamp,top_place)
+	$(top_flow) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(top_results)/3_place.odb: $(top_results)/3_3_place_gp.odb
+	$(top_flow) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+	cp $(top_results)/3_6_place_repair_timing.odb $@
+
+# Placement gate of continuous integration: the partition through global placement
+ci-flow: $(part_results)/3_3_place_gp.odb
+	$(part_flow) run RUN_SCRIPT=$(CURDIR)/$(scripts)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
+	  CHECK_SOURCE=3_3_place_gp
+	@if grep -E "STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(part_logs)/ci_checks.log; then \
+	  echo "ci-flow: a constraint matches nothing"; exit 1; fi
+
+# Sign-off before routing
+early: early-part early-top
+
+early-part: $(part_results)/$(PLACED).odb
+	signoff run signoff/qdp_part.toml --early $<
+
+early-top: $(top_results)/1_2_yosys.v
+	signoff run signoff/qdp_top.toml --early $<
+
+# Floorplan and scan targets
+check-floorplan: check-floorplan-part check-floorplan-top
+
+check-floorplan-part: $(part_results)/$(PLACED).odb
+	openroad -python -exit scripts/check_floorplan.py part $< flow/qdp_part/config.mk $(part)/floorplan.mk
+
+check-floorplan-top: $(top_results)/$(PLACED).odb
+	openroad -python -exit scripts/check_floorplan.py top $< flow/qdp_top/config.mk $(top)/floorplan.mk
+
+model:
+	model/murphi/run.sh
+
+test-model:
+	python3 -m pytest -q model/tests
+
+# Function checks of both levels; the partition is tested where it stands, in the top's bench
+ci-signoff:
+	signoff run signoff/qdp_part.toml --only lock,design,bench,mutants -j $(CORES) --out build/signoff/ci_qdp_part
+	signoff run signoff/qdp_top.toml --only lock,design,bench,mutants -j $(CORES) --out build/signoff/ci_qdp_top
+
+test-unit:
+	bash tests/unit/run.sh
+
+ci: test-model test-unit ci-signoff
+	$(MAKE) ci-flow PLACED=3_3_place_gp
+	$(MAKE) early-part check-floorplan-part PLACED=3_3_place_gp
+	$(MAKE) early-top

@@ -1,0 +1,80 @@
+include = "signoff/qdp_part.limits.toml"
+design = "designs/qdp_part.json"
+
+[files]
+synth = "build/qdp_part/results/asap7/qdp_part/base/1_2_yosys.v"
+odb = "build/qdp_part/results/asap7/qdp_part/base/6_final.odb"
+gds = "build/qdp_part/results/asap7/qdp_part/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/qdp_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/qdp_part.shift.sdc"]
+
+# Port budgets, derived from the top's. The sub-core channels arrive through a 30 ps drop from the
+# top ports (410 ps in, 455 ps out there). The link and issue outputs feed the top's first link
+# register stage, and the credits and cfg_default_fine come from top registers, all in the strip
+# below the south edge. rst_n comes from the core reset synchronizer across the strip, and the test
+# ports from the top's test pins, up to 190 ps away.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["desc_valid", "desc_data*", "opnd_valid", "opnd_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.440]
+
+[[timing.port]]
+name = ["desc_ready", "opnd_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.485]
+
+[[timing.port]]
+name = ["link_valid", "link_first", "link_last", "link_header*", "link_data*", "issue_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["link_credit", "link_hdr_credit", "cfg_default_fine"]
+modes = ["func"]
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.645]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after global placement"
