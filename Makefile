@@ -55,7 +55,7 @@ $(eval $(call stamp_rule,top_place,$(scripts)/padding.tcl $(scripts)/scan_stitch
 
 .PHONY: FORCE all synth-part floorplan-part place-part views-part synth-top floorplan-top place-top \
   early early-part early-top check-floorplan check-floorplan-part check-floorplan-top \
-  ci-flow ci ci-signoff test-model test-unit model
+  ci-flow ci ci-signoff test-model test-unit test-assert model
 
 all: place-part views-part place-top
 
@@ -184,7 +184,11 @@ ci-signoff:
 test-unit:
 	bash tests/unit/run.sh
 
-ci: test-model test-unit ci-signoff
+# The top bench with the RTL's assertions enabled, which the sign-off bench build leaves out
+test-assert:
+	bash tests/bench_assert.sh
+
+ci: test-model test-unit test-assert ci-signoff
 	$(MAKE) ci-flow PLACED=3_3_place_gp
 	$(MAKE) early-part check-floorplan-part PLACED=3_3_place_gp
 	$(MAKE) early-top

@@ -63,6 +63,13 @@ module egress_buffer (
       end
     end
 
+    // The slot rule only holds when the four beats of a port row arrive back to back.
+    always_ff @(posedge clk) begin
+      if (rst_n && write_beat[p] != 2'd0) begin
+        assert (beat_valid[p]);
+      end
+    end
+
     assign row_last[p] = last_flag[{2'(p), read_row[p]}];
   end
 
