@@ -14,6 +14,7 @@ module qdp_top_tb;
   localparam int RESET_SETTLE = 10;
   localparam int REG_RESET_SETTLE = 4;
   localparam int MAX_ERRORS = 12;
+  localparam int LATENCY_LIMIT = 18;
 
   localparam int COARSE = 0;
   localparam int FINE = 1;
@@ -127,6 +128,7 @@ module qdp_top_tb;
   bit opnd_taken [SUBCORES];
   bit traffic_go;
   bit traffic_done;
+  int layer_sweep_beat [SUBCORES];
 
   // scoreboard
   int cycle;
@@ -449,6 +451,33 @@ module qdp_top_tb;
     endcase
   endfunction
 
+  // Each of the 17 exponents from 0.5 to 65,535 with every combination of integer lsb, round bit
+  // and nonzero sticky part. The other fraction bits are random.
+  localparam int LAYER_SWEEP_VALUES = 17 * 8;
+
+  function automatic logic [31:0] sweep_layer(input int index);
+    int shift;
+    bit lsb;
+    bit round;
+    bit sticky;
+    logic [22:0] fraction;
+    logic [22:0] sticky_mask;
+    shift = (index / 8) % 17;
+    lsb = index[2];
+    round = index[1];
+    sticky = index[0];
+    fraction = stimulus_bits();
+    sticky_mask = 23'h7F_FFFF >> shift;
+    fraction = fraction & ~sticky_mask;
+    if (sticky)
+      fraction = fraction | (stimulus_bits() & sticky_mask) | (23'd1 << stimulus_random(23 - shift));
+    if (shift >= 1)
+      fraction[23 - shift] = round;
+    if (shift >= 2)
+      fraction[24 - shift] = lsb;
+    return {1'b0, 8'(126 + shift), fraction};
+  endfunction
+
   function automatic logic [31:0] corner_value();
     case (stimulus_random(40))
       0: return 32'h0000_0000;
@@ -528,13 +557,17 @@ module qdp_top_tb;
       @(posedge core_clk);
     for (int b = 0; b < beats; b++) begin
       for (int lane = 0; lane < 8; lane++) begin
-        if (b >= layer_beat)
+        if (b >= layer_beat && layer_sweep_beat[sub] >= 0)
+          beat[32*lane +: 32] = sweep_layer((layer_sweep_beat[sub] + lane) % LAYER_SWEEP_VALUES);
+        else if (b >= layer_beat)
           beat[32*lane +: 32] = random_layer();
         else if (corners)
           beat[32*lane +: 32] = corner_value();
         else
           beat[32*lane +: 32] = random_float();
       end
+      if (b >= layer_beat && layer_sweep_beat[sub] >= 0)
+        layer_sweep_beat[sub] = layer_sweep_beat[sub] + 1;
       beat_ring[sub][beat_tail[sub] % BEAT_DEPTH] = beat;
       beat_tail[sub] = beat_tail[sub] + 1;
     end
@@ -933,6 +966,11 @@ module qdp_top_tb;
     // ready within eight cycles of the reset release
     if (release_age == 1)
       ready_seen = 8'd0;
+    // Each partition registers the same synchronized reset, so all eight ready outputs rise together.
+    if (armed && release_age >= 1 && release_age <= 8 && ready_seen == 8'd0 && {opnd_ready, desc_ready} != 8'd0
+        && {opnd_ready, desc_ready} != 8'hFF)
+      fail($sformatf("ready outputs rise in different cycles after the core reset (opnd %b, desc %b)", opnd_ready,
+                     desc_ready));
     if (release_age >= 1 && release_age <= 8)
       ready_seen = ready_seen | {opnd_ready, desc_ready};
     if (armed && release_age == 8 && ready_seen !== 8'hFF)
@@ -1201,6 +1239,14 @@ module qdp_top_tb;
     return $itor(start_log[sub][count - 1] - start_log[sub][skip]) / $itor(count - 1 - skip);
   endfunction
 
+  function automatic int stated_cycles(input int kind, input bit array);
+    case (kind)
+      COARSE: return array ? 16 : 12;
+      FINE: return array ? 20 : 16;
+      default: return array ? 28 : 24;
+    endcase
+  endfunction
+
   // all four sub-cores start in one cycle and are never starved
   task automatic measure_rate(input int kind, input bit array, input int count, output real worst);
     real interval;
@@ -1224,6 +1270,9 @@ module qdp_top_tb;
       if (interval > worst)
         worst = interval;
     end
+    if (worst > $itor(stated_cycles(kind, array)))
+      fail($sformatf("%s takes %0.2f cycles per message, stated %0d", kind_name(kind, array), worst,
+                     stated_cycles(kind, array)));
   endtask
 
   // tests
@@ -1241,6 +1290,8 @@ module qdp_top_tb;
     queue_message(sub, make_desc(kind, array, helper), 1'b0);
     drain(400, "latency");
     $display("latency sub-core %0d %s helpers %08h: %0d cycles", sub, kind_name(kind, array), helper, last_latency);
+    if (last_latency > LATENCY_LIMIT)
+      fail($sformatf("latency of %0d cycles with no other traffic, limit %0d", last_latency, LATENCY_LIMIT));
     if (last_latency > worst)
       worst = last_latency;
   endtask
@@ -1631,6 +1682,15 @@ module qdp_top_tb;
       end
     end
     drain(20000, "corner values");
+
+    // every layer rounding case in every lane
+    for (int sub = 0; sub < SUBCORES; sub++) begin
+      layer_sweep_beat[sub] = 0;
+      for (int i = 0; i < LAYER_SWEEP_VALUES / 4; i++)
+        queue_message(sub, make_desc(COARSE, 1'b1, 32'd0), 1'b0);
+      layer_sweep_beat[sub] = -1;
+    end
+    drain(20000, "layer rounding sweep");
   endtask
 
   // clocks
@@ -1677,6 +1737,7 @@ module qdp_top_tb;
       desc_gap_percent[sub] = 0;
       opnd_gap_percent[sub] = 0;
       opnd_hold[sub] = 1'b0;
+      layer_sweep_beat[sub] = -1;
       seen_count[sub] = 0;
       claimed_count[sub] = 0;
       released_count[sub] = 0;
