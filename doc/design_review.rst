@@ -6,7 +6,8 @@ The architecture plan was reviewed before design work by reviewers who had no pa
 worked concrete cases through the plan and reported only faults they could show. Each finding
 below changed the plan as stated, and R1 to R13 keep their numbers in the other documents. D1 to
 D3 are the changes found while designing. Testbench runs are named by their ``+test`` argument.
-Entries marked "to be run" belong to flow runs that have not happened yet.
+Entries marked "to be run" belong to flow runs that have not happened yet (clock tree,
+routing and sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -45,13 +46,14 @@ Entries marked "to be run" belong to flow runs that have not happened yet.
      - minor
      - Crossbar sized from ``SUBTRACTORS``, which is set between 2 and 4 by size. The estimate is
        corrected rather than the design padded.
-     - First synthesis record in ``runs/`` (to be run)
+     - First synthesis record in ``runs/`` (run 1: 2, 3 and 4 subtractors counted, 4 kept)
    * - R5
      - The kit's Verilog SRAM views have other ports and OR each write into the old word, which
        corrupts a reused staging row.
      - minor
      - Own SRAM models with the LEF pins. No row is read in its write cycle.
-     - SRAM model assertion in every bench run, bench on both netlists at sign-off (to be run)
+     - SRAM model assertion in every run of ``tests/bench_assert.sh`` (CI, assertions enabled),
+       bench on both netlists at sign-off (to be run)
    * - R6
      - A core reset alone clears the register acknowledge while the request is high. The access
        is replayed and every later acknowledge answers the previous request.
@@ -98,7 +100,9 @@ Entries marked "to be run" belong to flow runs that have not happened yet.
        utilization instead of 54%.
      - serious
      - About 93 x 111 um, top about 478 x 159 um, recomputed from the first synthesis.
-     - Utilization script (to be run), first synthesis record (to be run)
+     - Floorplan check in CI (``scripts/check_floorplan.py``: outline, aspect and planned
+       utilization of the placed databases), first synthesis record (run 1). Utilization after
+       the tree and routing is to be run
    * - R13
      - Over the egress SRAMs only M6 runs east to west, and about 300 wires must cross each SRAM
        row against about 265 usable tracks.
@@ -124,4 +128,5 @@ Entries marked "to be run" belong to flow runs that have not happened yet.
      - minor
      - FIFO removed. ``link_tx`` never pauses inside a port row and the link pipeline has one
        fixed depth.
-     - Bench assertion that ``link_valid`` stays high inside a row, Murphi egress model
+     - Assertion in ``egress_buffer`` that the beats of a port row arrive back to back (every run
+       of ``tests/bench_assert.sh`` in CI), Murphi egress model

@@ -202,8 +202,8 @@ Partition link
 
 The link carries beats from ``link_tx`` to ``link_rx`` with no ready signal. A message is 4R
 beats, ``link_first`` set on beat 0 together with the header, ``link_last`` on beat 4R-1. The
-four beats of a port row are always sent in consecutive cycles, and the testbench asserts that
-``link_valid`` stays high inside a row. Between rows the link may idle.
+four beats of a port row are always sent in consecutive cycles, and an assertion in the top's
+egress buffer checks that ``link_valid`` stays high inside a row. Between rows the link may idle.
 
 ``link_tx`` holds 16 row credits and 4 header credits after reset. It takes a row credit at the
 first beat of each port row and a header credit at the first beat of each message, and it
@@ -281,8 +281,15 @@ return to 16 and 4, and the sampler credit count returns to ``SMP_CREDITS``. DER
 HDR_TAG return to their reset values, so a write acknowledged before or during the reset is lost.
 The receiver in the sampler shares ``core_rst_n``. Its buffer empties in the same reset and it
 returns no credit for a beat received before the reset (review finding R9). The ready outputs
-rise within 8 ``core_clk`` cycles after ``core_rst_n`` rises. A sub-core that raises valid in the
-first cycle after the reset holds it until ready, and that transfer is handled normally.
+of all four sub-cores rise together, in the same cycle, within 8 ``core_clk`` cycles after
+``core_rst_n`` rises. A sub-core that raises valid in the first cycle after the reset holds it
+until ready, and that transfer is handled normally.
+
+The reset is synchronized at the top and registered once more in each partition, so it reaches
+the partitions one cycle after the top's own logic. ``core_rst_n`` must therefore stay low for
+at least 3 ``core_clk`` cycles, or a link beat sent in the partition's last cycle before reset
+could reach a top that has already left it. Transfers taken in the two or three cycles between
+``core_rst_n`` falling and the synchronized reset reaching the logic are lost with the rest.
 
 The core-side handshake flops of the register port are reset by ``reg_rst_n`` synchronized into
 ``core_clk``, never by ``core_rst_n`` (review finding R6). So a core reset cannot replay a

@@ -23,18 +23,19 @@ asynchronous request/acknowledge port. The block runs at 1.1 GHz (909 ps) on ASA
 Levels and units
 ================
 
-=========  ============  ========================================  ================  ============  ============================================
-Level      Module        Instances                                 Cells (estimate)  Cell ceiling  Macros
-=========  ============  ========================================  ================  ============  ============================================
-Partition  ``qdp_part``  ``u_part0`` to ``u_part3``, west to east  25,000            50,000        4 x ``fakeregfile_128x64``
-Top        ``qdp_top``   1                                         15,000 own        30,000        16 x ``fakeregfile_64x64``, 4 x ``qdp_part``
-=========  ============  ========================================  ================  ============  ============================================
+=========  ============  ========================================  ==================  ============  ============================================
+Level      Module        Instances                                 Cells (synthesis)   Cell ceiling  Macros
+=========  ============  ========================================  ==================  ============  ============================================
+Partition  ``qdp_part``  ``u_part0`` to ``u_part3``, west to east  32,926              50,000        4 x ``fakeregfile_128x64``
+Top        ``qdp_top``   1                                         24,105 own          30,000        16 x ``fakeregfile_64x64``, 4 x ``qdp_part``
+=========  ============  ========================================  ==================  ============  ============================================
 
-The cell counts are estimates from the cell areas of the architecture plan. They will be replaced
-by the figures of the first synthesis run recorded in ``runs/``, and the partition parameter
-``SUBTRACTORS`` (default 4, legal 2 to 6) is then set between 2 and 4 so that the partition comes
-nearest 25,000 cells. If it is still off, the estimate is corrected. The design is not padded or
-cut to meet it. The rates in this document assume ``SUBTRACTORS`` = 4.
+The plan estimated 25,000 cells a partition and 15,000 at the top. The first synthesis (run 1 in
+``runs/``) gave 26,036, 29,787 and 33,175 partition cells for 2, 3 and 4 subtractors. Two would
+come nearest the estimate, but with 2 or 3 subtractors coarse takes 16 cycles and fine 24 or 32,
+which misses the specification's goals of 12 and 16. So ``SUBTRACTORS`` stays at 4 (legal 2 to 6)
+and the estimates are corrected to the synthesized counts above. The design is not padded or
+cut to meet an estimate. The rates in this document assume ``SUBTRACTORS`` = 4.
 
 Data flows north to south in a partition. Each unit below is one module file.
 
@@ -424,28 +425,28 @@ for that message. With no other traffic it is at most 18 cycles. The worst case 
 message whose only live quads are 6 and 7, because its only records come from the last beat and
 that beat carries two derivative groups.
 
-Latency budget of a fine message with quads 6 and 7 live:
+The budget splits at the partition's south pins. The partition takes 10 cycles from the last
+operand beat to the first link beat of the port row that needs it, and the top takes 8 more.
 
-=============================================================================  ======  =============
-Step                                                                           Cycles  Ends in cycle
-=============================================================================  ======  =============
-Last operand beat into the ingress register                                    1       1
-Layer conversion and helper zeroing into B, lanes written, first group issued  1       2
-Second derivative group issued                                                 1       3
-Three subtractor stages, result register arbitrated                            3       6
-Crossbar into the SRAM write register, staging row written                     1       7
-``link_tx`` reads the first staging row of the port row                        1       8
-Read data into the link register                                               1       9
-Link beats 0 to 3 on the partition pins                                        4       13
-Beat 3 through both ``link_rx`` stages and written into the egress             2       15
-``port_tx`` reads the complete egress row                                      1       16
-Row turned back into the port register                                         1       17
-``smp_valid``                                                                  1       18
-=============================================================================  ======  =============
+==============================================================================  ======
+Step                                                                            Cycles
+==============================================================================  ======
+Ingress register, beat register and derivative issue                            2
+Three subtractor stages and the derivative queue                                3
+Crossbar into the SRAM write register and staging write                         2
+Port-row completion check (registered twice), staging read, link register       3
+Link beats 1 to 3 after the first beat                                          3
+Two ``link_rx`` stages                                                          2
+Egress row readable the cycle after its fourth beat, SRAM read                  2
+Port output register (``smp_valid``)                                            1
+Total                                                                           18
+==============================================================================  ======
 
-A coarse message with the same live quads has one group and takes 17 cycles. Two rules of the
-design hold this budget. First, the result register is part of the derivative queue, and a
-separate queue stage would add a cycle (19). Second, ``link_tx`` sends a port row as soon as its
+The testbench measures 18 cycles for a fine message with quads 6 and 7 live and for a full
+coarse warp on sub-cores 0 and 3, and 11 to 17 cycles for the other kinds.
+
+Two rules of the design hold this budget. First, the result register is part of the derivative
+queue, and a separate queue stage would add a cycle (19). Second, ``link_tx`` sends a port row as soon as its
 rows are complete. If it waited for the whole message, a full fine message would take 21 cycles
 or more, because its sixteen cycles of bank writes start long before the last beat and end well
 after it. Latency under contention (other messages ahead at the port, or held credits) is not
@@ -486,8 +487,8 @@ them with the tests that cover them.
        flow control.
    * - No four-beat FIFO in ``link_rx``
      - ``link_tx`` never pauses inside a port row and the link pipeline has the same fixed depth
-       for all partitions, so each beat arrives in its slot. The testbench asserts that
-       ``link_valid`` stays high inside a port row.
+       for all partitions, so each beat arrives in its slot. An assertion in ``egress_buffer``
+       checks that the beats of a port row arrive back to back.
 
 Floorplan
 =========
@@ -499,7 +500,13 @@ run, and until that run is recorded in ``runs/`` no figure here is a measurement
 Partition
 ---------
 
-Partition outline (estimate):
+The outline is derived by ``flow/floorplan.py`` from the synthesized netlist: the standard-cell
+area plus 15% for tree, repair and hold buffers, plus the four SRAMs, at 54% utilization and
+1:1.2. For the current RTL (32,926 cells) that gives a die of 103.68 x 124.20 um with a 1.08 um
+core margin (planned utilization 53.7%). The table below is the plan's first estimate, which the
+first synthesis replaced. Its derivation is kept because the same steps are used.
+
+Partition outline (plan estimate):
 
 =============================  ======================  ==========
 Item                           Basis                   Area (um2)
@@ -542,7 +549,11 @@ each opening about 78 M6 and 104 M4 tracks. Four rows of 28 um and three channel
 127 um tall. ``port_tx`` stands against the east edge, where the 1,024 data pins spread over the
 whole edge on M4 and M6.
 
-Top outline (estimate):
+For the current partition the generator places the partitions at x = 2.16, 116.21, 230.26 and
+344.30 um (10.37 um channels), the egress columns from x = 464.4 um, and gives a die of
+526.18 x 172.26 um (3.05:1). It grew from the plan's figure below with the partition.
+
+Top outline (plan estimate):
 
 =========  =======================================================================  ===
 Direction  Basis                                                                    um
