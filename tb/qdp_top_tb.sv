@@ -15,6 +15,8 @@ module qdp_top_tb;
   localparam int REG_RESET_SETTLE = 4;
   localparam int MAX_ERRORS = 12;
   localparam int LATENCY_LIMIT = 18;
+  localparam int HEADER_ONLY_RUN = 136;
+  localparam int ARRAY_STREAM = 100;
 
   localparam int COARSE = 0;
   localparam int FINE = 1;
@@ -451,26 +453,31 @@ module qdp_top_tb;
     endcase
   endfunction
 
-  // Each of the 17 exponents from 0.5 to 65,535 with every combination of integer lsb, round bit
-  // and nonzero sticky part. The other fraction bits are random.
-  localparam int LAYER_SWEEP_VALUES = 17 * 8;
+  // Each of the 17 exponents from 0.5 to 65,535 with every combination of integer lsb and round
+  // bit, and four sticky parts: none, the lowest fraction bit alone, the bit below the round bit
+  // alone, and random. A tie broken only by a lone sticky bit at either end is the hardest case.
+  localparam int LAYER_SWEEP_VALUES = 17 * 16;
 
   function automatic logic [31:0] sweep_layer(input int index);
     int shift;
     bit lsb;
     bit round;
-    bit sticky;
+    logic [1:0] sticky;
     logic [22:0] fraction;
     logic [22:0] sticky_mask;
-    shift = (index / 8) % 17;
-    lsb = index[2];
-    round = index[1];
-    sticky = index[0];
+    shift = (index / 16) % 17;
+    lsb = index[3];
+    round = index[2];
+    sticky = index[1:0];
     fraction = stimulus_bits();
     sticky_mask = 23'h7F_FFFF >> shift;
     fraction = fraction & ~sticky_mask;
-    if (sticky)
-      fraction = fraction | (stimulus_bits() & sticky_mask) | (23'd1 << stimulus_random(23 - shift));
+    case (sticky)
+      2'd1: fraction = fraction | 23'd1;
+      2'd2: fraction = fraction | (23'd1 << (22 - shift));
+      2'd3: fraction = fraction | (stimulus_bits() & sticky_mask) | (23'd1 << stimulus_random(23 - shift));
+      default: ;
+    endcase
     if (shift >= 1)
       fraction[23 - shift] = round;
     if (shift >= 2)
@@ -1337,10 +1344,12 @@ module qdp_top_tb;
   task automatic test_random();
     real worst;
 
-    // one rate per kind
+    // One rate per kind. The layer beats of an array message carry no derivative groups and share
+    // the banks with the groups still queued, so coarse and fine with array run much longer
+    // streams to meet every overlap.
     for (int kind = 0; kind < 3; kind++) begin
       for (int array = 0; array < 2; array++) begin
-        measure_rate(kind, array == 1, 12, worst);
+        measure_rate(kind, array == 1, (array == 1 && kind != EXPLICIT) ? ARRAY_STREAM : 12, worst);
         $display("FIGURE kind_%s_cycles %0.2f", kind_name(kind, array == 1), worst);
       end
     end
@@ -1373,6 +1382,8 @@ module qdp_top_tb;
   endtask
 
   task automatic test_backpressure();
+    int header_only_before;
+
     // a held sub-core blocks the younger messages of the others
     traffic_go = 1'b0;
     set_gaps(0, 0);
@@ -1415,6 +1426,22 @@ module qdp_top_tb;
       end
     join
     drain(20000, "random holds");
+
+    // Every header-only message reserves one staging row and one message slot. More of them than
+    // the ring has rows, then the longest messages, stall a sub-core for good if a row is kept.
+    set_gaps(0, 0);
+    header_only_before = header_only_count;
+    for (int i = 0; i < HEADER_ONLY_RUN; i++)
+      for (int sub = 0; sub < SUBCORES; sub++)
+        queue_message(sub, make_desc(stimulus_random(4), stimulus_random(2) == 1, 32'hFFFF_FFFF), 1'b0);
+    drain(20000, "header-only run");
+    if (header_only_count - header_only_before != HEADER_ONLY_RUN * SUBCORES)
+      fail($sformatf("%0d header-only messages delivered, expected %0d", header_only_count - header_only_before,
+                     HEADER_ONLY_RUN * SUBCORES));
+    for (int i = 0; i < 6; i++)
+      for (int sub = 0; sub < SUBCORES; sub++)
+        queue_message(sub, make_desc(EXPLICIT, 1'b1, 32'd0), 1'b0);
+    drain(4000, "explicit with array after the header-only run");
   endtask
 
   task automatic test_registers();
