@@ -36,7 +36,7 @@ typical-only SRAM views, so they are estimates.
 | channels between partitions | at most 12 um | 10.37 um | run 4 |
 | SLVT share | at most 35% of cells | 11.9% partition, 2% top (placed, before tree and repair) | runs 3, 4 |
 | RTL line / branch coverage | at least 90% | 100% / 99.4% | `signoff run --only coverage` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 18 (top), 26 / 18 (partition) | `signoff run --only mutants` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | top 26 / 18 (bench of `908f916`), partition 29 / 18 (bench of `0a92fa5`) | `signoff run --only mutants` |
 | hold at FF, insertion delay (600 ps), skew (100 ps), IR drop (3%), DRC, LVS, rule report | as specified | not run | |
 
 ## What is closed and what is open
@@ -53,10 +53,12 @@ Open:
 - Clock tree, routing, GDS, the hand-off views and a full `signoff run` have not been run, so
   nothing is signed off, and hold, insertion delay, skew, IR drop, DRC, LVS and the rule report
   have no figures yet.
-- Six mutants of the partition draw and four of the top draw survive. Some of them can be shown
-  to change nothing at the ports (scheduler terms whose words always share a row, the
-  configuration stages that a reset flushes before any descriptor is decoded); the others still
-  need better tests.
+- One mutant of the partition draw and two of its control draw survive, and four and two of
+  the top's. Most are argued to change nothing at the ports: scheduler terms whose two words
+  always share a bank row, configuration stages that the reset flushes before any descriptor is
+  decoded, and link_tx flops reloaded from reset signals within the 3-cycle minimum reset. One
+  (a scheduler row-match term in the top draw) only moves cycles in mixed traffic, for which the
+  specification states no figure. The top draw was last run before the final bench changes.
 - In functional mode the test ports carry a multicycle of ten core cycles in the SDC, with a
   written reason but no proof or bench assertion yet. Holding `scan_en` and `test_mode` by case
   analysis in sign-off's functional mode is the intended replacement.
