@@ -53,8 +53,9 @@ Open:
 - Clock tree, routing, GDS, the hand-off views and a full `signoff run` have not been run, so
   nothing is signed off, and hold, insertion delay, skew, IR drop, DRC, LVS and the rule report
   have no figures yet.
-- One mutant of the partition draw and two of its control draw survive, and four and two of
-  the top's. Most are argued to change nothing at the ports: scheduler terms whose two words
+- One mutant of the partition draw and two of its control draw survive. The top's last run left
+  four and two; the bench changes since then catch two of the four (checked against the mutated
+  netlist, the draw not yet rerun). Most are argued to change nothing at the ports: scheduler terms whose two words
   always share a bank row, configuration stages that the reset flushes before any descriptor is
   decoded, and link_tx flops reloaded from reset signals within the 3-cycle minimum reset. One
   (a scheduler row-match term in the top draw) only moves cycles in mixed traffic, for which the
