@@ -67,3 +67,14 @@ has reached yet. The placement pictures in ``pictures/`` are made by
      - not run
      - 59,606 (with partitions)
      - :doc:`r03_top_placement`
+   * - 5
+     - 0a92fa5
+     - partition
+     - clock tree (repair stopped), trial global route
+     - -254.8 (tree, before repair)
+     - -8,982
+     - -50.5 at FF
+     - 22
+     - not run
+     - not kept
+     - :doc:`r04_partition_cts_trial`

@@ -1,0 +1,26 @@
+# Cell padding
+source [file join [file dirname [info script]] padding.tcl]
+
+# Clock wire estimate
+# Clock nets above the leaf buffers route on M5 and M6, which have under half the resistance of
+# the platform's clock wire estimate.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins off the tree
+# The tree builder would give the staging SRAMs a macro tree of their own, clocked well ahead of
+# the registers. Their clock pins leave core_clk here and join the nearest register leaf once
+# the tree is built.
+set ::sram_clock_pins {}
+set ::register_clock_pins {}
+foreach iterm [[[ord::get_db_block] findNet core_clk] getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    lappend ::sram_clock_pins $iterm
+  } elseif {![string match ICG* [$master getName]]} {
+    lappend ::register_clock_pins $iterm
+  }
+}
+foreach iterm $::sram_clock_pins {
+  $iterm disconnect
+}
+puts "Took [llength $::sram_clock_pins] SRAM clock pins off core_clk"
