@@ -52,7 +52,9 @@ placement of both levels at full size, with placed WNS within the -45 ps target.
 Open:
 - Clock tree, routing, GDS, the hand-off views and a full `signoff run` have not been run, so
   nothing is signed off, and hold, insertion delay, skew, IR drop, DRC, LVS and the rule report
-  have no figures yet.
+  have no figures yet. A first clock tree trial of the partition
+  ([run 5](runs/r04_partition_cts_trial.rst)) clocked the clock gates 100 to 170 ps ahead of
+  the registers and left 22 global-route overflows under the SRAM row.
 - One mutant of the partition draw and two of its control draw survive. The top's last run left
   four and two; the bench changes since then catch two of the four (checked against the mutated
   netlist, the draw not yet rerun). Most are argued to change nothing at the ports: scheduler terms whose two words
