@@ -40,18 +40,16 @@ $(stamps)/$(1).sha256: FORCE
 endef
 
 $(eval $(call stamp_rule,part_synth,$(call design_files,designs/qdp_part.json) designs/qdp_part.json flow/qdp_part/config.mk flow/sdc/qdp_part.func.sdc))
-$(eval $(call stamp_rule,part_floorplan_py,flow/floorplan.py))
+$(eval $(call stamp_rule,floorplan_py,flow/floorplan.py))
 $(eval $(call stamp_rule,part_pins,$(scripts)/pins_part.tcl $(scripts)/partition_pins.tcl $(scripts)/scan_swap.tcl $(scripts)/routing_layers.tcl))
 $(eval $(call stamp_rule,part_macros,$(scripts)/macros_part.tcl))
 $(eval $(call stamp_rule,part_pdn,$(scripts)/pdn_part.tcl))
-$(eval $(call stamp_rule,part_place,$(scripts)/padding.tcl $(scripts)/scan_stitch.tcl))
+$(eval $(call stamp_rule,place,$(scripts)/padding.tcl $(scripts)/scan_stitch.tcl))
 $(eval $(call stamp_rule,part_views,$(scripts)/write_views.tcl))
 $(eval $(call stamp_rule,top_synth,$(call design_files,designs/qdp_top.json) designs/qdp_top.json flow/qdp_top/config.mk flow/sdc/qdp_top.func.sdc $(scripts)/synth_blackboxes.tcl))
-$(eval $(call stamp_rule,top_floorplan_py,flow/floorplan.py))
 $(eval $(call stamp_rule,top_pins,$(scripts)/pins_top.tcl $(scripts)/partition_pins.tcl $(scripts)/scan_swap.tcl $(scripts)/routing_layers.tcl))
 $(eval $(call stamp_rule,top_macros,$(scripts)/macros_top.tcl))
 $(eval $(call stamp_rule,top_pdn,$(scripts)/pdn_top.tcl $(scripts)/reserve_tracks.tcl))
-$(eval $(call stamp_rule,top_place,$(scripts)/padding.tcl $(scripts)/scan_stitch.tcl))
 
 .PHONY: FORCE all synth-part floorplan-part place-part views-part synth-top floorplan-top place-top \
   early early-part early-top check-floorplan check-floorplan-part check-floorplan-top \
@@ -65,7 +63,7 @@ synth-part: $(part_results)/1_synth.odb
 $(part_results)/1_synth.odb: $(call stamp,part_synth)
 	$(part_flow) do-yosys-canonicalize do-yosys do-1_synth
 
-$(part)/floorplan.mk: $(part_results)/1_synth.odb $(call stamp,part_floorplan_py)
+$(part)/floorplan.mk: $(part_results)/1_synth.odb $(call stamp,floorplan_py)
 	python3 flow/floorplan.py part $(part_results)/1_2_yosys.v $@
 
 # Partition floorplan
@@ -90,7 +88,7 @@ $(part_results)/2_floorplan.odb: $(part_results)/2_3_floorplan_tapcell.odb $(cal
 # Timing is repaired once after detailed placement, and the repaired database is the placement.
 place-part: $(part_results)/3_place.odb
 
-$(part_results)/3_3_place_gp.odb: $(part_results)/2_floorplan.odb $(call stamp,part_place)
+$(part_results)/3_3_place_gp.odb: $(part_results)/2_floorplan.odb $(call stamp,place)
 	$(part_flow) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(part_results)/3_place.odb: $(part_results)/3_3_place_gp.odb
@@ -116,7 +114,7 @@ $(top_results)/1_2_yosys.v: $(call stamp,top_synth)
 $(top_results)/1_synth.odb: $(top_results)/1_2_yosys.v $(part_views)/qdp_part.lef
 	$(top_flow) do-1_synth
 
-$(top)/floorplan.mk: $(top_results)/1_2_yosys.v $(part)/floorplan.mk $(call stamp,top_floorplan_py)
+$(top)/floorplan.mk: $(top_results)/1_2_yosys.v $(part)/floorplan.mk $(call stamp,floorplan_py)
 	python3 flow/floorplan.py top $(top_results)/1_2_yosys.v $(part)/floorplan.mk $@
 
 # Top floorplan
@@ -138,7 +136,7 @@ $(top_results)/2_floorplan.odb: $(top_results)/2_3_floorplan_tapcell.odb $(call 
 # Top placement
 place-top: $(top_results)/3_place.odb
 
-$(top_results)/3_3_place_gp.odb: $(top_results)/2_floorplan.odb $(call stamp,top_place)
+$(top_results)/3_3_place_gp.odb: $(top_results)/2_floorplan.odb $(call stamp,place)
 	$(top_flow) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(top_results)/3_place.odb: $(top_results)/3_3_place_gp.odb
