@@ -20,7 +20,6 @@ PARTITION_ASPECT = 1.2
 # Partition
 CORE_MARGIN = 1.08
 PIN_CHANNEL = 6.0
-LINK_BITS = 256 + 64 + 3 + 1
 
 # Top
 EDGE_GAP = 2.16
@@ -123,10 +122,9 @@ def partition(args):
     die_width = core_width + 2 * CORE_MARGIN
     die_height = core_height + 2 * CORE_MARGIN
 
-    # link_tx strip below the SRAMs: the link register and its rotation muxes at placement density
-    link_area = LINK_BITS * (sizes["SDFHx1_ASAP7_75t_L"][0] * ROW_HEIGHT + 3 * MEAN_LOGIC_CELL)
-    strip = snap_up(link_area / UTILIZATION / core_width, 2 * ROW_HEIGHT)
-    sram_y = CORE_MARGIN + strip
+    # The SRAM row stands on the core's south edge. A strip of cells under it overflowed in global
+    # routing, since its nets can leave only between the macros.
+    sram_y = CORE_MARGIN
 
     # Two pairs, each an MY and an R0 SRAM with their pins facing one channel
     pair_width = 2 * sram_width + PIN_CHANNEL
@@ -151,7 +149,7 @@ def partition(args):
         f"cells {cells}, standard cell area with scan flops {standard:.0f} um2, SRAMs {macro_area:.0f} um2",
         f"core {fmt(core_width)} x {fmt(core_height)} um ({core_width * core_height:.0f} um2, 1:{core_height / core_width:.2f}), die {fmt(die_width)} x {fmt(die_height)} um",
         f"planned utilization {(standard * (1 + BUFFER_GROWTH) + macro_area) / (core_width * core_height):.3f}, place density {density:.2f}",
-        f"link strip {fmt(strip)} um, SRAM row at y {fmt(sram_y)}, SRAM x {settings['STAGING_SRAM_X']}",
+        f"SRAM row at y {fmt(sram_y)}, SRAM x {settings['STAGING_SRAM_X']}",
     ]
     write_settings(args.output, settings, lines)
 

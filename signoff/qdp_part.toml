@@ -8,7 +8,7 @@ gds = "build/qdp_part/results/asap7/qdp_part/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/qdp_part.func.sdc"]
+sdc = ["flow/sdc/qdp_part.func.sdc", "flow/sdc/qdp_part.func_held.sdc"]
 
 [[mode]]
 name = "shift"

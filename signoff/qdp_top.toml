@@ -8,7 +8,7 @@ gds = "build/qdp_top/results/asap7/qdp_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/qdp_top.func.sdc"]
+sdc = ["flow/sdc/qdp_top.func.sdc", "flow/sdc/qdp_top.func_held.sdc"]
 
 [[mode]]
 name = "shift"

@@ -9,7 +9,7 @@ partition_views := $(project_root)/build/qdp_part/views
 
 # Synthesis
 export VERILOG_FILES = $(addprefix $(project_root)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(project_root)/designs/qdp_top.json))
-export SDC_FILE = $(project_root)/flow/sdc/qdp_top.func.sdc
+export SDC_FILE = $(project_root)/flow/sdc/qdp_top.flow.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = qdp_part
 export SYNTH_CANONICALIZE_TCL = $(flow_scripts)/synth_blackboxes.tcl

@@ -55,17 +55,11 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # Test ports
 # The top gives its test ports 410 ps in and 455 ps out in this mode. They stand on the west half
-# of its south edge, up to 190 ps of repeated wire away from a partition.
+# of its south edge, up to 190 ps of repeated wire away from a partition. The flow times them at
+# the core period, so that the scan enable tree is built for it and shift paths get hold repair;
+# sign-off's functional mode holds scan_en and test_mode at 0 (qdp_part.func_held.sdc).
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core -max 600 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
 set_output_delay {*}$core -max 645 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
-
-# scan_en and test_mode are held in functional operation, and scan_in and scan_out carry data only
-# in shift, whose clock runs at 10 ns. Their paths get ten core cycles, with the hold check left
-# on the launch edge.
-set_multicycle_path -setup 10 -from $test_inputs
-set_multicycle_path -hold 9 -from $test_inputs
-set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
-set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]

@@ -41,6 +41,9 @@ set_output_delay {*}$core -max 455 $sampler_outputs
 set_output_delay {*}$core -min 0 $sampler_outputs
 
 # core_clk: test ports, with the budgets of the other core interfaces (chain 39 is on reg_clk)
+# The flow times them at the core period, so that the scan enable tree is built for it and shift
+# paths get hold repair; sign-off's functional mode holds scan_en and test_mode at 0
+# (qdp_top.func_held.sdc).
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 39} {incr chain} {
@@ -82,17 +85,3 @@ set_false_path -hold -from $command -to [get_clocks core_clk]
 set read_hold [get_cells {*read_hold[*}]
 set_max_delay 909 -ignore_clock_latency -from $read_hold -to [get_clocks reg_clk]
 set_false_path -hold -from $read_hold -to [get_clocks reg_clk]
-
-# Test ports
-# scan_en and test_mode are held in functional operation, and scan_in and scan_out carry data only
-# in shift, whose clocks run at 10 ns. Their paths get ten cycles, with the hold check left on the
-# launch edge.
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_multicycle_path -setup 10 -from $test_inputs
-set_multicycle_path -hold 9 -from $test_inputs
-set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
-set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
-# scan_en and test_mode are launched on core_clk and also reach the register clock domain (scan
-# enables, clock gate test enables and the reset bypass), where they are bounded like the crossings.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks reg_clk]
