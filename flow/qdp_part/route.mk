@@ -1,9 +1,13 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # Clock tree
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The tree is built on core_clk alone: the gated nets below the clock gate clones are left without
+# buffers, so that the gates are clocked with the registers.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -clk_nets core_clk
 export PRE_CTS_TCL = $(flow_scripts)/cts_part.tcl
 export POST_CTS_TCL = $(flow_scripts)/cts_repair_part.tcl
+export CLOCK_GATE_SINKS = 24
+export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_L
 # Port budgets count from the mean register arrival, so timing is repaired only once the
 # constraints have been read again with the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -6,17 +6,20 @@ source [file join [file dirname [info script]] padding.tcl]
 # the platform's clock wire estimate.
 set_wire_rc -clock -layer M5
 
+# Clock gates split by location
+source [file join [file dirname [info script]] clock_gates.tcl]
+
 # SRAM clock pins off the tree
-# The tree builder would give the staging SRAMs a macro tree of their own, clocked well ahead of
-# the registers. Their clock pins leave core_clk here and join the nearest register leaf once
-# the tree is built.
+# The tree builder would give the staging SRAMs a macro tree of their own, clocked apart from the
+# registers. Their clock pins leave core_clk here and get leaf buffers of their own once the tree
+# is built.
 set ::sram_clock_pins {}
 set ::register_clock_pins {}
 foreach iterm [[[ord::get_db_block] findNet core_clk] getITerms] {
   set master [[$iterm getInst] getMaster]
   if {[$master isBlock]} {
     lappend ::sram_clock_pins $iterm
-  } elseif {![string match ICG* [$master getName]]} {
+  } elseif {[$iterm isInputSignal] && ![string match ICG* [$master getName]]} {
     lappend ::register_clock_pins $iterm
   }
 }

@@ -331,28 +331,24 @@ module bank_scheduler #(
     end
   end
 
+  // The queue entries load by enable rather than by clock gate, because queue_push settles late
+  // in the cycle and a clock gate is clocked ahead of its registers by its own delay.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic                           entry_clk;
     logic [SEQ_WIDTH-1:0]           entry_seq;
     logic [SUBTRACTORS-1:0][31:0]   entry_data;
     logic [SUBTRACTORS-1:0][3:0]    entry_bank;
     logic [SUBTRACTORS-1:0]         entry_half;
     logic [SUBTRACTORS-1:0][6:0]    entry_row;
 
-    qdp_clock_gate u_entry_gate (
-      .clk(clk),
-      .enable(queue_push[e]),
-      .scan_en(scan_en),
-      .gated_clk(entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry_seq <= result_tag[SEQ_WIDTH-1:0];
-      for (int s = 0; s < SUBTRACTORS; s++) begin
-        entry_data[s] <= result_difference[s];
-        entry_row[s] <= result_tag[SEQ_WIDTH + 11*s +: 7];
-        entry_half[s] <= result_tag[SEQ_WIDTH + 11*s + 7];
-        entry_bank[s] <= 4'b0001 << result_tag[SEQ_WIDTH + 11*s + 8 +: 2];
+    always_ff @(posedge clk) begin
+      if (queue_push[e]) begin
+        entry_seq <= result_tag[SEQ_WIDTH-1:0];
+        for (int s = 0; s < SUBTRACTORS; s++) begin
+          entry_data[s] <= result_difference[s];
+          entry_row[s] <= result_tag[SEQ_WIDTH + 11*s +: 7];
+          entry_half[s] <= result_tag[SEQ_WIDTH + 11*s + 7];
+          entry_bank[s] <= 4'b0001 << result_tag[SEQ_WIDTH + 11*s + 8 +: 2];
+        end
       end
     end
 

@@ -1,14 +1,13 @@
 // Derivative subtractors. SUBTRACTORS lanes of fp32_sub take one issue group a cycle, and the
 // group's valid and tag travel beside them in a three-stage shift register. Every stage moves
-// when advance is high. The subtractor registers run on a gated clock that only ticks while a
-// valid group enters or is still inside, and each tag stage is gated by the valid it takes in.
+// when advance is high. The subtractor registers load only while a valid group enters or is still
+// inside, and each tag stage loads only with the valid it takes in.
 module deriv_unit #(
   parameter int SUBTRACTORS = 4,
   parameter int TAG_WIDTH = 16
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
-  input  logic                        scan_en,
   input  logic                        advance,
   input  logic                        issue_valid,
   input  logic [SUBTRACTORS*32-1:0]   issue_minuend,
@@ -32,57 +31,35 @@ module deriv_unit #(
 
   assign result_valid = stage_valid[2];
 
-  // clock gates
+  // stage enables
+  // The stages take enables rather than clock gates. The enables depend on advance, which settles
+  // late in the cycle, and a clock gate is clocked ahead of its registers by its own delay.
   logic [2:0] tag_load;
-  logic [2:0] tag_clk;
   logic       data_load;
-  logic       data_clk;
 
   assign tag_load = {3{advance}} & {stage_valid[1:0], issue_valid};
   assign data_load = advance & (issue_valid | stage_valid[0] | stage_valid[1]);
-
-  for (genvar k = 0; k < 3; k++) begin : tag_gates
-    qdp_clock_gate gate (
-      .clk      (clk),
-      .enable   (tag_load[k]),
-      .scan_en  (scan_en),
-      .gated_clk(tag_clk[k])
-    );
-  end
-
-  qdp_clock_gate data_gate (
-    .clk      (clk),
-    .enable   (data_load),
-    .scan_en  (scan_en),
-    .gated_clk(data_clk)
-  );
 
   // tag pipeline
   logic [TAG_WIDTH-1:0] stage1_tag;
   logic [TAG_WIDTH-1:0] stage2_tag;
   logic [TAG_WIDTH-1:0] stage3_tag;
 
-  always_ff @(posedge tag_clk[0]) begin
-    stage1_tag <= issue_tag;
-  end
-
-  always_ff @(posedge tag_clk[1]) begin
-    stage2_tag <= stage1_tag;
-  end
-
-  always_ff @(posedge tag_clk[2]) begin
-    stage3_tag <= stage2_tag;
+  always_ff @(posedge clk) begin
+    if (tag_load[0]) stage1_tag <= issue_tag;
+    if (tag_load[1]) stage2_tag <= stage1_tag;
+    if (tag_load[2]) stage3_tag <= stage2_tag;
   end
 
   assign result_tag = stage3_tag;
 
-  // Subtractor stages share one gated clock, because fp32_sub moves all three stages together.
+  // Subtractor stages share one enable, because fp32_sub moves all three stages together.
   // A bubble stage then takes whatever the stage before held, which is harmless as it stays
   // invalid.
   for (genvar lane = 0; lane < SUBTRACTORS; lane++) begin : lanes
     fp32_sub subtractor (
-      .clk       (data_clk),
-      .enable    (1'b1),
+      .clk       (clk),
+      .enable    (data_load),
       .minuend   (issue_minuend[32 * lane +: 32]),
       .subtrahend(issue_subtrahend[32 * lane +: 32]),
       .difference(result_difference[32 * lane +: 32])

@@ -222,7 +222,6 @@ module qdp_part #(
   ) u_deriv (
     .clk(core_clk),
     .rst_n(part_rst_n),
-    .scan_en(scan_en),
     .advance(advance),
     .issue_valid(deriv_issue_valid),
     .issue_minuend(issue_minuend),
