@@ -4,8 +4,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # The tree is built on core_clk alone: the gated nets below the clock gate clones are left without
 # buffers, so that the gates are clocked with the registers.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -clk_nets core_clk
-export PRE_CTS_TCL = $(flow_scripts)/cts_part.tcl
-export POST_CTS_TCL = $(flow_scripts)/cts_repair_part.tcl
+export PRE_CTS_TCL = $(flow_scripts)/clock_tree.tcl
+export POST_CTS_TCL = $(flow_scripts)/clock_tree_repair.tcl
 export CLOCK_GATE_SINKS = 24
 export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_L
 # Port budgets count from the mean register arrival, so timing is repaired only once the

@@ -9,14 +9,19 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 
+# Constraints with the built tree
 # write_timing_model counts a port's driving cell into every arc, so the drivers of the SDC are
 # left out here.
 rename ::set_driving_cell ""
 proc ::set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
+# Parasitics of the routed wires
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
   $views/$::env(DESIGN_NAME)_$corner.lib
 

@@ -10,16 +10,16 @@ set_wire_rc -clock -layer M5
 source [file join [file dirname [info script]] clock_gates.tcl]
 
 # SRAM clock pins off the tree
-# The tree builder would give the staging SRAMs a macro tree of their own, clocked apart from the
+# The tree builder would give the SRAMs a macro tree of their own, clocked apart from the
 # registers. Their clock pins leave core_clk here and get leaf buffers of their own once the tree
-# is built.
+# is built. Hardened partitions stay on the macro tree, which allows for their insertion delay.
 set ::sram_clock_pins {}
 set ::register_clock_pins {}
 foreach iterm [[[ord::get_db_block] findNet core_clk] getITerms] {
   set master [[$iterm getInst] getMaster]
-  if {[$master isBlock]} {
+  if {[string match fakeregfile* [$master getName]]} {
     lappend ::sram_clock_pins $iterm
-  } elseif {[$iterm isInputSignal] && ![string match ICG* [$master getName]]} {
+  } elseif {[$iterm isInputSignal] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
     lappend ::register_clock_pins $iterm
   }
 }

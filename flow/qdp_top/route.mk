@@ -1,0 +1,21 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Clock tree
+# The tree is built on the two port clocks alone: the gated nets below the clock gate clones are
+# left without buffers, so that the gates are clocked with the registers. The trunk gets its own
+# rule before global routing, so the tree builder's is left off.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -clk_nets "core_clk reg_clk" -apply_ndr none
+export PRE_CTS_TCL = $(flow_scripts)/clock_tree.tcl
+export POST_CTS_TCL = $(flow_scripts)/clock_tree_repair.tcl
+export CLOCK_GATE_SINKS = 24
+export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_L
+# Port budgets count from the mean register arrival, so timing is repaired only once the
+# constraints have been read again with the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCKED_SDC_FILE = $(SDC_FILE)
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(flow_scripts)/clock_trunk.tcl
+
+# GDS
+export ADDITIONAL_GDS = $(partition_views)/qdp_part.gds

@@ -1,0 +1,26 @@
+# Cell padding
+source [file join [file dirname [info script]] padding.tcl]
+
+# Clock trunk rule
+# The deck allows no double-width wire on M6, so the trunk takes 0.16 um with 0.072 um spacing
+# there. M7 taps keep the minimum width, the only one that fits between reserved tracks.
+create_ndr -name clock_trunk -width {M6:0.16} -spacing {M6:0.072}
+set trunks 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set master [[$iterm getInst] getMaster]
+      if {![string match BUF* [$master getName]] && ![string match CLKBUF* [$master getName]]} {
+        set leaf 1
+        break
+      }
+    }
+  }
+  if {!$leaf} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunks
+  }
+}
+puts "Clock trunk rule on $trunks nets"
