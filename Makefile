@@ -190,3 +190,38 @@ ci: test-model test-unit test-assert ci-signoff
 	$(MAKE) ci-flow PLACED=3_3_place_gp
 	$(MAKE) early-part check-floorplan-part PLACED=3_3_place_gp
 	$(MAKE) early-top
+
+# Gate-level checks of the netlist written from a level's database: a scan shift through every
+# chain with the chain rules, and control outputs known after reset from unknown flops. SCAN_DB
+# replaces the level's database for one target, and the top also reads the partition's.
+SCAN_PART_DB ?= $(part_results)/6_final.odb
+SCAN_TOP_DB ?= $(top_results)/6_final.odb
+
+.PHONY: scan-shift scan-shift-part scan-shift-top reset-x reset-x-part reset-x-top \
+  test-scan-shift test-reset-x
+
+scan-shift-part reset-x-part: SCAN_DB ?= $(SCAN_PART_DB)
+scan-shift-top reset-x-top: SCAN_DB ?= $(SCAN_TOP_DB)
+
+scan-shift: scan-shift-part scan-shift-top
+
+scan-shift-part:
+	python3 scripts/scan_shift.py part $(SCAN_DB)
+
+scan-shift-top:
+	python3 scripts/scan_shift.py top $(SCAN_DB) --part-database $(SCAN_PART_DB)
+
+reset-x: reset-x-part reset-x-top
+
+reset-x-part:
+	python3 scripts/reset_x.py part $(SCAN_DB)
+
+reset-x-top:
+	python3 scripts/reset_x.py top $(SCAN_DB) --part-database $(SCAN_PART_DB)
+
+# Bad netlists from tests/cases that the two checks must reject
+test-scan-shift:
+	bash tests/gate_cases.sh scan-shift $(SCAN_PART_DB) $(SCAN_TOP_DB)
+
+test-reset-x:
+	bash tests/gate_cases.sh reset-x $(SCAN_PART_DB) $(SCAN_TOP_DB)
