@@ -203,7 +203,9 @@ A staging row is 256 bits across four 64-bit banks. Position p goes to bank (p /
 and to half p mod 2 (half 0 is bits 31 to 0 of the bank word). The rotation rot is 2 when S is a
 multiple of 8 (fine, coarse with array, explicit) and the record of the row, b / (S / 8), is odd.
 Otherwise rot is 0. ``link_tx`` undoes the rotation when it reads the row, so the link always
-carries position order.
+carries position order. Records of 20 and 28 words are never rotated. An odd one starts in the
+second half of a row it shares with the record before, and turning it by two banks would put its
+first four words on the last four of that record.
 
 The rotation matters because a record of 16 or 24 words fills whole rows. Without it, both
 quads of an operand beat would put their lanes in the same two banks on different rows. For
@@ -480,7 +482,8 @@ them with the tests that cover them.
        crossbar of 8 + 3 x ``SUBTRACTORS`` sources instead of 8 + ``SUBTRACTORS``
      - With a single result register the schedule check found coarse at 13 to 16
        cycles, because the u and v derivative groups must meet in the banks to fill them.
-       Three groups give 12.
+       No coarse record order reaches 12 that way (14 at best at the design's depth, 16 with
+       the order used). Three groups give 12.
    * - Header credits, a four-entry header FIFO per partition at the top and the
        ``link_hdr_credit`` partition port
      - Headers cannot ride in the 1,024-bit egress rows, so they need their own storage and

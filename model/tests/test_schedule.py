@@ -1,6 +1,8 @@
+import itertools
 import random
 import subprocess
 import sys
+from collections import Counter
 from pathlib import Path
 
 import pytest
@@ -48,6 +50,63 @@ def test_two_group_queue_misses_coarse():
     assert [Schedule(depth, 4, 2).run([layout] * 24).interval(6, 18) for depth in DEPTHS] == [14] * 4
 
 
+def coarse_orders():
+    """Every coarse record order, taking the two words of a bank pair as one choice.
+
+    A bank writes both halves of its row together, so swapping the words of a pair changes no
+    write.
+    """
+    names = {"u": message.lanes("u"), "v": message.lanes("v"), "du": ["dudx", "dudy"], "dv": ["dvdx", "dvdy"]}
+    pairs = list(itertools.combinations_with_replacement(names, 2))
+
+    def extend(chosen, left):
+        if len(chosen) == 6:
+            used = {kind: iter(words) for kind, words in names.items()}
+            yield [next(used[kind]) for pair in chosen for kind in pair]
+            return
+        for pair in pairs:
+            need = Counter(pair)
+            if all(left[kind] >= count for kind, count in need.items()):
+                yield from extend(chosen + [pair], left - need)
+
+    yield from extend([], Counter({"u": 4, "v": 4, "du": 2, "dv": 2}))
+
+
+def fits_one_write(layout, names):
+    """The words of two neighbouring quads fit the four banks in one cycle."""
+    rows = {}
+    halves = set()
+    for record in (0, 1):
+        for offset, name in enumerate(layout.order):
+            if name in names:
+                row, bank, half = layout.position(record, offset)
+                rows.setdefault(bank, set()).add(row)
+                halves.add((bank, half))
+    return all(len(used) == 1 for used in rows.values()) and len(halves) == 2 * len(names)
+
+
+# With one queued group the crossbar has 8 + SUBTRACTORS sources. Twelve cycles leave no cycle
+# short of eight words. B holds one beat at a time, so four beats of the eight must write their
+# lanes in one cycle, and all beats of a register share one layout. The 32 derivative words then
+# fill the other eight cycles four at a time, so each group must be written whole. Orders that
+# cannot meet both are counted out before the schedule is run.
+def test_one_queued_group_misses_coarse_for_every_order(monkeypatch):
+    derivatives = {"u": {"dudx", "dudy"}, "v": {"dvdx", "dvdy"}}
+    chosen = tuple(message.RECORD_ORDERS[(COARSE, False)])
+    rates = {}
+    for order in coarse_orders():
+        monkeypatch.setitem(message.RECORD_ORDERS, (COARSE, False), order)
+        layout = full_layout(COARSE, False)
+        lanes = [fits_one_write(layout, set(message.lanes(register))) for register in "uv"]
+        groups = [fits_one_write(layout, names) for names in derivatives.values()]
+        if any(lanes) and all(groups):
+            rates[tuple(order)] = Schedule(2, 4, 1).run([layout] * 8).check().interval(2, 6)
+
+    assert chosen in rates
+    assert len(rates) == 684
+    assert min(rates.values()) == 14
+
+
 def test_fine_array_with_u_lanes_together_misses_the_rate(monkeypatch):
     together = (message.lanes("u") + ["dudx_top", "dudx_bot", "dudy_left", "dudy_right"] + message.lanes("L")
                 + message.lanes("v") + ["dvdx_top", "dvdx_bot", "dvdy_left", "dvdy_right"])
@@ -75,6 +134,35 @@ def test_layout_matches_link_words(kind, array):
             rotation = 2 if layout.record_words % 8 == 0 and (beat // (layout.record_words // 8)) % 2 else 0
             assert beat == word // 8
             assert 2 * ((bank - rotation) % 4) + half == word % 8
+
+
+@pytest.mark.parametrize("kind, array", list(RATES))
+def test_records_never_share_a_place(kind, array):
+    layout = full_layout(kind, array)
+    places = [layout.position(record, offset) for record in range(8) for offset in range(layout.record_words)]
+    assert len(set(places)) == len(places)
+
+
+@pytest.mark.parametrize("kind, array", [(FINE, True), (EXPLICIT, True)])
+def test_half_row_records_keep_their_offset(kind, array):
+    layout = full_layout(kind, array)
+    for record in range(8):
+        assert layout.position(record, 0) == (record * layout.record_words // 8, 2 * (record % 2), 0)
+
+
+def rotate_every_odd_record(self, record, offset):
+    beat, place = divmod(record * self.record_words + offset, 8)
+    return beat, (place // 2 + 2 * (record % 2)) % 4, place % 2
+
+
+# An odd 20- or 28-word record starts in the second half of a row it shares with the record
+# before, so turning it by two banks lands its first words on that record's last ones.
+@pytest.mark.parametrize("kind, array", [(FINE, True), (EXPLICIT, True)])
+def test_rotating_half_row_records_overwrites_words(monkeypatch, kind, array):
+    monkeypatch.setattr(Layout, "position", rotate_every_odd_record)
+    layout = full_layout(kind, array)
+    places = [layout.position(record, offset) for record in range(8) for offset in range(layout.record_words)]
+    assert len(set(places)) < len(places)
 
 
 @pytest.mark.parametrize("kind, array", list(RATES))
