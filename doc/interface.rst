@@ -127,9 +127,10 @@ this order, four beats each.
      - as above, then the layer
      - +4
 
-Operand beats belong to descriptors in acceptance order. A descriptor with every lane a helper
-still takes all its operand beats, and their values are dropped. The descriptor and operand
-channels are independent, and a beat may be accepted before its descriptor.
+Operand beats belong to descriptors in acceptance order, counted afresh after each core reset
+(section Resets). A descriptor with every lane a helper still takes all its operand beats, and
+their values are dropped. The descriptor and operand channels are independent, and a beat may be
+accepted before its descriptor.
 
 Headers
 =======
@@ -278,18 +279,40 @@ ignored.
 A core reset alone (``core_rst_n`` low) clears both levels of the core domain. Every message not
 yet fully sent is dropped, ``issue_order`` and the egress buffer empty, the link credit counts
 return to 16 and 4, and the sampler credit count returns to ``SMP_CREDITS``. DERIV_CTRL and
-HDR_TAG return to their reset values, so a write acknowledged before or during the reset is lost.
+HDR_TAG return to their reset values, so a write whose ``reg_ack`` rises before ``core_rst_n``
+rises again is lost, and a write whose ``reg_ack`` rises later is kept.
 The receiver in the sampler shares ``core_rst_n``. Its buffer empties in the same reset and it
 returns no credit for a beat received before the reset (review finding R9). The ready outputs
 of all four sub-cores rise together, in the same cycle, within 8 ``core_clk`` cycles after
 ``core_rst_n`` rises. A sub-core that raises valid in the first cycle after the reset holds it
 until ready, and that transfer is handled normally.
 
-The reset is synchronized at the top and registered once more in each partition, so it reaches
-the partitions one cycle after the top's own logic. ``core_rst_n`` must therefore stay low for
-at least 3 ``core_clk`` cycles, or a link beat sent in the partition's last cycle before reset
-could reach a top that has already left it. Transfers taken in the two or three cycles between
-``core_rst_n`` falling and the synchronized reset reaching the logic are lost with the rest.
+The senders in the sub-cores share ``core_rst_n`` as well. A warp that is partly sent when the
+reset starts is abandoned. The sender drops its valid and every descriptor and operand beat it
+has not yet handed over, including a beat it was holding against a low ready. The first operand
+beat after the reset belongs to the first descriptor accepted after the reset. A sender that
+resumed the warp instead would have its remaining beats taken as the first beats of its next
+warp. For example, if the descriptor and three of the eight beats of a coarse warp were taken
+before the reset, beats 4 to 8 would become beats 1 to 5 of the next warp.
+
+``core_rst_n`` must stay low for at least 25 ns (five ``reg_clk`` periods, 28 ``core_clk``
+cycles). Two things set this minimum:
+
+* The reset is synchronized at the top and registered once more in each partition, so it
+  reaches the partitions one cycle after the top's own logic. Below 3 ``core_clk`` cycles a link
+  beat sent in the partition's last cycle before reset could reach a top that has already left
+  it.
+* A register access made by the core side in the last cycle before the synchronized reset
+  reaches the registers is at most 2 ``core_clk`` cycles after ``core_rst_n`` falls. Its
+  acknowledge then passes two synchronizer flops and the ``reg_ack`` register, at most 3
+  ``reg_clk`` periods, and reaches the port within 3.0 ns of its ``reg_clk`` edge (the 2.0 ns
+  budget). That is 1.8 + 15.0 + 3.0 = 19.8 ns, or about 20.4 ns with the clock insertion delay,
+  so four ``reg_clk`` periods would not be enough. With five, ``reg_ack`` of every access made
+  before the reset rises while ``core_rst_n`` is still low, which the rule for writes above
+  needs.
+
+Transfers taken in the two or three cycles between ``core_rst_n`` falling and the synchronized
+reset reaching the logic are lost with the rest.
 
 The core-side handshake flops of the register port are reset by ``reg_rst_n`` synchronized into
 ``core_clk``, never by ``core_rst_n`` (review finding R6). So a core reset cannot replay a
@@ -306,9 +329,10 @@ phase of the handshake at the port when the reset starts.
        its access is made then.
    * - ``reg_req`` high, ``reg_ack`` low
      - The request is acknowledged exactly once. If the core side made the access before the
-       reset, a write is lost and a read returns the old value. Otherwise the access is made after
-       the reset ends, so a write stays and a read returns the reset value. Which one happens is
-       free.
+       reset, ``reg_ack`` rises while ``core_rst_n`` is still low, a write is lost and a read
+       returns the old value. Otherwise the access is made after the reset ends and ``reg_ack``
+       rises after ``core_rst_n``, so a write stays and a read returns the reset value. Which one
+       happens depends on how far the request had crossed.
    * - ``reg_req`` high, ``reg_ack`` high
      - The handshake completes normally. A write is lost.
    * - ``reg_req`` low, ``reg_ack`` high

@@ -11,7 +11,7 @@ def main():
         description="Expected sampler port beats for a stimulus file, one beat a line: "
         "first last header[95:0] data[1023:0], in hex.",
     )
-    parser.add_argument("stimulus", help="stimulus file (write, desc and opnd lines)")
+    parser.add_argument("stimulus", help="stimulus file (write, desc, opnd and reset lines)")
     parser.add_argument("-o", "--output", help="expected beats file (default standard output)")
     arguments = parser.parse_args()
 

@@ -11,15 +11,22 @@ class StimulusError(ValueError):
 
 
 def parse(lines):
-    """Read write, desc and opnd lines into issues with their register values.
+    """Read write, desc, opnd and reset lines into issues with their register values.
 
     write CYCLE REGISTER VALUE   reg_ack of a register write rises in CYCLE
     desc CYCLE SUBCORE HEX       descriptor handshake of a sub-core in CYCLE
     opnd SUBCORE HEX             next operand beat of that sub-core
+    reset CYCLE                  core_rst_n rises in CYCLE
+
+    The issues start after the last core reset. A message accepted before it may have left whole
+    or been dropped, so it is not predicted. Descriptors and beats listed before the reset line
+    are dropped, among them the rest of a partly sent warp, and a write acknowledged in or before
+    the reset cycle is lost.
     """
     writes = []
     descriptors = {k: [] for k in range(SUBCORES)}
     operands = {k: [] for k in range(SUBCORES)}
+    reset_cycle = None
 
     for number, line in enumerate(lines, 1):
         fields = line.split("#", 1)[0].split()
@@ -37,10 +44,25 @@ def parse(lines):
                 descriptors[subcore].append((cycle, int(fields[3], 16)))
             elif fields[0] == "opnd" and len(fields) == 3:
                 operands[int(fields[1])].append(int(fields[2], 16))
+            elif fields[0] == "reset" and len(fields) == 2:
+                cycle = int(fields[1])
+                if reset_cycle is not None and cycle <= reset_cycle:
+                    raise StimulusError(f"line {number}: reset in cycle {cycle} is not after the one before")
+                reset_cycle = cycle
+                descriptors = {k: [] for k in range(SUBCORES)}
+                operands = {k: [] for k in range(SUBCORES)}
             else:
                 raise StimulusError(f"line {number}: cannot read {line.strip()!r}")
         except (KeyError, ValueError) as error:
             raise StimulusError(f"line {number}: {error}") from error
+
+    if reset_cycle is not None:
+        writes = [write for write in writes if write[0] > reset_cycle]
+        for subcore in range(SUBCORES):
+            for cycle, _ in descriptors[subcore]:
+                if cycle <= reset_cycle:
+                    raise StimulusError(f"sub-core {subcore}: descriptor in cycle {cycle} listed after the "
+                                        f"reset ending in cycle {reset_cycle}")
 
     # A descriptor takes the register values acknowledged before its handshake cycle.
     writes.sort(key=lambda write: write[0])

@@ -76,6 +76,28 @@ def test_register_writes_apply_after_their_cycle():
     assert [(i.port_beats()[0].header >> 32) & 3 for i in issues] == [COARSE, COARSE, FINE]
 
 
+def test_reset_drops_a_partly_sent_warp():
+    cut = issue(5, 0, seed=1)
+    after = issue(45, 0, FINE, seed=2)
+    lines = format_issue(cut)[:1 + 3] + ["reset 40"] + format_issue(after)
+    issues = parse(lines)
+    assert [(i.cycle, i.beats) for i in issues] == [(45, after.beats)]
+    assert port_stream(issues) == port_stream([after])
+
+
+def test_write_acknowledged_before_the_reset_ends_is_lost():
+    lines = [
+        "write 10 HDR_TAG 1111",
+        "write 40 DERIV_CTRL 1",
+        "reset 40",
+        "write 41 HDR_TAG 2222",
+        "desc 50 0 " + f"{Descriptor(0, DEFAULT).encode():016x}",
+    ]
+    lines += ["opnd 0 0"] * 8
+    issues = parse(lines)
+    assert [(i.hdr_tag, i.default_fine) for i in issues] == [(0x2222, False)]
+
+
 @pytest.mark.parametrize("lines", [
     ["desc 0 0 0"],
     ["desc 0 0 0"] + ["opnd 0 0"] * 9,
@@ -84,6 +106,9 @@ def test_register_writes_apply_after_their_cycle():
     ["desc 0 0 xyz"],
     ["beat 0 0"],
     ["write 0 STATUS 1"],
+    ["reset 40", "desc 40 0 0"] + ["opnd 0 0"] * 8,
+    ["reset 40", "reset 30"],
+    ["desc 50 0 0", "reset 40"] + ["opnd 0 0"] * 8,
 ])
 def test_bad_stimulus(lines):
     with pytest.raises(StimulusError):
