@@ -17,8 +17,9 @@ sdc = ["flow/sdc/qdp_part.shift.sdc"]
 # Port budgets, derived from the top's. The sub-core channels arrive through a 30 ps drop from the
 # top ports (410 ps in, 455 ps out there). The link and issue outputs feed the top's first link
 # register stage, and the credits and cfg_default_fine come from top registers, all in the strip
-# below the south edge. rst_n comes from the core reset synchronizer across the strip, and the test
-# ports from the top's test pins, up to 190 ps away.
+# below the south edge. rst_n comes from the core reset synchronizer across the strip, and the scan
+# data ports from the top's test pins, up to 190 ps away. scan_en and test_mode are held at 0 by
+# case analysis in the functional mode.
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
@@ -56,7 +57,7 @@ modes = ["func"]
 input_ns = [0.0, 0.350]
 
 [[timing.port]]
-name = ["scan_en", "test_mode", "scan_in*"]
+name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.600]
 

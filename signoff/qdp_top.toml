@@ -14,10 +14,11 @@ sdc = ["flow/sdc/qdp_top.func.sdc", "flow/sdc/qdp_top.func_held.sdc"]
 name = "shift"
 sdc = ["flow/sdc/qdp_top.shift.sdc"]
 
-# Test ports in the functional mode take the budgets of the other interfaces of their clock:
+# Scan data ports in the functional mode take the budgets of the other interfaces of their clock:
 # the core_clk ports' 410 ps in and 455 ps out, and the register port's 2.0 ns on chain 39.
+# scan_en and test_mode are held at 0 by case analysis in that mode.
 [[timing.port]]
-name = ["scan_en", "test_mode", "scan_in*"]
+name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.410]
 

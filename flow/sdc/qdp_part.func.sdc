@@ -54,12 +54,13 @@ set_input_delay {*}$core -max 350 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # Test ports
-# The top gives its test ports 410 ps in and 455 ps out in this mode. They stand on the west half
-# of its south edge, up to 190 ps of repeated wire away from a partition. The flow times them at
-# the core period, so that the scan enable tree is built for it and shift paths get hold repair;
-# sign-off's functional mode holds scan_en and test_mode at 0 (qdp_part.func_held.sdc).
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -max 600 $test_inputs
-set_input_delay {*}$core -min 0 $test_inputs
+# scan_in and scan_out take the top's test port budgets of 410 ps in and 455 ps out, with up to
+# 190 ps of repeated wire from the west half of its south edge. scan_en and test_mode are static
+# in functional operation and held at 0 by sign-off's functional mode (qdp_part.func_held.sdc).
+# The flow times them from the clock edge, so that their trees are built for one core period and
+# shift paths get hold repair.
+set_input_delay {*}$core -max 600 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core 0 [get_ports {scan_en test_mode}]
 set_output_delay {*}$core -max 645 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

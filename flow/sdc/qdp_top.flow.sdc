@@ -1,6 +1,8 @@
 # Constraints of the flow: the functional mode with the test ports free, so that the scan enable
 # tree is built for the core period and shift paths get hold repair. Times in ps.
-source [file join [file dirname [info script]] qdp_top.func.sdc]
+# The flow copies this file into its results, so the functional constraints are found by the
+# folder that the Makefile passes in QDP_SDC_DIR.
+source [file join $::env(QDP_SDC_DIR) qdp_top.func.sdc]
 
 # scan_en and test_mode are launched on core_clk and also reach the register clock domain (scan
 # enables, clock gate test enables and the reset bypass), where they are bounded like the crossings.

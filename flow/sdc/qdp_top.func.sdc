@@ -41,18 +41,18 @@ set_output_delay {*}$core -max 455 $sampler_outputs
 set_output_delay {*}$core -min 0 $sampler_outputs
 
 # core_clk: test ports, with the budgets of the other core interfaces (chain 39 is on reg_clk)
-# The flow times them at the core period, so that the scan enable tree is built for it and shift
-# paths get hold repair; sign-off's functional mode holds scan_en and test_mode at 0
-# (qdp_top.func_held.sdc).
+# scan_en and test_mode are static in functional operation and held at 0 by sign-off's functional
+# mode (qdp_top.func_held.sdc). The flow times them from the clock edge, so that their trees are
+# built for one core period and shift paths get hold repair.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 39} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set core_test_inputs [get_ports [concat scan_en test_mode $core_scan_in]]
-set_input_delay {*}$core -max 410 $core_test_inputs
-set_input_delay {*}$core -min 0 $core_test_inputs
+set_input_delay {*}$core -max 410 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_input_delay {*}$core 0 [get_ports {scan_en test_mode}]
 set_output_delay {*}$core -max 455 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 
