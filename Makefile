@@ -225,3 +225,85 @@ test-scan-shift:
 
 test-reset-x:
 	bash tests/gate_cases.sh reset-x $(SCAN_PART_DB) $(SCAN_TOP_DB)
+
+# Own sign-off checks: figures, rule report and flat timing
+# They read the routed databases unless PART_ODB or TOP_ODB names another one, and write only
+# under build/work_checks.
+PART_ODB ?= $(part_results)/6_final.odb
+TOP_ODB ?= $(top_results)/6_final.odb
+checks := build/work_checks
+check_python := openroad -threads 2 -python -exit
+check_tcl := openroad -threads 2 -exit
+
+.PHONY: figures figures-part figures-top rules rules-part rules-top flat-netlists flat-spef flat-timing test-checks
+
+figures: figures-part figures-top
+
+figures-part:
+	$(check_python) scripts/figures.py part $(PART_ODB) flow/qdp_part/config.mk $(checks)/figures_part.json
+
+figures-top:
+	$(check_python) scripts/figures.py top $(TOP_ODB) flow/qdp_top/config.mk $(checks)/figures_top.json
+
+rules: rules-part rules-top
+
+rules-part:
+	$(check_python) scripts/rule_report.py $(PART_ODB) --padding $(scripts)/padding.tcl \
+	  --clocks core_clk --clock-layers M5-M6 --json $(checks)/rules_part.json
+
+rules-top:
+	$(check_python) scripts/rule_report.py $(TOP_ODB) --padding $(scripts)/padding.tcl \
+	  --clocks core_clk reg_clk --clock-layers M6-M7 --reserve $(scripts)/reserve_tracks.tcl \
+	  --json $(checks)/rules_top.json
+
+# Flat timing: netlists and SPEF of both levels, then one STA session a corner.
+# FLAT_SPEF=0 times without parasitics, an estimate that never passes.
+FLAT_SPEF ?= 1
+FLAT_CORNERS ?= ss ff
+flat := $(checks)/flat
+flat_part := $(flat)/part_$(basename $(notdir $(PART_ODB)))
+flat_top := $(flat)/top_$(basename $(notdir $(TOP_ODB)))
+flat_spefs := $(if $(filter 1,$(FLAT_SPEF)),$(flat_part)/qdp_part.spef $(flat_top)/qdp_top.spef)
+kit_lib := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+flat_macro_libs := $(kit_lib)/fakeregfile_128x64.lib $(kit_lib)/fakeregfile_64x64.lib
+
+$(flat)/libraries.txt: flow/qdp_part/config.mk
+	@mkdir -p $(@D)
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/qdp_part/config.mk WORK_HOME=$(CURDIR)/$(flat)/orfs \
+	  print-WC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES > $@.new
+	grep -q '^WC_NLDM_LIB_FILES: .*_SS_' $@.new && grep -q '^BC_NLDM_LIB_FILES: .*_FF_' $@.new
+	mv $@.new $@
+
+# The databases are never prerequisites here, so that no flow stage is started from these targets.
+flat-netlists:
+	@mkdir -p $(flat_part) $(flat_top)
+	CHECK_DATABASE=$(PART_ODB) CHECK_NETLIST=$(flat_part)/qdp_part.v $(check_tcl) scripts/write_netlist.tcl
+	CHECK_DATABASE=$(TOP_ODB) CHECK_NETLIST=$(flat_top)/qdp_top.v $(check_tcl) scripts/write_netlist.tcl
+
+flat-spef:
+	@mkdir -p $(flat_part) $(flat_top)
+	@for pair in $(PART_ODB):$(flat_part)/qdp_part.spef $(TOP_ODB):$(flat_top)/qdp_top.spef; do \
+	  database=$${pair%%:*}; spef=$${pair#*:}; \
+	  test -f $$database || { echo "flat-spef: $$database is missing"; exit 1; }; \
+	  if [ $$spef -nt $$database ]; then echo "$$spef is newer than $$database"; continue; fi; \
+	  CHECK_DATABASE=$$database CHECK_SPEF=$$spef CHECK_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	    $(check_tcl) scripts/write_spef.tcl || exit 1; \
+	done
+
+flat-timing: flat-netlists $(if $(flat_spefs),flat-spef) $(flat)/libraries.txt
+	@status=0; for corner in $(FLAT_CORNERS); do \
+	  if [ $$corner = ss ]; then kind=WC; else kind=BC; fi; \
+	  libs="$$(sed -n "s/^$${kind}_NLDM_LIB_FILES: //p" $(flat)/libraries.txt) $(flat_macro_libs)"; \
+	  log=$(flat_top)/flat_$$corner.log; \
+	  echo "flat timing at $$corner, log $$log"; \
+	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_PARTITION=qdp_part \
+	  FLAT_TOP_NETLIST=$(flat_top)/qdp_top.v FLAT_PART_NETLIST=$(flat_part)/qdp_part.v \
+	  FLAT_TOP_SPEF=$(filter %qdp_top.spef,$(flat_spefs)) FLAT_PART_SPEF=$(filter %qdp_part.spef,$(flat_spefs)) \
+	  FLAT_SDC="flow/sdc/qdp_top.func.sdc flow/sdc/qdp_top.func_held.sdc" FLAT_JSON=$(flat_top)/flat_$$corner.json \
+	  sta -threads 2 -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|NOTE|Error|partition copies|flat_timing:|ss |ff |  insertion|  skew|[0-9]+ failed|flat timing)' $$log; \
+	done; exit $$status
+
+# Negative tests of the own checks, on bad inputs made under build/work_checks/cases
+test-checks:
+	bash tests/checks/run.sh
