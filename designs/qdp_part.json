@@ -55,6 +55,8 @@
       "+test=backpressure",
       "+test=registers",
       "+test=core_reset_phases",
+      "+test=core_reset_phases +core_reset_ns=25",
+      "+test=reset_mid_warp",
       "+test=resets",
       "+test=fp_corners"
     ]

@@ -12,6 +12,8 @@ module qdp_top_tb;
   localparam int HIST_DEPTH = 256;
   localparam int LOG_DEPTH = 128;
   localparam int RESET_SETTLE = 10;
+  localparam int CORE_RESET_CYCLES = 40;
+  localparam int ACK_WINDOW_STEPS = 26;
   localparam int REG_RESET_SETTLE = 4;
   localparam int MAX_ERRORS = 12;
   localparam int LATENCY_LIMIT = 18;
@@ -119,6 +121,7 @@ module qdp_top_tb;
   // stimulus rings, filled by the tests and emptied by the drivers
   logic [63:0] desc_ring [SUBCORES][DESC_DEPTH];
   logic [255:0] beat_ring [SUBCORES][BEAT_DEPTH];
+  int desc_first_beat [SUBCORES][DESC_DEPTH];
   int desc_head [SUBCORES];
   int desc_tail [SUBCORES];
   int beat_head [SUBCORES];
@@ -139,6 +142,7 @@ module qdp_top_tb;
   int message_subcore [MESSAGE_DEPTH];
   int message_base [MESSAGE_DEPTH];
   int message_beats [MESSAGE_DEPTH];
+  int message_sent_beat [MESSAGE_DEPTH];
   int message_tag_from [MESSAGE_DEPTH];
   int message_deriv_from [MESSAGE_DEPTH];
   int order_ring [MESSAGE_DEPTH];
@@ -146,9 +150,12 @@ module qdp_top_tb;
   int order_tail;
   logic [255:0] seen_ring [SUBCORES][SEEN_DEPTH];
   int seen_cycle [SUBCORES][SEEN_DEPTH];
+  int seen_sent_beat [SUBCORES][SEEN_DEPTH];
   int seen_count [SUBCORES];
   int claimed_count [SUBCORES];
   int released_count [SUBCORES];
+  int claimed_at_reset [SUBCORES];
+  int aligned_count;
 
   // expected message
   logic [31:0] expected_words [224];
@@ -186,6 +193,11 @@ module qdp_top_tb;
   int core_reset_left;
   int core_reset_age;
   int core_reset_count;
+  real core_reset_ns;
+  bit core_reset_timed;
+  bit sender_keeps_warp;
+  int reset_trigger_subcore;
+  int reset_trigger_seen;
   int release_age;
   logic [7:0] ready_seen;
   logic [1:0] reset_phase_seen;
@@ -200,6 +212,9 @@ module qdp_top_tb;
   logic [5:0] pending_addr;
   logic [31:0] pending_value;
   bit reg_ack_before;
+  bit ack_rose_in_core_reset;
+  realtime ack_rise_time;
+  realtime core_reset_rise_time;
   int reg_reset_age;
   int reg_release_age;
   bit reg_armed;
@@ -562,6 +577,7 @@ module qdp_top_tb;
     layer_beat = desc[34] ? beats - 4 : beats;
     while (desc_tail[sub] - desc_head[sub] >= DESC_DEPTH || beat_tail[sub] - beat_head[sub] > BEAT_DEPTH - beats)
       @(posedge core_clk);
+    desc_first_beat[sub][desc_tail[sub] % DESC_DEPTH] = beat_tail[sub];
     for (int b = 0; b < beats; b++) begin
       for (int lane = 0; lane < 8; lane++) begin
         if (b >= layer_beat && layer_sweep_beat[sub] >= 0)
@@ -920,14 +936,39 @@ module qdp_top_tb;
     if (current_beat == current_rows || smp_last) begin
       in_message = 1'b0;
       delivered_count = delivered_count + 1;
+      check_beat_alignment(current_id);
     end
+  endtask
+
+  // The scoreboard gives operand beats to descriptors in acceptance order, as the block does, so
+  // a sender that resumes a cut warp after a core reset would still match it. Each message is
+  // therefore also checked against the beats its sender queued for that descriptor.
+  task automatic check_beat_alignment(input int id);
+    int slot;
+    int sub;
+    int base;
+    slot = id % MESSAGE_DEPTH;
+    sub = message_subcore[slot];
+    base = message_base[slot];
+    for (int i = 0; i < message_beats[slot] && base + i < seen_count[sub]; i++) begin
+      if (seen_sent_beat[sub][(base + i) % SEEN_DEPTH] != message_sent_beat[slot] + i) begin
+        fail($sformatf("%s was built from operand beat %0d of its sender as its beat %0d, the sender queued beat %0d for it",
+                       describe_message(id), seen_sent_beat[sub][(base + i) % SEEN_DEPTH], i,
+                       message_sent_beat[slot] + i));
+        return;
+      end
+    end
+    aligned_count = aligned_count + 1;
   endtask
 
   // everything the sampler and drivers knew is lost with a core reset
   task automatic clear_core_side();
     for (int sub = 0; sub < SUBCORES; sub++) begin
-      desc_head[sub] = desc_tail[sub];
-      beat_head[sub] = beat_tail[sub];
+      if (!sender_keeps_warp) begin
+        desc_head[sub] = desc_tail[sub];
+        beat_head[sub] = beat_tail[sub];
+      end
+      claimed_at_reset[sub] = claimed_count[sub];
       claimed_count[sub] = seen_count[sub];
       released_count[sub] = seen_count[sub];
     end
@@ -989,7 +1030,7 @@ module qdp_top_tb;
       if (!core_rst_n && core_reset_age > 40)
         fail("reg_ack rose late in a core reset");
       if (write_pending) begin
-        if (core_rst_n) begin
+        if (!ack_rose_in_core_reset) begin
           if (pending_addr == ADDR_HDR_TAG)
             push_tag(pending_value);
           else
@@ -1006,10 +1047,11 @@ module qdp_top_tb;
       for (int sub = 0; sub < SUBCORES; sub++) begin
         if (desc_valid[sub] && desc_ready[sub]) begin
           desc_taken[sub] = 1'b1;
-          desc_head[sub] = desc_head[sub] + 1;
           if (order_tail - order_head >= MESSAGE_DEPTH)
             fail("scoreboard order queue overflow");
           slot = accepted_count % MESSAGE_DEPTH;
+          message_sent_beat[slot] = desc_first_beat[sub][desc_head[sub] % DESC_DEPTH];
+          desc_head[sub] = desc_head[sub] + 1;
           message_desc[slot] = desc_data[sub];
           message_subcore[slot] = sub;
           message_base[slot] = claimed_count[sub];
@@ -1032,7 +1074,12 @@ module qdp_top_tb;
             fail("scoreboard operand store overflow");
           seen_ring[sub][seen_count[sub] % SEEN_DEPTH] = opnd_data[sub];
           seen_cycle[sub][seen_count[sub] % SEEN_DEPTH] = cycle;
+          seen_sent_beat[sub][seen_count[sub] % SEEN_DEPTH] = beat_head[sub] - 1;
           seen_count[sub] = seen_count[sub] + 1;
+          if (sub == reset_trigger_subcore && seen_count[sub] == reset_trigger_seen) begin
+            core_reset_request = CORE_RESET_CYCLES;
+            reset_trigger_subcore = -1;
+          end
         end
       end
 
@@ -1041,14 +1088,22 @@ module qdp_top_tb;
         check_port_beat();
     end
 
-    // core reset sequence
+    // core reset sequence, counted in cycles or timed from the falling edge
+    if (core_reset_timed && core_rst_n) begin
+      core_reset_timed = 1'b0;
+      core_reset_left = 0;
+    end
     if (core_reset_left == 0 && core_reset_request > 0) begin
       core_reset_left = core_reset_request;
       core_reset_request = 0;
       reset_phase_seen = {reg_req, reg_ack};
       core_rst_n <= 1'b0;
+      if (core_reset_ns > 0.0) begin
+        core_reset_timed = 1'b1;
+        core_rst_n <= #(core_reset_ns) 1'b1;
+      end
       clear_core_side();
-    end else if (core_reset_left > 0) begin
+    end else if (core_reset_left > 0 && !core_reset_timed) begin
       core_reset_left = core_reset_left - 1;
       if (core_reset_left == 0)
         core_rst_n <= 1'b1;
@@ -1125,6 +1180,14 @@ module qdp_top_tb;
     reg_ack_sampled = reg_ack;
     reg_req_sampled = reg_req;
   end
+
+  always @(posedge reg_ack) begin
+    ack_rose_in_core_reset = !core_rst_n;
+    ack_rise_time = $realtime;
+  end
+
+  always @(posedge core_rst_n)
+    core_reset_rise_time = $realtime;
 
   // register host
   task automatic reg_raise(input bit write, input logic [5:0] addr, input logic [31:0] data);
@@ -1574,6 +1637,113 @@ module qdp_top_tb;
   task automatic test_core_reset_phases();
     for (int phase = 0; phase < 4; phase++)
       reset_in_phase(phase);
+    test_reset_ack_window();
+  endtask
+
+  // A write raised just before a core reset crosses while the reset starts. Stepping the reset
+  // start one cycle at a time puts the core-side access on either side of it, and the write must
+  // be lost exactly when reg_ack rises before core_rst_n does.
+  task automatic test_reset_ack_window();
+    logic [31:0] tag;
+    realtime write_ack_time;
+    int lost;
+    int kept;
+    lost = 0;
+    kept = 0;
+    set_gaps(10, 10);
+    traffic_go = 1'b1;
+    for (int delay = 0; delay < ACK_WINDOW_STEPS; delay++) begin
+      reg_access(1'b1, ADDR_DERIV_CTRL, 32'd1);
+      queue_random_traffic(1);
+      wait_cycles(30);
+      tag = 32'h600D_0000 + delay;
+      reg_raise(1'b1, ADDR_HDR_TAG, tag);
+      wait_cycles(delay);
+      core_reset_request = CORE_RESET_CYCLES;
+      reg_await_ack();
+      write_ack_time = ack_rise_time;
+      reg_lower();
+      wait (core_reset_left == 0);
+      wait_cycles(4);
+      reg_access(1'b0, ADDR_HDR_TAG, 32'd0);
+      if (write_ack_time < core_reset_rise_time) begin
+        lost = lost + 1;
+        if (read_value !== 32'd0)
+          fail($sformatf("HDR_TAG write acknowledged before the core reset ended survived it (reset %0d cycles after the request)",
+                         delay));
+      end else begin
+        kept = kept + 1;
+        if (read_value !== tag)
+          fail($sformatf("HDR_TAG write acknowledged after the core reset was lost (reset %0d cycles after the request)",
+                         delay));
+      end
+      drain(4000, "acknowledge window");
+    end
+    $display("acknowledge window: %0d writes acknowledged before the end of the reset, %0d after it", lost, kept);
+    if (lost == 0 || kept == 0)
+      fail("the reset steps did not reach both sides of the core-side access");
+  endtask
+
+  // A core reset while sub-core 0 is partway through a coarse warp. Either the running partition
+  // has taken the descriptor and three operand beats, or it waits for a message slot and its
+  // ingress holds the descriptor and two beats. The senders share core_rst_n and drop the rest of
+  // the warp, so every warp sent after the reset must come out whole and from its own beats.
+  task automatic reset_inside_warp(input bit stalled);
+    int base;
+    int waited;
+    int accepted_before;
+    int aligned_before;
+
+    drain(20000, "before the mid-warp reset");
+    set_gaps(0, 0);
+    traffic_go = 1'b1;
+    base = seen_count[0];
+    if (stalled) begin
+      // With the sampler holding its credits the partition runs out of message slots, and the
+      // next warp waits in the ingress while its third beat is held at a low ready.
+      credit_hold = 1'b1;
+      for (int i = 0; i < 40; i++)
+        queue_message(0, make_desc(COARSE, 1'b0, 32'd0), 1'b0);
+      waited = 0;
+      while (waited < 30) begin
+        @(posedge core_clk);
+        waited = (opnd_valid[0] && !opnd_ready[0]) ? waited + 1 : 0;
+      end
+      $display("mid-warp reset: sub-core 0 stalled with %0d beats of the waiting warp accepted", (seen_count[0] - base) % 8);
+      core_reset_request = CORE_RESET_CYCLES;
+    end else begin
+      queue_message(0, make_desc(COARSE, 1'b0, 32'd0), 1'b0);
+      queue_message(0, make_desc(COARSE, 1'b0, random_helper_mask()), 1'b0);
+      reset_trigger_seen = base + 8 + 3;
+      reset_trigger_subcore = 0;
+    end
+    for (int sub = 1; sub < SUBCORES; sub++)
+      queue_message(sub, make_desc(FINE, 1'b1, 32'd0), 1'b0);
+
+    wait (core_reset_left > 0);
+    accepted_before = accepted_count;
+    if ((seen_count[0] - base) % 8 != (stalled ? 2 : 3) || claimed_at_reset[0] - seen_count[0] < 5)
+      fail($sformatf("core reset with %0d operand beats and %0d beats of accepted descriptors on sub-core 0, the test wants the descriptor and %0d beats of a warp",
+                     seen_count[0] - base, claimed_at_reset[0] - base, stalled ? 2 : 3));
+    credit_hold = 1'b0;
+    wait (core_reset_left == 0);
+
+    // new warps from the first cycle after the reset
+    aligned_before = aligned_count;
+    for (int kind = 0; kind < 4; kind++)
+      for (int sub = 0; sub < SUBCORES; sub++)
+        queue_message(sub, make_desc(kind, kind == 2, (kind == 3) ? random_helper_mask() : 32'd0), 1'b0);
+    drain(4000, "after the mid-warp reset");
+    $display("mid-warp reset: %0d warps accepted after the reset, %0d checked against their senders",
+             accepted_count - accepted_before, aligned_count - aligned_before);
+    if (aligned_count - aligned_before != 4 * SUBCORES)
+      fail($sformatf("%0d warps delivered after the mid-warp reset, expected %0d", aligned_count - aligned_before,
+                     4 * SUBCORES));
+  endtask
+
+  task automatic test_reset_mid_warp();
+    reset_inside_warp(1'b0);
+    reset_inside_warp(1'b1);
   endtask
 
   task automatic test_resets();
@@ -1749,6 +1919,9 @@ module qdp_top_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("core_reset_ns=%f", core_reset_ns))
+      core_reset_ns = 0.0;
+    sender_keeps_warp = $test$plusargs("sender=keep");
     stimulus_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
     drive_state = 32'h6A09_E667 + seed;
 
@@ -1768,6 +1941,7 @@ module qdp_top_tb;
       seen_count[sub] = 0;
       claimed_count[sub] = 0;
       released_count[sub] = 0;
+      claimed_at_reset[sub] = 0;
       start_count[sub] = 0;
       desc_data[sub] = 64'd0;
       opnd_data[sub] = 256'd0;
@@ -1793,7 +1967,14 @@ module qdp_top_tb;
     credit_gap_percent = 0;
     credit_pulse_in_reset = 1'b0;
     core_reset_request = 0;
-    core_reset_left = 24;
+    core_reset_left = 28;
+    core_reset_timed = 1'b0;
+    reset_trigger_subcore = -1;
+    reset_trigger_seen = 0;
+    aligned_count = 0;
+    ack_rose_in_core_reset = 1'b0;
+    ack_rise_time = 0.0;
+    core_reset_rise_time = 0.0;
     core_reset_age = 0;
     core_reset_count = 0;
     release_age = 0;
@@ -1835,6 +2016,8 @@ module qdp_top_tb;
       "backpressure": test_backpressure();
       "registers": test_registers();
       "core_reset_phases": test_core_reset_phases();
+      "reset_ack_window": test_reset_ack_window();
+      "reset_mid_warp": test_reset_mid_warp();
       "resets": test_resets();
       "fp_corners": test_fp_corners();
       default: fail({"unknown test ", test_name});
