@@ -4,8 +4,10 @@ Tyrone-QDP design review
 
 The architecture plan was reviewed before design work by reviewers who had no part in it. They
 worked concrete cases through the plan and reported only faults they could show. Each finding
-below changed the plan as stated, and R1 to R13 keep their numbers in the other documents. D1 to
-D3 are the changes found while designing. Testbench runs are named by their ``+test`` argument.
+below changed the plan as stated, and R1 to R13 keep their numbers in the other documents. R14 to
+R17 were found in a second pass over the plan after the design was built, and the design already
+covered R15 and R17. None of the four changed the RTL. D1 to D3 are the changes found while
+designing. Testbench runs are named by their ``+test`` argument.
 Entries marked "to be run" belong to flow runs that have not happened yet (clock tree,
 routing and sign-off).
 
@@ -109,6 +111,44 @@ routing and sign-off).
      - serious
      - 5 um horizontal channels between the SRAM rows.
      - Top global route overflow (to be run)
+   * - R14
+     - A core reset cuts a coarse warp after its descriptor and three of its eight operand beats.
+       A sender that is not reset holds beat 4 and then sends beats 4 to 8, which become the first
+       beats of its next warp.
+     - serious
+     - The sub-core senders share ``core_rst_n`` and abandon a partly sent warp, so the first beat
+       after the reset belongs to the first descriptor after it (interface document, section
+       Resets). The bench checks every message against the beats its sender queued for it.
+     - ``reset_mid_warp`` (three beats taken by a running partition, two held by a stalled
+       ingress), its expected failure with ``+sender=keep`` in ``tests/bench_assert.sh``, reset
+       tests of the model's stimulus reader
+   * - R15
+     - With twelve crossbar sources (eight lanes and one group of ``SUBTRACTORS`` words) no coarse
+       record order reaches 12 cycles, because a u and a v derivative group can never be written
+       in the same cycle.
+     - serious
+     - Already covered by D1.
+     - Schedule check over every coarse record order with one queued group (14 cycles at best),
+       ``workload`` (12.00 cycles with three groups)
+   * - R16
+     - A write made just before a short core reset is acknowledged only after the reset has
+       ended, so the host sees a finished write while the register holds its reset value.
+     - serious
+     - ``core_rst_n`` stays low for at least 25 ns (five ``reg_clk`` periods), so ``reg_ack`` of
+       every access made before the reset rises during it. A write is lost exactly when its
+       ``reg_ack`` rises before ``core_rst_n`` does.
+     - ``core_reset_phases`` with the reset at exactly 25 ns (the four phases, then the reset
+       start stepped across the core-side access), the expected failure of the stepped resets at
+       7.3 ns in ``tests/bench_assert.sh``
+   * - R17
+     - Turning every odd record by two banks overwrites data in 20- and 28-word records, whose odd
+       records start in the second half of a row shared with the record before.
+     - serious
+     - Already covered. Only records of 16 and 24 words are rotated (specification, section
+       Banks and rotation).
+     - Placement tests of the schedule check (no shared place for any kind, half-row offsets,
+       overwrite under the plan's rule), ``random`` seeds 1 and 2 (data of every fine-with-array
+       and explicit-with-array message)
    * - D1
      - With one subtractor result register the schedule check found coarse at 13 to 16 cycles,
        because u and v derivative groups must meet to fill the banks.
