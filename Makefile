@@ -254,7 +254,7 @@ rules-part:
 rules-top:
 	$(check_python) scripts/rule_report.py $(TOP_ODB) --padding $(scripts)/padding.tcl \
 	  --clocks core_clk reg_clk --clock-layers M6-M7 --reserve $(scripts)/reserve_tracks.tcl \
-	  --json $(checks)/rules_top.json
+	  --through-blocks qdp_part --json $(checks)/rules_top.json
 
 # Flat timing: netlists and SPEF of both levels, then one STA session a corner.
 # FLAT_SPEF=0 times without parasitics, an estimate that never passes.

@@ -228,7 +228,7 @@ def cell_padding(design, block, script, unit):
 
 # (c) Clock trunk layers
 
-def clock_trunks(block, clocks, label, allowed, reach, routed, unit):
+def clock_trunks(block, clocks, blocks, label, allowed, reach, routed, unit):
     print(f"(c) clock nets above the leaf buffers on {label}, pin access within {reach / unit:g} um")
     trunks, leaves, seen = [], 0, set()
     pending = []
@@ -252,6 +252,8 @@ def clock_trunks(block, clocks, label, allowed, reach, routed, unit):
                 for output in iterm.getInst().getITerms():
                     if output.isOutputSignal() and output.getNet() is not None:
                         pending.append(output.getNet())
+            elif master.getName() in blocks:
+                continue
             else:
                 tree = False
         if any(b.getIoType() == "OUTPUT" for b in net.getBTerms()):
@@ -295,6 +297,8 @@ def main():
     parser.add_argument("--clocks", nargs="+", required=True, help="clock ports")
     parser.add_argument("--clock-layers", required=True, help="layers of the clock trunks, e.g. M5-M6")
     parser.add_argument("--reserve", help="the flow's track reservation script (top only)")
+    parser.add_argument("--through-blocks", nargs="*", default=[],
+                        help="masters whose clock pins lead to leaf buffers inside them (the partition at the top)")
     parser.add_argument("--pin-reach", type=float, default=1.5, help="um around a pin where other layers are pin access")
     parser.add_argument("--json")
     args = parser.parse_args()
@@ -320,7 +324,7 @@ def main():
         print("(a) not a check of this level: no reserved tracks")
     cell_padding(design, block, args.padding, unit)
     allowed = layer_range(args.clock_layers, block.getDb().getTech())
-    clock_trunks(block, args.clocks, args.clock_layers, allowed, round(args.pin_reach * unit), routed > 0, unit)
+    clock_trunks(block, args.clocks, set(args.through_blocks), args.clock_layers, allowed, round(args.pin_reach * unit), routed > 0, unit)
 
     report["failures"] = failures
     if args.json:

@@ -88,6 +88,12 @@ run rules_routing $python scripts/rule_report.py $cases/rules_routing.odb --padd
 expect rules_routing fail "^FAIL \(a\) shapes on reserved M7 tracks: 1 wire$" \
   "^FAIL \(c\) trunk shapes off M4-M7 away from pins: 1 on 1 nets"
 
+# With its flops taken for partitions, whose clock pins lead on to leaf buffers, every clock net
+# of gcd is a trunk, and its leaf wiring on the lower layers must show.
+run rules_through $python scripts/rule_report.py $gcd --padding flow/scripts/padding.tcl --clocks clk --clock-layers M4-M7 \
+  --through-blocks DFFHQx4_ASAP7_75t_R
+expect rules_through fail "^    6 nets above the leaf buffers, 0 leaf nets" "^FAIL \(c\) trunk shapes off M4-M7 away from pins: [1-9]"
+
 # Flat timing
 flat=build/work_checks/flat
 run flat_inputs make --no-print-directory $flat/libraries.txt flat-netlists PART_ODB=$part TOP_ODB=$top
