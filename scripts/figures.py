@@ -187,10 +187,11 @@ def main():
         edges = {}
         sides = {"west": ([die[0], die[1], die[0], die[3]], "x"), "east": ([die[2], die[1], die[2], die[3]], "x"),
                  "south": ([die[0], die[1], die[2], die[1]], "y"), "north": ([die[0], die[3], die[2], die[3]], "y")}
+        # An edge gap counts only where no other macro stands between the partition and the edge.
         for name, box in boxes.items():
             edges[name] = {}
             for side, (edge, axis) in sides.items():
-                if not any(blocks(box, edge, boxes[n], axis) for n in names if n != name):
+                if not any(blocks(box, edge, other, axis) for other in macro_boxes if other != box):
                     edges[name][side] = gap(box, edge)[0]
         figures["partitions"] = boxes
         figures["channels"] = channels
