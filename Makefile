@@ -17,17 +17,23 @@ part_logs := $(part)/logs/asap7/qdp_part/base
 part_views := $(part)/views
 part_flow := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/qdp_part/config.mk WORK_HOME=$(CURDIR)/$(part) \
   NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)'
+# From the clock tree on, the settings of route.mk are added
+part_route_flow := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/qdp_part/route.mk WORK_HOME=$(CURDIR)/$(part) \
+  NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 top := build/qdp_top
 top_results := $(top)/results/asap7/qdp_top/base
 top_flow := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/qdp_top/config.mk WORK_HOME=$(CURDIR)/$(top) \
-  NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)'
+  NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)' QDP_SDC_DIR=$(CURDIR)/flow/sdc
+top_route_flow := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/qdp_top/route.mk WORK_HOME=$(CURDIR)/$(top) \
+  NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)' QDP_SDC_DIR=$(CURDIR)/flow/sdc
 
 scripts := flow/scripts
 
 .DEFAULT_GOAL := all
 
-# A stage restarts when the content of its inputs changes, not their dates. A stamp is rewritten
+# A stage restarts when the content of its inputs changes, not their dates. Synthesis follows the
+# RTL files that the design descriptions list, not their bench settings. A stamp is rewritten
 # only when the checksums of its files differ, so a fresh checkout keeps what build/ holds.
 stamps := build/stamps
 stamp = $(stamps)/$(1).sha256
@@ -39,23 +45,27 @@ $(stamps)/$(1).sha256: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp_rule,part_synth,$(call design_files,designs/qdp_part.json) designs/qdp_part.json flow/qdp_part/config.mk flow/sdc/qdp_part.func.sdc))
+$(eval $(call stamp_rule,part_synth,$(call design_files,designs/qdp_part.json) flow/qdp_part/config.mk flow/sdc/qdp_part.func.sdc))
 $(eval $(call stamp_rule,floorplan_py,flow/floorplan.py))
 $(eval $(call stamp_rule,part_pins,$(scripts)/pins_part.tcl $(scripts)/partition_pins.tcl $(scripts)/scan_swap.tcl $(scripts)/routing_layers.tcl))
 $(eval $(call stamp_rule,part_macros,$(scripts)/macros_part.tcl))
 $(eval $(call stamp_rule,part_pdn,$(scripts)/pdn_part.tcl))
 $(eval $(call stamp_rule,place,$(scripts)/padding.tcl $(scripts)/scan_stitch.tcl))
+$(eval $(call stamp_rule,part_cts,flow/qdp_part/route.mk $(scripts)/clock_tree.tcl $(scripts)/clock_gates.tcl $(scripts)/clock_tree_repair.tcl))
+$(eval $(call stamp_rule,part_grt,$(scripts)/routing_layers.tcl))
 $(eval $(call stamp_rule,part_views,$(scripts)/write_views.tcl))
-$(eval $(call stamp_rule,top_synth,$(call design_files,designs/qdp_top.json) designs/qdp_top.json flow/qdp_top/config.mk flow/sdc/qdp_top.flow.sdc flow/sdc/qdp_top.func.sdc $(scripts)/synth_blackboxes.tcl))
+$(eval $(call stamp_rule,top_synth,$(call design_files,designs/qdp_top.json) flow/qdp_top/config.mk flow/sdc/qdp_top.flow.sdc flow/sdc/qdp_top.func.sdc $(scripts)/synth_blackboxes.tcl))
 $(eval $(call stamp_rule,top_pins,$(scripts)/pins_top.tcl $(scripts)/partition_pins.tcl $(scripts)/scan_swap.tcl $(scripts)/routing_layers.tcl))
 $(eval $(call stamp_rule,top_macros,$(scripts)/macros_top.tcl))
 $(eval $(call stamp_rule,top_pdn,$(scripts)/pdn_top.tcl $(scripts)/reserve_tracks.tcl))
+$(eval $(call stamp_rule,top_cts,flow/qdp_top/route.mk $(scripts)/clock_tree.tcl $(scripts)/clock_gates.tcl $(scripts)/clock_tree_repair.tcl))
+$(eval $(call stamp_rule,top_grt,$(scripts)/routing_layers.tcl $(scripts)/clock_trunk.tcl))
 
-.PHONY: FORCE all synth-part floorplan-part place-part views-part synth-top floorplan-top place-top \
+.PHONY: FORCE all synth-part floorplan-part place-part cts-part grt-part route-part final-part views-part synth-top floorplan-top place-top cts-top grt-top route-top final-top \
   early early-part early-top check-floorplan check-floorplan-part check-floorplan-top \
-  ci-flow ci ci-signoff test-model test-unit test-assert model
+  ci-flow ci ci-signoff test-model test-unit test-assert model signoff signoff-part signoff-top
 
-all: place-part views-part place-top
+all: final-part views-part final-top
 
 # Partition synthesis
 synth-part: $(part_results)/1_synth.odb
@@ -95,15 +105,49 @@ $(part_results)/3_place.odb: $(part_results)/3_3_place_gp.odb
 	$(part_flow) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
 	cp $(part_results)/3_6_place_repair_timing.odb $@
 
-# Partition views for the top, one corner a session
-views-part: $(part_views)/qdp_part.lef
+# Partition clock tree
+cts-part: $(part_results)/4_cts.odb
 
-$(part_views)/qdp_part.lef $(part_views)/qdp_part_slow.lib $(part_views)/qdp_part_fast.lib \
-    $(part_views)/qdp_part_typical.lib &: $(part_results)/3_place.odb $(call stamp,part_views)
+$(part_results)/4_cts.odb: $(part_results)/3_place.odb $(call stamp,part_cts)
+	$(part_route_flow) do-4_1_cts do-4_cts
+
+# Partition routing
+grt-part: $(part_results)/5_1_grt.odb
+
+$(part_results)/5_1_grt.odb: $(part_results)/4_cts.odb $(call stamp,part_grt)
+	$(part_route_flow) do-5_1_grt
+
+route-part: $(part_results)/5_route.odb
+
+$(part_results)/5_route.odb: $(part_results)/5_1_grt.odb
+	$(part_route_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Partition fill, final report and GDS
+final-part: $(part_results)/6_final.gds
+
+$(part_results)/6_final.odb $(part_results)/6_final.gds &: $(part_results)/5_route.odb
+	$(part_route_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Partition views for the top, from the routed partition, one corner a session. A view is copied
+# only when its content changes, so the top is not placed again for an unchanged abstract.
+part_view_files := $(addprefix $(part_views)/,qdp_part.lef qdp_part.gds qdp_part_slow.lib qdp_part_fast.lib \
+  qdp_part_typical.lib)
+views-part: $(stamps)/part_views.done
+
+$(stamps)/part_views.done: $(part_results)/6_final.odb $(part_results)/6_final.gds $(call stamp,part_views)
+	rm -rf $(part_views)/new
 	for corner in slow fast typical; do \
-	  $(part_flow) run RUN_SCRIPT=$(CURDIR)/$(scripts)/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_SOURCE=3_place VIEW_DIR=$(CURDIR)/$(part_views) || exit 1; \
+	  $(part_route_flow) run RUN_SCRIPT=$(CURDIR)/$(scripts)/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEW_DIR=$(CURDIR)/$(part_views)/new || exit 1; \
 	done
+	cp $(part_results)/6_final.gds $(part_views)/new/qdp_part.gds
+	for view in $(notdir $(part_view_files)); do \
+	  cmp -s $(part_views)/new/$$view $(part_views)/$$view || cp $(part_views)/new/$$view $(part_views)/$$view; \
+	done
+	touch $@
+
+$(part_view_files): $(stamps)/part_views.done
+	@test -f $@
 
 # Top synthesis, with the partitions as black boxes until their views are linked
 synth-top: $(top_results)/1_2_yosys.v
@@ -143,12 +187,45 @@ $(top_results)/3_place.odb: $(top_results)/3_3_place_gp.odb
 	$(top_flow) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
 	cp $(top_results)/3_6_place_repair_timing.odb $@
 
+# Top clock tree, which takes the partition's insertion delay from its timing views
+cts-top: $(top_results)/4_cts.odb
+
+$(top_results)/4_cts.odb: $(top_results)/3_place.odb $(call stamp,top_cts) $(part_views)/qdp_part_slow.lib \
+    $(part_views)/qdp_part_fast.lib
+	$(top_route_flow) do-4_1_cts do-4_cts
+
+# Top routing
+grt-top: $(top_results)/5_1_grt.odb
+
+$(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb $(call stamp,top_grt)
+	$(top_route_flow) do-5_1_grt
+
+route-top: $(top_results)/5_route.odb
+
+$(top_results)/5_route.odb: $(top_results)/5_1_grt.odb
+	$(top_route_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Top fill, final report and GDS with the partition's layout merged
+final-top: $(top_results)/6_final.gds
+
+$(top_results)/6_final.odb $(top_results)/6_final.gds &: $(top_results)/5_route.odb $(part_views)/qdp_part.gds
+	$(top_route_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
 # Placement gate of continuous integration: the partition through global placement
 ci-flow: $(part_results)/3_3_place_gp.odb
 	$(part_flow) run RUN_SCRIPT=$(CURDIR)/$(scripts)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
 	  CHECK_SOURCE=3_3_place_gp
 	@if grep -E "STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(part_logs)/ci_checks.log; then \
 	  echo "ci-flow: a constraint matches nothing"; exit 1; fi
+
+# Sign-off of both levels, the partition first, since the top's run reads its verdict
+signoff: signoff-part signoff-top
+
+signoff-part: $(part_results)/6_final.gds
+	signoff run signoff/qdp_part.toml -j $(CORES) --record
+
+signoff-top: $(top_results)/6_final.gds signoff-part
+	signoff run signoff/qdp_top.toml -j $(CORES) --record
 
 # Sign-off before routing
 early: early-part early-top
@@ -176,8 +253,8 @@ test-model:
 
 # Function checks of both levels; the partition is tested where it stands, in the top's bench
 ci-signoff:
-	signoff run signoff/qdp_part.toml --only lock,design,bench,mutants -j $(CORES) --out build/signoff/ci_qdp_part
-	signoff run signoff/qdp_top.toml --only lock,design,bench,mutants -j $(CORES) --out build/signoff/ci_qdp_top
+	signoff run signoff/qdp_part.toml --only lock,design,bench,coverage,mutants -j $(CORES) --out build/signoff/ci_qdp_part
+	signoff run signoff/qdp_top.toml --only lock,design,bench,coverage,mutants -j $(CORES) --out build/signoff/ci_qdp_top
 
 test-unit:
 	bash tests/unit/run.sh
