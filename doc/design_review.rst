@@ -2,14 +2,13 @@
 Tyrone-QDP design review
 ========================
 
-The architecture plan was reviewed before design work by reviewers who had no part in it. They
-worked concrete cases through the plan and reported only faults they could show. Each finding
-below changed the plan as stated, and R1 to R13 keep their numbers in the other documents. R14 to
-R17 were found in a second pass over the plan after the design was built, and the design already
-covered R15 and R17. None of the four changed the RTL. D1 to D3 are the changes found while
-designing. Testbench runs are named by their ``+test`` argument.
-Entries marked "to be run" belong to flow runs that have not happened yet (clock tree,
-routing and sign-off).
+The architecture plan was reviewed before design work by working concrete cases through it, and
+only faults that a case could show were kept. Each finding below changed the plan as stated, and
+R1 to R13 keep their numbers in the other documents. R14 to R17 were found in a second pass over
+the plan after the design was built, and the design already covered R15 and R17. None of the four
+changed the RTL. D1 to D3 are the changes found while designing. Testbench runs are named by their
+``+test`` argument. Entries marked "to be run" belong to flow runs that have not happened yet
+(clock tree, routing and sign-off).
 
 .. list-table::
    :header-rows: 1
