@@ -48,7 +48,10 @@ foreach inst [$block getInsts] {
   set left [ord::dbu_to_microns [[$inst getBBox] xMin]]
   # The instance argument is a glob pattern, so a name with escaped brackets is escaped once more.
   set pattern [string map {\\ \\\\ [ \\[ ] \\]} $name]
-  define_pdn_grid -name $name -macro -instances [list $pattern] -voltage_domains CORE -grid_over_boundary
+  # The halo reaches the core's north edge, so the 1.08 um strip above the partition is not left
+  # as a channel that the core grid cannot cross (PDN-0179).
+  define_pdn_grid -name $name -macro -instances [list $pattern] -voltage_domains CORE -grid_over_boundary \
+    -halo {0 0 0 1.2}
   add_pdn_stripe -grid $name -layer M7 -width $m7_width -spacing [expr {$m7_group - $m7_width}] -pitch [expr {2 * $m7_group}] \
     -offset [free_track_offset $left $m7_origin $m7_group] -starts_with POWER
   add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch {0.34 0.08}
