@@ -634,8 +634,14 @@ Scan, clock gating and Vt
 =========================
 
 Clock gates are inferred as ``ICGx1`` behind ``qdp_clock_gate``, with SE tied to ``scan_en``.
-They gate the wide registers that load rarely (beat register, subtractor stages, link and egress
-data registers, port data register, header FIFOs, register file). Flops become ``SDFHx1`` after
+They gate the wide registers that load rarely and whose enables settle early in the cycle (beat
+and plan registers, ingress buffers, link slots, egress data registers, port data register,
+header FIFOs, register file). A gate is clocked ahead of its registers by at least its own delay,
+about 100 ps at SS once the tree is built, and its enable loses that much of the cycle. The
+subtractor stages, their tags and the scheduler queue entries take enables built from
+``advance`` and ``queue_push``, which settle late, so they load through an enable mux instead.
+Before the tree is built, the flow splits every gate into ``ICGx4`` clones of at most 24
+registers each, grouped by location, which drive their registers without a tree of their own. Flops become ``SDFHx1`` after
 floorplan and are stitched by location after global placement, using QN, so the chains invert.
 Each partition has 8 chains. The top adds seven ``core_clk`` chains and one ``reg_clk`` chain of
 its own, and no chain mixes domains.
