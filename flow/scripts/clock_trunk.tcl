@@ -3,7 +3,8 @@ source [file join [file dirname [info script]] padding.tcl]
 
 # Clock trunk rule
 # The deck allows no double-width wire on M6, so the trunk takes 0.16 um with 0.072 um spacing
-# there. M7 taps keep the minimum width, the only one that fits between reserved tracks.
+# there. M7 taps keep the minimum width, the only one that fits between reserved tracks. Nets
+# that feed only buffers or partition clock pins are trunk; the rest are leaves.
 create_ndr -name clock_trunk -width {M6:0.16} -spacing {M6:0.072}
 set trunks 0
 foreach net [[ord::get_db_block] getNets] {
@@ -12,7 +13,7 @@ foreach net [[ord::get_db_block] getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       set master [[$iterm getInst] getMaster]
-      if {![string match BUF* [$master getName]] && ![string match CLKBUF* [$master getName]]} {
+      if {![$master isBlock] && ![string match BUF* [$master getName]]} {
         set leaf 1
         break
       }
