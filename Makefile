@@ -51,14 +51,14 @@ $(eval $(call stamp_rule,part_pins,$(scripts)/pins_part.tcl $(scripts)/partition
 $(eval $(call stamp_rule,part_macros,$(scripts)/macros_part.tcl))
 $(eval $(call stamp_rule,part_pdn,$(scripts)/pdn_part.tcl))
 $(eval $(call stamp_rule,place,$(scripts)/padding.tcl $(scripts)/scan_stitch.tcl))
-$(eval $(call stamp_rule,part_cts,flow/qdp_part/route.mk $(scripts)/clock_tree.tcl $(scripts)/clock_gates.tcl $(scripts)/clock_tree_repair.tcl))
+$(eval $(call stamp_rule,part_cts,flow/qdp_part/route.mk $(scripts)/clock_tree.tcl $(scripts)/clock_gates.tcl $(scripts)/sram_channels.tcl $(scripts)/clock_tree_repair.tcl))
 $(eval $(call stamp_rule,part_grt,$(scripts)/routing_layers.tcl))
 $(eval $(call stamp_rule,part_views,$(scripts)/write_views.tcl))
 $(eval $(call stamp_rule,top_synth,$(call design_files,designs/qdp_top.json) flow/qdp_top/config.mk flow/sdc/qdp_top.flow.sdc flow/sdc/qdp_top.func.sdc $(scripts)/synth_blackboxes.tcl))
 $(eval $(call stamp_rule,top_pins,$(scripts)/pins_top.tcl $(scripts)/partition_pins.tcl $(scripts)/scan_swap.tcl $(scripts)/routing_layers.tcl))
 $(eval $(call stamp_rule,top_macros,$(scripts)/macros_top.tcl))
 $(eval $(call stamp_rule,top_pdn,$(scripts)/pdn_top.tcl $(scripts)/reserve_tracks.tcl))
-$(eval $(call stamp_rule,top_cts,flow/qdp_top/route.mk $(scripts)/clock_tree.tcl $(scripts)/clock_gates.tcl $(scripts)/clock_tree_repair.tcl))
+$(eval $(call stamp_rule,top_cts,flow/qdp_top/route.mk $(scripts)/clock_tree.tcl $(scripts)/clock_gates.tcl $(scripts)/sram_channels.tcl $(scripts)/clock_tree_repair.tcl $(scripts)/partition_clock.tcl))
 $(eval $(call stamp_rule,top_grt,$(scripts)/routing_layers.tcl $(scripts)/clock_trunk.tcl))
 
 .PHONY: FORCE all synth-part floorplan-part place-part cts-part grt-part route-part final-part views-part synth-top floorplan-top place-top cts-top grt-top route-top final-top \
@@ -131,7 +131,7 @@ $(part_results)/6_final.odb $(part_results)/6_final.gds &: $(part_results)/5_rou
 # Partition views for the top, from the routed partition, one corner a session. A view is copied
 # only when its content changes, so the top is not placed again for an unchanged abstract.
 part_view_files := $(addprefix $(part_views)/,qdp_part.lef qdp_part.gds qdp_part_slow.lib qdp_part_fast.lib \
-  qdp_part_typical.lib)
+  qdp_part_typical.lib qdp_part_insertion_slow.txt qdp_part_insertion_fast.txt qdp_part_insertion_typical.txt)
 views-part: $(stamps)/part_views.done
 
 $(stamps)/part_views.done: $(part_results)/6_final.odb $(part_results)/6_final.gds $(call stamp,part_views)
@@ -191,7 +191,7 @@ $(top_results)/3_place.odb: $(top_results)/3_3_place_gp.odb
 cts-top: $(top_results)/4_cts.odb
 
 $(top_results)/4_cts.odb: $(top_results)/3_place.odb $(call stamp,top_cts) $(part_views)/qdp_part_slow.lib \
-    $(part_views)/qdp_part_fast.lib
+    $(part_views)/qdp_part_fast.lib $(part_views)/qdp_part_insertion_slow.txt
 	$(top_route_flow) do-4_1_cts do-4_cts
 
 # Top routing

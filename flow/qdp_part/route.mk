@@ -7,6 +7,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 export PRE_CTS_TCL = $(flow_scripts)/clock_tree.tcl
 export POST_CTS_TCL = $(flow_scripts)/clock_tree_repair.tcl
 export CLOCK_GATE_SINKS = 24
+export SRAM_CHANNEL_WIDTH = 4.0
+# The rows beside an SRAM start 1.08 um away, with their end caps.
+export SRAM_CHANNEL_MARGIN = 1.7
 export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_L
 # Port budgets count from the mean register arrival, so timing is repaired only once the
 # constraints have been read again with the built tree.

@@ -8,7 +8,16 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 export PRE_CTS_TCL = $(flow_scripts)/clock_tree.tcl
 export POST_CTS_TCL = $(flow_scripts)/clock_tree_repair.tcl
 export CLOCK_GATE_SINKS = 24
+export SRAM_CHANNEL_WIDTH = 4.0
+# The rows beside an SRAM start 1.08 um away, with their end caps.
+export SRAM_CHANNEL_MARGIN = 1.7
 export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_L
+# Partition clock pins get a balanced tree of their own, and the rest of the tree waits for the
+# partitions' mean register insertion, measured on the routed partition at SS.
+export PARTITION_INSERTION_PS = $(shell cat $(partition_views)/qdp_part_insertion_slow.txt)
+export PARTITION_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export PARTITION_CLOCK_STEP = 60
+export PARTITION_CLOCK_TOLERANCE_PS = 8
 # Port budgets count from the mean register arrival, so timing is repaired only once the
 # constraints have been read again with the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1

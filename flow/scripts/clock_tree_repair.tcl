@@ -38,6 +38,12 @@ foreach sram_pin $::sram_clock_pins {
   incr index
 }
 global_connect
+
+# Partition clock pins and the delay of the top's own tree
+if {[llength $::partition_clock_pins] > 0} {
+  source [file join [file dirname [info script]] partition_clock.tcl]
+}
+
 source [file join [file dirname [info script]] padding.tcl]
 detailed_placement
 

@@ -22,6 +22,21 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
+# Mean register insertion, which the top's tree gives each partition clock pin
+set total 0.0
+set count 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq ""} continue
+  set total [expr {$total + $arrival}]
+  incr count
+}
+set insertion [open $views/$::env(DESIGN_NAME)_insertion_$corner.txt w]
+puts $insertion [format %.1f [expr {$total / $count}]]
+close $insertion
+puts [format "Mean insertion at %s over %d clock pins: %.1f ps" $corner $count [expr {$total / $count}]]
+
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
   $views/$::env(DESIGN_NAME)_$corner.lib
 
