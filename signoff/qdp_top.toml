@@ -46,3 +46,36 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after global placement"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each into two-flop reset synchronizers of the domains it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and the tester drives the resets in step with the shift clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level"]
+reason = "register request level into the core_clk two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.core_acknowledge"]
+reason = "core acknowledge level into the reg_clk two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.command_write", "u_reg_port.command_address", "u_reg_port.command_data"]
+reason = "held command, loaded before the request level rises and read only after the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_hold"]
+reason = "read data held before the acknowledge rises and taken into reg_rdata only once the acknowledge has passed its synchronizer"
