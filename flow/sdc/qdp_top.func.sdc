@@ -73,10 +73,14 @@ set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # Register port crossings
 # The request and acknowledge levels cross by two-flop synchronizers. One core period bounds the
-# wire into the first stage, with no hold check across the asynchronous clocks.
-set first_stages [get_pins {*request_sync.capture*/D *acknowledge_sync.capture*/D}]
-set_max_delay 909 -ignore_clock_latency -to $first_stages
-set_false_path -hold -to $first_stages
+# wire into the first stage from the other clock, with no hold check across the asynchronous
+# clocks. The stage's own reset stays timed in its clock.
+set request_stage [get_pins {*request_sync.capture*/D}]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks reg_clk] -to $request_stage
+set_false_path -hold -from [get_clocks reg_clk] -to $request_stage
+set acknowledge_stage [get_pins {*acknowledge_sync.capture*/D}]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to $acknowledge_stage
+set_false_path -hold -from [get_clocks core_clk] -to $acknowledge_stage
 # The held command and the read data are qualified: they settle before the request or the
 # acknowledge that selects them has passed two synchronizer flops. One core period bounds them.
 set command [get_cells {*command_write* *command_address* *command_data*}]
