@@ -63,7 +63,7 @@ $(eval $(call stamp_rule,top_grt,$(scripts)/routing_layers.tcl $(scripts)/clock_
 
 .PHONY: FORCE all synth-part floorplan-part place-part cts-part grt-part route-part final-part views-part synth-top floorplan-top place-top cts-top grt-top route-top final-top \
   early early-part early-top check-floorplan check-floorplan-part check-floorplan-top \
-  ci-flow ci ci-signoff test-model test-unit test-assert model signoff signoff-part signoff-top
+  ci-flow ci ci-signoff test-model test-unit test-assert model signoff signoff-part signoff-top own-checks
 
 all: final-part views-part final-top
 
@@ -218,8 +218,11 @@ ci-flow: $(part_results)/3_3_place_gp.odb
 	@if grep -E "STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(part_logs)/ci_checks.log; then \
 	  echo "ci-flow: a constraint matches nothing"; exit 1; fi
 
-# Sign-off of both levels, the partition first, since the top's run reads its verdict
-signoff: signoff-part signoff-top
+# Sign-off of both levels, the partition first, since the top's run reads its verdict, then the
+# project's own checks of the routed levels and their negative tests
+signoff: signoff-part signoff-top own-checks
+
+own-checks: scan-shift reset-x figures rules flat-timing test-scan-shift test-reset-x test-checks
 
 signoff-part: $(part_results)/6_final.gds
 	signoff run signoff/qdp_part.toml -j $(CORES) --record
