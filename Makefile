@@ -114,13 +114,8 @@ $(part_results)/4_cts.odb: $(part_results)/3_place.odb $(call stamp,part_cts)
 # Partition routing
 grt-part: $(part_results)/5_1_grt.odb
 
-# With the SRAM pin channels cleared, global routing left 76 overflowed edges in the gap between
-# the two SRAM pairs, where the link pins leave the south edge. Detailed routing is left to
-# resolve them, so global routing goes on with congestion.
-part_grt_args := -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-
 $(part_results)/5_1_grt.odb: $(part_results)/4_cts.odb $(call stamp,part_grt)
-	$(part_route_flow) do-5_1_grt GLOBAL_ROUTE_ARGS='$(part_grt_args)'
+	$(part_route_flow) do-5_1_grt
 
 route-part: $(part_results)/5_route.odb
 
