@@ -19,3 +19,6 @@ export CLOCKED_SDC_FILE = $(SDC_FILE)
 # Timing repair
 # Hold inside the partition reads a few picoseconds worse in flat timing than alone.
 export HOLD_SLACK_MARGIN = 10
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(flow_scripts)/route_capacity.tcl

@@ -4,8 +4,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Capacity
-# M1 carries the cells' own pins, so the router is given little of it. At 0.25 on the other layers
-# the partition overflowed on 76 edges in the gap between its SRAM pairs once their pin channels
-# were cleared of cells.
+# M1 carries the cells' own pins, so the router is given little of it.
 set_global_routing_layer_adjustment M1 0.8
-set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.15
+set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
