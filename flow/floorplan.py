@@ -126,12 +126,14 @@ def partition(args):
     # routing, since its nets can leave only between the macros.
     sram_y = CORE_MARGIN
 
-    # Two pairs, each an MY and an R0 SRAM with their pins facing one channel
+    # Two pairs, each an MY and an R0 SRAM with their pins facing one channel. The mirrored SRAM
+    # stands on the 0.432 um grid, as bank 0 did when it routed: bank 2, 0.108 um off it, left
+    # pins that detailed routing could not reach (DRT-0255).
     pair_width = 2 * sram_width + PIN_CHANNEL
     gap = (core_width - 2 * pair_width) / 3
     sram_x = []
     for pair in range(2):
-        left = snap_down(CORE_MARGIN + gap + pair * (pair_width + gap), SITE_WIDTH)
+        left = snap_down(CORE_MARGIN + gap + pair * (pair_width + gap), X_GRID)
         right = snap_up(left + sram_width + PIN_CHANNEL, SITE_WIDTH)
         sram_x += [left, right]
 
