@@ -3,11 +3,12 @@ Run table
 ==========
 
 Every run that reached a stage of the flow, newest last. Timing is setup at SS (0.63 V, 100 C)
-with 5% derates, 27 ps uncertainty, scan flops and clock gates, ideal clocks and placement
-parasitics. Figures of the top rest on the partition's abstract and on the typical-only SRAM
-views, so they are estimates. Overflow and DRC need global and detailed routing, which no run
-has reached yet. The placement pictures in ``pictures/`` are made by
-``scripts/layout_picture.py`` from each level's placed database (registers coloured by unit).
+with 5% derates, 27 ps uncertainty, scan flops and clock gates; hold is at FF. Up to placement
+the clocks are ideal, after the tree they are propagated, with placement parasitics at the tree
+and global-route parasitics at global routing. Figures of the top rest on the partition's
+abstract and on the typical-only SRAM views, so they are estimates. The pictures in
+``pictures/`` are made by ``scripts/layout_picture.py`` from each level's database (registers
+coloured by unit).
 
 .. list-table::
    :header-rows: 1
@@ -78,3 +79,69 @@ has reached yet. The placement pictures in ``pictures/`` are made by
      - not run
      - not kept
      - :doc:`r04_partition_cts_trial`
+   * - 6
+     - 636d97c
+     - partition
+     - clock tree trial, clones of 32 (stopped)
+     - -434.3 (before repair)
+     - -25,023
+     - -37.0
+     - not run
+     - not run
+     - not kept
+     - :doc:`r05_clock_gate_trials`
+   * - 7
+     - 636d97c
+     - partition
+     - clock tree trial, ICGx4 clones of 24, tree on core_clk (stopped)
+     - -368.6 (before repair)
+     - -21,846
+     - -57.0
+     - not run
+     - not run
+     - not kept
+     - :doc:`r05_clock_gate_trials`
+   * - 8
+     - 75b84c9
+     - partition
+     - detailed routing (failed, DRT-0255)
+     - +0.26 (global route)
+     - 0
+     - +10.0
+     - 0
+     - not finished
+     - 6,426 (placed)
+     - :doc:`r06_partition_route`
+   * - 9
+     - 9af65bc
+     - partition
+     - global route (failed, GRT-0116)
+     - -9.1 (tree)
+     - -9.1
+     - +10.0
+     - 76
+     - not run
+     - not kept
+     - :doc:`r06_partition_route`
+   * - 10
+     - fb586b2
+     - partition
+     - detailed routing (failed, DRT-0255)
+     - +0.23 (global route)
+     - 0
+     - +10.0
+     - 0
+     - 9,709 open at 70% of the first pass
+     - not kept
+     - :doc:`r06_partition_route`
+   * - 11
+     - 6980cc9
+     - top
+     - placement with repair
+     - +3.1 (estimate)
+     - 0
+     - +0.07
+     - not run
+     - not run
+     - not kept
+     - this table

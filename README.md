@@ -11,15 +11,16 @@ a request/acknowledge port. The target is ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V
 
 ![Placed top level](runs/pictures/qdp_top_place.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at full size. Clock
-tree, routing, GDS and a full `signoff run` are the next work.
+The design is **not signed off**. The partition has been taken through clock tree and global
+routing at full size; its detailed routing, GDS and full `signoff run`, and the top's clock tree,
+routing and sign-off, are the work in progress described under "What is closed and what is open".
+The RTL is frozen (see "RTL freeze").
 
 ## Targets and results
 
-Figures come from the runs named, on commit `9564267` (RTL) and `ad7a50c` (flow). Timing is
-setup at SS (0.63 V, 100 C) with 5% derates, 27 ps uncertainty, scan flops and clock gates,
-ideal clocks and placement parasitics. Top figures rest on the partition's abstract and the
-typical-only SRAM views, so they are estimates.
+Figures come from the runs named, on commit `fb586b2` unless stated. Timing is setup at SS
+(0.63 V, 100 C) with 5% derates, 27 ps uncertainty, scan flops and clock gates. Top figures rest
+on the partition's abstract and the typical-only SRAM views, so they are estimates.
 
 | target | goal | result | source |
 |---|---|---|---|
@@ -27,47 +28,62 @@ typical-only SRAM views, so they are estimates.
 | fine sample | at most 16 cycles | 16 | bench `fine` |
 | last operand beat to first `smp_valid` | at most 18 cycles | 18 | bench `latency` |
 | other kinds: coarse+array, fine+array, explicit, explicit+array | 16, 20, 24, 28 cycles | 16, 20, 24, 28 | bench `random` |
-| partition cells (estimate / ceiling) | 25,000 / 50,000 | 32,926 (synthesis) | [run 1](runs/r01_first_synthesis.rst), run 3 |
-| top own cells (estimate / ceiling) | 15,000 / 30,000 | 24,105 (synthesis) | run 4 |
-| partition setup at placement | WNS no worse than -45 ps | -2.2 ps, TNS -8.5 ps | [run 3](runs/r02_partition_placement.rst) |
-| top setup at placement | WNS no worse than -45 ps | 0 ps (estimate) | [run 4](runs/r03_top_placement.rst) |
-| partition outline | 54% utilization, 1:1.2 | 103.68 x 124.20 um, 53.7% planned, 49% placed | run 3 |
-| top outline | about 3:1 | 526.18 x 172.26 um, 3.05:1 | run 4 |
-| channels between partitions | at most 12 um | 10.37 um | run 4 |
-| SLVT share | at most 35% of cells | 11.9% partition, 2% top (placed, before tree and repair) | runs 3, 4 |
-| RTL line / branch coverage | at least 90% | 100% / 99.4% | `signoff run --only coverage` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | top 28 / 18, partition 29 / 18 (bench of `0a92fa5`) | `signoff run --only mutants` |
-| hold at FF, insertion delay (600 ps), skew (100 ps), IR drop (3%), DRC, LVS, rule report | as specified | not run | |
+| partition cells (estimate / ceiling) | 25,000 / 50,000 | 36,302 (synthesis; 32,926 before the enables of run 8) | [run 8](runs/r06_partition_route.rst) |
+| top own cells (estimate / ceiling) | 15,000 / 30,000 | 24,319 (synthesis) | run 11 |
+| partition setup | WNS no worse than -45 ps before detailed routing | +0.23 ps at global route, hold +10.0 ps at FF | run 10 |
+| top setup at placement | WNS no worse than -45 ps | +3.1 ps (estimate, ideal clocks) | run 11 |
+| partition outline | 54% utilization, 1:1.2 | 106.70 x 127.98 um, 53.6% planned | run 8 |
+| top outline | about 3:1 | 538.27 x 176.04 um, 3.06:1 | run 11 |
+| channels between partitions | at most 12 um | 10.37 um | run 11 |
+| global route overflow, partition | none | 0 | run 10 |
+| RTL line / branch coverage | at least 90% | passes (`signoff` coverage check, both levels) | `make ci` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | partition 29 / 18, top 28 / 18 | `make ci` |
+| hold at FF after routing, insertion delay (600 ps), skew (100 ps), IR drop (3%), DRC, LVS, rule report | as specified | not run yet | |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`) and the review table
-(`doc/design_review.rst`); the Python reference model with its bank schedule check; the Murphi
-model of the egress merge (`make model`, 1.7 million states, no error); the full RTL of both
-levels at its real size with all 32 SRAMs; the self-checking testbench, whose ten runs pass and
-meet the three locked goals; lock, design, bench and mutants of `signoff` on both levels;
-constraints of both levels and modes; synthesis, floorplan, scan swap and stitch, power grid and
-placement of both levels at full size, with placed WNS within the -45 ps target.
+(`doc/design_review.rst`, R1 to R17 and D1 to D3); the Python reference model with its bank
+schedule check; the Murphi model of the egress merge (`make model`, 1.7 million states, no error);
+the full RTL of both levels at its real size with all 32 SRAMs, now frozen; the self-checking
+testbench, whose twelve runs pass and meet the three locked goals; lock, design, bench, coverage
+and mutants of `signoff` on both levels, in CI; the constraints of both levels and modes, with
+`scan_en` and `test_mode` held by case analysis in sign-off's functional mode; the crossing
+entries of the top; synthesis, floorplan, scan, power grid and placement of both levels; the
+partition's clock tree and global route; the own sign-off scripts (scan shift through every
+chain, four-state reset simulation, physical figures, rule report, flat timing), each with its
+negative tests.
 
 Open:
-- Clock tree, routing, GDS, the hand-off views and a full `signoff run` have not been run, so
-  nothing is signed off, and hold, insertion delay, skew, IR drop, DRC, LVS and the rule report
-  have no figures yet. A first clock tree trial of the partition
-  ([run 5](runs/r04_partition_cts_trial.rst)) clocked the clock gates 100 to 170 ps ahead of
-  the registers and left 22 global-route overflows under the SRAM row.
-- One mutant of the partition draw and two of its control draw survive, and two and two of
-  the top's. Most are argued to change nothing at the ports: scheduler terms whose two words
-  always share a bank row, configuration stages that the reset flushes before any descriptor is
-  decoded, and link_tx flops reloaded from reset signals within the 3-cycle minimum reset. One
-  (a scheduler row-match term in the top draw) only moves cycles in mixed traffic, for which the
-  specification states no figure. The top draw was last run before the final bench changes.
-- In functional mode the test ports carry a multicycle of ten core cycles in the SDC, with a
-  written reason but no proof or bench assertion yet. Holding `scan_en` and `test_mode` by case
-  analysis in sign-off's functional mode is the intended replacement.
+- Detailed routing, GDS and the full `signoff run` of the partition, and the top's clock tree,
+  routing, GDS and sign-off. The runs are listed in [the run table](runs/table.rst); the misses
+  of each full run go to `signoff/pending`.
+- The partition's register clock arrivals at SS spread from 184 to 302 ps (mean 263 ps) after
+  its tree, against the plan's 220 ps mean and 60 ps spread, because the clock gate clones are
+  clocked early by their own delay. The top's tree is delayed by the measured partition mean
+  (script `flow/scripts/partition_clock.tcl`), but the flat skew figure is not measured yet.
+- Surviving mutants. Partition draw: 18 (all, a scheduler queue-clear term), 102 and 103
+  (control: a link_tx reset term and a scheduler request term). Top draw: 18 (all, the
+  `cfg_fanout` reset, flushed within the 25 ns minimum reset), 24 (all, a scheduler request
+  term), 95 and 102 (control, scheduler row-match terms). They are argued to change nothing at
+  the ports (terms whose two words always share a bank row, state reloaded within the minimum
+  reset) or to move cycles only in mixed traffic, for which the specification states no figure.
+  The arguments are not proofs, and no better test has been written yet.
+- The bench's design check allows twelve runs, and both levels use all twelve.
 - The cell estimates of the plan (25,000 and 15,000) were corrected to the synthesized counts;
   two subtractors come nearest the estimate but miss the locked rate goals, so four are kept.
-- The first-stage crossing entries (`[[crossing]]`) and the flat timing, SLVT, utilization and
-  rule-report scripts of the sign-off run are still to be written.
+
+## RTL freeze
+
+The RTL is frozen from commit `d217604` (the last RTL change, which made the derivative stages
+and the scheduler queue entries load by enable after the clock tree trials of
+[run 6 and 7](runs/r05_clock_gate_trials.rst)). A later RTL change needs a reason from a
+report, a review or a failing test. The outlines as built:
+
+| level | die (um) | core (um) | utilization |
+|---|---|---|---|
+| partition | 106.704 x 127.980 | 1.080 1.080 105.624 126.900 | 53.6% planned (cells with 15% growth and SRAMs over the core); figure of the routed partition to follow |
+| top | 538.272 x 176.040 | 1.080 1.080 537.192 174.960 | partitions and SRAMs as macros; own cells at a placement density of 0.22 |
 
 ## Building and testing
 
@@ -75,20 +91,33 @@ The test command, which `.ci/run` calls on a clean checkout:
 
     make ci
 
-It runs the model's tests, the unit vectors, the testbench with the RTL's assertions enabled,
-`signoff run --only lock,design,bench,mutants` on both levels, the partition flow through global placement with its checks, `signoff run --early`
-on both levels, and the floorplan and scan target check. Other targets:
+It runs the model's tests, the unit vectors, the testbench with the RTL's assertions enabled and
+its two deliberate failures, `signoff run --only lock,design,bench,coverage,mutants` on both
+levels, the partition flow through global placement with its checks, `signoff run --early` on
+both levels, and the floorplan and scan target check.
+
+The sign-off of both levels, from a clean checkout to GDS (several hours on 8 threads):
+
+    make signoff
+
+It builds the partition to GDS and its views, the top to GDS, runs `signoff run` on `qdp_part`
+and then `qdp_top` (recording `runs/signoff.csv`), then the project's own checks of the routed
+levels and their negative tests. Other targets:
 
 | target | what it does |
 |---|---|
-| `make place-part`, `make place-top` | synthesis, floorplan and placement of a level (results under `build/`) |
-| `make views-part` | the partition's LEF and Liberty views for the top, one corner a session |
+| `make place-part`, `cts-part`, `grt-part`, `route-part`, `final-part` | partition flow up to the named stage (results under `build/`) |
+| `make views-part` | the partition's LEF, GDS and Liberty views and its mean clock insertion, one corner a session |
+| `make place-top`, `cts-top`, `grt-top`, `route-top`, `final-top` | top flow up to the named stage |
+| `make scan-shift`, `make reset-x` | scan shift simulation through every chain, four-state reset simulation |
+| `make figures`, `make rules`, `make flat-timing` | SLVT share, utilization, outlines and channels; rule report; flat timing of both levels at SS and FF |
+| `make test-scan-shift test-reset-x test-checks` | the negative tests of the own checks |
 | `make early` | `signoff run --early` on both placed levels |
 | `make check-floorplan` | placed databases and flow settings against the floorplan and scan targets |
 | `make model` | the Murphi model of the egress merge (outside CI; needs the Debian package rumur) |
 
 `build/` holds every result and may be a link to a cache folder. `make` rebuilds every result
-from the committed files.
+from the committed files, and a stage restarts when the content of its inputs changes.
 
 Tools the project needs: `signoff` (the sign-off command; only its SIGNOFF PASS signs the design
 off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`,
