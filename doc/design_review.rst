@@ -6,7 +6,7 @@ The architecture plan was reviewed before design work by working concrete cases 
 only faults that a case could show were kept. Each finding below changed the plan as stated, and
 R1 to R13 keep their numbers in the other documents. R14 to R17 were found in a second pass over
 the plan after the design was built, and the design already covered R15 and R17. None of the four
-changed the RTL. D1 to D3 are the changes found while designing. Testbench runs are named by their
+changed the RTL. D1 to D4 are the changes found while designing. Testbench runs are named by their
 ``+test`` argument. Entries marked "to be run" belong to flow runs that have not happened yet
 (clock tree, routing and sign-off).
 
@@ -169,3 +169,13 @@ changed the RTL. D1 to D3 are the changes found while designing. Testbench runs 
        fixed depth.
      - Assertion in ``egress_buffer`` that the beats of a port row arrive back to back (every run
        of ``tests/bench_assert.sh`` in CI), Murphi egress model
+   * - D4
+     - The plan clock-gated the subtractor stages and the scheduler queue entries. A gate is
+       clocked ahead of its registers by at least its own delay (about 100 ps at SS with the
+       tree built), and the enables built from ``advance`` and ``queue_push`` had 31 to 93 ps of
+       slack with ideal clocks.
+     - serious
+     - Those registers load through an enable mux. The other gates stay, split by the flow into
+       clones of at most 24 registers.
+     - Clock tree trials of runs 6 and 7 (run record "Clock gate trials and enable fix"), the
+       partition's clock tree of runs 8 to 10 (gate enables met), all bench runs
