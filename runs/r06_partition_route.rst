@@ -60,3 +60,10 @@ pitches) and routed, bank 2 stands 0.108 um off it and failed twice. The unmirro
 Second fix (commit ``2cc5314``, run 12): the floorplan puts the mirrored SRAMs on the
 0.432 um grid (bank 2 moves from x = 63.180 to 63.072 um, bank 3 with it to 77.436 um). The pin
 channel blockage and the routing capacity of run 10 stay.
+
+Run 12 placed and built the tree again with the SRAMs on the grid (setup -3.9 ps and hold
++9.4 ps after the tree's repair), routed globally with no overflow, setup +0.01 ps, hold
++10.0 ps and no antenna violation, and passed the point of the first detailed routing pass where
+runs 8 and 10 had stopped, with no DRT-0255. Its first pass ended with 24,058 violations, which
+the later passes were still working on at the end of the session. Its result, GDS and the full
+sign-off of the partition are the next entries of this record.

@@ -145,3 +145,25 @@ coloured by unit).
      - not run
      - not kept
      - this table
+   * - 12
+     - 2cc5314
+     - partition
+     - detailed routing (running at the end of the session; first pass 24,058 violations, past the point where runs 8 and 10 failed)
+     - +0.01 (global route; -3.9 at the tree)
+     - 0
+     - +10.0
+     - 0
+     - not finished
+     - not kept
+     - :doc:`r06_partition_route`
+   * - 13
+     - 2cc5314
+     - top
+     - placement with repair
+     - +3.1 (estimate)
+     - 0
+     - +0.07
+     - not run
+     - not run
+     - 62,709 with partitions and SRAMs
+     - this table

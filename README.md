@@ -11,14 +11,16 @@ a request/acknowledge port. The target is ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V
 
 ![Placed top level](runs/pictures/qdp_top_place.png)
 
-The design is **not signed off**. The partition has been taken through clock tree and global
-routing at full size; its detailed routing, GDS and full `signoff run`, and the top's clock tree,
-routing and sign-off, are the work in progress described under "What is closed and what is open".
-The RTL is frozen (see "RTL freeze").
+The design is **not signed off**. Both levels are synthesized and placed at full size. The
+partition has a clock tree and a clean global route, and its detailed routing (run 12) got past
+the SRAM pin-access fault of runs 8 and 10 but had not finished at the time of this README. GDS,
+the hand-off views, the top's clock tree and routing, and a full `signoff run` of either level
+are still to come, so hold after routing, insertion delay, skew, IR drop, DRC, LVS and the rule
+report have no figures yet. The RTL is frozen (see "RTL freeze").
 
 ## Targets and results
 
-Figures come from the runs named, on commit `fb586b2` unless stated. Timing is setup at SS
+Figures come from the runs named, on commit `2cc5314` unless stated. Timing is setup at SS
 (0.63 V, 100 C) with 5% derates, 27 ps uncertainty, scan flops and clock gates. Top figures rest
 on the partition's abstract and the typical-only SRAM views, so they are estimates.
 
@@ -29,13 +31,14 @@ on the partition's abstract and the typical-only SRAM views, so they are estimat
 | last operand beat to first `smp_valid` | at most 18 cycles | 18 | bench `latency` |
 | other kinds: coarse+array, fine+array, explicit, explicit+array | 16, 20, 24, 28 cycles | 16, 20, 24, 28 | bench `random` |
 | partition cells (estimate / ceiling) | 25,000 / 50,000 | 36,302 (synthesis; 32,926 before the enables of run 8) | [run 8](runs/r06_partition_route.rst) |
-| top own cells (estimate / ceiling) | 15,000 / 30,000 | 24,319 (synthesis) | run 11 |
-| partition setup | WNS no worse than -45 ps before detailed routing | +0.23 ps at global route, hold +10.0 ps at FF | run 10 |
-| top setup at placement | WNS no worse than -45 ps | +3.1 ps (estimate, ideal clocks) | run 11 |
+| top own cells (estimate / ceiling) | 15,000 / 30,000 | 24,319 (synthesis) | run 13 |
+| partition setup | WNS no worse than -45 ps before detailed routing | +0.01 ps at global route, hold +10.0 ps at FF | [run 12](runs/r06_partition_route.rst) |
+| top setup at placement | WNS no worse than -45 ps | +3.1 ps (estimate, ideal clocks) | run 13 |
 | partition outline | 54% utilization, 1:1.2 | 106.70 x 127.98 um, 53.6% planned | run 8 |
-| top outline | about 3:1 | 538.27 x 176.04 um, 3.06:1 | run 11 |
-| channels between partitions | at most 12 um | 10.37 um | run 11 |
-| global route overflow, partition | none | 0 | run 10 |
+| top outline | about 3:1 | 538.27 x 176.04 um, 3.06:1 | run 13, `make figures-top` |
+| channels between partitions | at most 12 um | 10.37 um | run 13, `make figures-top` |
+| SLVT share | at most 35% of cells | top 1.5% (placed) | run 13, `make figures-top` |
+| global route overflow, partition | none | 0 | run 12 |
 | RTL line / branch coverage | at least 90% | passes (`signoff` coverage check, both levels) | `make ci` |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | partition 29 / 18, top 28 / 18 | `make ci` |
 | hold at FF after routing, insertion delay (600 ps), skew (100 ps), IR drop (3%), DRC, LVS, rule report | as specified | not run yet | |
@@ -55,13 +58,15 @@ chain, four-state reset simulation, physical figures, rule report, flat timing),
 negative tests.
 
 Open:
-- Detailed routing, GDS and the full `signoff run` of the partition, and the top's clock tree,
-  routing, GDS and sign-off. The runs are listed in [the run table](runs/table.rst); the misses
-  of each full run go to `signoff/pending`.
-- The partition's register clock arrivals at SS spread from 184 to 302 ps (mean 263 ps) after
-  its tree, against the plan's 220 ps mean and 60 ps spread, because the clock gate clones are
-  clocked early by their own delay. The top's tree is delayed by the measured partition mean
-  (script `flow/scripts/partition_clock.tcl`), but the flat skew figure is not measured yet.
+- The partition's detailed routing (run 12, running when this README was written), its GDS,
+  views and full `signoff run`; the top's clock tree, routing, GDS and sign-off; the own checks on
+  the routed levels. No full sign-off run has been made, so `signoff/pending` does not exist yet.
+  The runs are listed in [the run table](runs/table.rst).
+- The partition's clock pins (registers and clock gate clones) arrive at SS from 167 to 292 ps,
+  a mean of 264 ps, after its tree in run 12 (placement parasitics), against the plan's 220 ps
+  mean and 60 ps spread; the gate clones are clocked early by their own delay. The top's tree is
+  delayed by the measured partition mean (`flow/scripts/partition_clock.tcl`), but the flat skew
+  figure is not measured yet.
 - Surviving mutants. Partition draw: 18 (all, a scheduler queue-clear term), 102 and 103
   (control: a link_tx reset term and a scheduler request term). Top draw: 18 (all, the
   `cfg_fanout` reset, flushed within the 25 ns minimum reset), 24 (all, a scheduler request
