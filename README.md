@@ -136,8 +136,9 @@ Verilator, Icarus Verilog, KLayout, Python 3 with numpy and pytest, and rumur fo
 | `rtl/macros` | behavioural models of the two register-file SRAMs with the kit's LEF pins |
 | `tb/` | the self-checking top testbench |
 | `model/` | Python reference model, bank schedule check and the Murphi model of the egress merge |
-| `tests/` | unit vectors and their runner |
-| `flow/` | constraints, ORFS configurations, floorplan generator and Tcl hooks |
-| `signoff/` | sign-off configurations, the specification's limits and the pending list |
+| `tests/` | unit vectors, the assertion build of the bench, and the negative tests of the own checks with their bad inputs (`tests/cases`) |
+| `flow/` | constraints, ORFS configurations (`config.mk` to placement, `route.mk` from the clock tree on), floorplan generator and Tcl hooks |
+| `scripts/` | the own sign-off checks (scan shift, reset simulation, figures, rule report, flat timing), floorplan check and layout picture |
+| `signoff/` | sign-off configurations and the specification's limits |
 | `doc/` | specification, interface and design review |
 | `runs/` | run table, run records, layout pictures and report excerpts |
