@@ -67,3 +67,6 @@ Run 12 placed and built the tree again with the SRAMs on the grid (setup -3.9 ps
 runs 8 and 10 had stopped, with no DRT-0255. Its first pass ended with 24,058 violations, which
 the later passes were still working on at the end of the session. Its result, GDS and the full
 sign-off of the partition are the next entries of this record.
+
+The placement of run 12, with the SRAM row on the core's south edge and the mirrored banks on the
+grid, is in ``pictures/qdp_part_place.png``.

@@ -32,9 +32,9 @@ on the partition's abstract and the typical-only SRAM views, so they are estimat
 | other kinds: coarse+array, fine+array, explicit, explicit+array | 16, 20, 24, 28 cycles | 16, 20, 24, 28 | bench `random` |
 | partition cells (estimate / ceiling) | 25,000 / 50,000 | 36,302 (synthesis; 32,926 before the enables of run 8) | [run 8](runs/r06_partition_route.rst) |
 | top own cells (estimate / ceiling) | 15,000 / 30,000 | 24,319 (synthesis) | run 13 |
-| partition setup | WNS no worse than -45 ps before detailed routing | +0.01 ps at global route, hold +10.0 ps at FF | [run 12](runs/r06_partition_route.rst) |
+| partition setup at placement | WNS no worse than -45 ps | +3.3 ps placed; +0.01 ps at global route, hold +10.0 ps at FF | [run 12](runs/r06_partition_route.rst) |
 | top setup at placement | WNS no worse than -45 ps | +3.1 ps (estimate, ideal clocks) | run 13 |
-| partition outline | 54% utilization, 1:1.2 | 106.70 x 127.98 um, 53.6% planned | run 8 |
+| partition outline | 54% utilization, 1:1.2 | 106.70 x 127.98 um, 53.6% planned | runs 8 to 12 |
 | top outline | about 3:1 | 538.27 x 176.04 um, 3.06:1 | run 13, `make figures-top` |
 | channels between partitions | at most 12 um | 10.37 um | run 13, `make figures-top` |
 | SLVT share | at most 35% of cells | top 1.5% (placed) | run 13, `make figures-top` |
@@ -46,7 +46,7 @@ on the partition's abstract and the typical-only SRAM views, so they are estimat
 ## What is closed and what is open
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`) and the review table
-(`doc/design_review.rst`, R1 to R17 and D1 to D3); the Python reference model with its bank
+(`doc/design_review.rst`, R1 to R17 and D1 to D4); the Python reference model with its bank
 schedule check; the Murphi model of the egress merge (`make model`, 1.7 million states, no error);
 the full RTL of both levels at its real size with all 32 SRAMs, now frozen; the self-checking
 testbench, whose twelve runs pass and meet the three locked goals; lock, design, bench, coverage
