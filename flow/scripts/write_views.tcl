@@ -26,7 +26,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 set total 0.0
 set count 0
 foreach pin [get_pins -hierarchical */CLK] {
-  if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} continue
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq ""} continue
   set total [expr {$total + $arrival}]
