@@ -1,41 +1,23 @@
-# SRAM leaf buffers
-# Each SRAM clock pin gets a buffer of its own, driven from the net that feeds the leaf buffer of
-# the nearest ungated register, so that it sits at the same depth of the tree as the registers.
-set block [ord::get_db_block]
-set index 0
+# SRAM clock pins
+# Each SRAM clock pin joins the leaf net of the nearest ungated register or clock gate, so that it
+# is clocked with the tree's leaves around it. Around the top's egress SRAMs every register is
+# behind a clock gate, and a buffer of its own on the net above an ungated register's leaf put
+# all 32 SRAM pins on one net, far behind the registers.
 foreach sram_pin $::sram_clock_pins {
   lassign [$sram_pin getAvgXY] found sram_x sram_y
   set nearest ""
   set shortest inf
-  foreach register_pin $::register_clock_pins {
-    lassign [$register_pin getAvgXY] found x y
+  foreach leaf_pin [concat $::register_clock_pins $::gate_clock_pins] {
+    lassign [$leaf_pin getAvgXY] found x y
     set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
     if {$distance < $shortest} {
       set shortest $distance
-      set nearest $register_pin
+      set nearest $leaf_pin
     }
   }
-  set leaf [[[$nearest getNet] getFirstOutput] getInst]
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isInputSignal]} {
-      set parent [$iterm getNet]
-    }
-  }
-  set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_sram_$index"]
-  set net [odb::dbNet_create $block "core_clk_sram_$index"]
-  $net setSigType CLOCK
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $parent
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $net
-    }
-  }
-  $sram_pin connect $net
-  $buffer setLocation [expr {int($sram_x)}] [expr {int($sram_y)}]
-  $buffer setPlacementStatus PLACED
-  puts "[[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName] on [$net getName] from [$parent getName]"
-  incr index
+  $sram_pin connect [$nearest getNet]
+  puts [format "%s/%s on %s, %.1f um from its leaf pin" [[$sram_pin getInst] getName] \
+    [[$sram_pin getMTerm] getName] [[$nearest getNet] getName] [ord::dbu_to_microns $shortest]]
 }
 global_connect
 

@@ -76,11 +76,21 @@ set ::clock_tree_built 1
 source $::env(CLOCKED_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Registers of core_clk, ungated and behind the clock gates, as the partition's mean counts them
 set registers {}
 foreach pin $::register_clock_pins {
   lappend registers "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
 }
-set target [expr {[mean_arrival $taps] + $::env(PARTITION_INSERTION_PS)}]
+foreach gate $::gate_clock_pins {
+  foreach pin [[[[$gate getInst] findITerm GCLK] getNet] getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend registers "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
+  }
+}
+set pins [mean_arrival $taps]
+set target [expr {$pins + $::env(PARTITION_INSERTION_PS)}]
 set stage 0
 while {[mean_arrival $registers] < $target - $::env(PARTITION_CLOCK_TOLERANCE_PS)} {
   incr stage
@@ -93,5 +103,5 @@ while {[mean_arrival $registers] < $target - $::env(PARTITION_CLOCK_TOLERANCE_PS
     error "partition_clock: no balance after 40 delay stages"
   }
 }
-puts [format "Partition pins %.1f ps, partition insertion %s ps, top registers %.1f ps after %d delay stages" \
-  [mean_arrival $taps] $::env(PARTITION_INSERTION_PS) [mean_arrival $registers] [expr {$stage + 1}]]
+puts [format "Partition pins %.1f ps, partition insertion %s ps, top registers %.1f ps over %d pins after %d delay stages" \
+  $pins $::env(PARTITION_INSERTION_PS) [mean_arrival $registers] [llength $registers] [expr {$stage + 1}]]
