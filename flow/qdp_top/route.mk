@@ -13,10 +13,11 @@ export SRAM_CHANNEL_WIDTH = 4.0
 export SRAM_CHANNEL_MARGIN = 1.7
 export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_L
 # Partition clock pins get a balanced tree of their own, and the rest of the tree waits for the
-# partitions' mean register insertion, measured on the routed partition at SS.
+# partitions' mean register insertion, measured on the routed partition at SS. The trunk stages
+# are 120 um apart: a BUFx12's own delay, not the wire, sets the trunk's delay.
 export PARTITION_INSERTION_PS = $(shell cat $(partition_views)/qdp_part_insertion_slow.txt)
 export PARTITION_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
-export PARTITION_CLOCK_STEP = 60
+export PARTITION_CLOCK_STEP = 120
 export PARTITION_CLOCK_TOLERANCE_PS = 8
 # Port budgets count from the mean register arrival, so timing is repaired only once the
 # constraints have been read again with the built tree.
