@@ -3,8 +3,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # Clock tree
 # The tree is built on the two port clocks alone: the gated nets below the clock gate clones are
 # left without buffers, so that the gates are clocked with the registers. The trunk gets its own
-# rule before global routing, so the tree builder's is left off.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -clk_nets "core_clk reg_clk" -apply_ndr none
+# rule before global routing, so the tree builder's is left off. With the gates' insertion delay
+# allowed for, the builder put them on a tree of their own whose leaf nets reached 130 um, and
+# clocked the sampler port's gates up to 200 ps after the rest: it is told to ignore it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -clk_nets "core_clk reg_clk" -apply_ndr none -no_insertion_delay
 export PRE_CTS_TCL = $(flow_scripts)/clock_tree.tcl
 export POST_CTS_TCL = $(flow_scripts)/clock_tree_repair.tcl
 export CLOCK_GATE_SINKS = 24
