@@ -1,6 +1,9 @@
 # Cell padding
 source [file join [file dirname [info script]] padding.tcl]
 
+# Sub-core channel ports
+source [file join [file dirname [info script]] channel_ports.tcl]
+
 # Clock trunk rule
 # The deck allows no double-width wire on M6, so the trunk takes 0.16 um with 0.072 um spacing
 # there. M7 taps keep the minimum width, the only one that fits between reserved tracks. Nets
