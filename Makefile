@@ -51,6 +51,7 @@ $(eval $(call stamp_rule,part_pins,$(scripts)/pins_part.tcl $(scripts)/partition
 $(eval $(call stamp_rule,part_macros,$(scripts)/macros_part.tcl))
 $(eval $(call stamp_rule,part_pdn,$(scripts)/pdn_part.tcl))
 $(eval $(call stamp_rule,place,$(scripts)/padding.tcl $(scripts)/scan_stitch.tcl))
+$(eval $(call stamp_rule,top_place,$(scripts)/detail_place_top.tcl $(scripts)/channel_ports.tcl))
 $(eval $(call stamp_rule,part_cts,flow/qdp_part/route.mk $(scripts)/clock_tree.tcl $(scripts)/clock_gates.tcl $(scripts)/sram_channels.tcl $(scripts)/clock_tree_repair.tcl))
 $(eval $(call stamp_rule,part_grt,$(scripts)/routing_layers.tcl $(scripts)/route_capacity.tcl))
 $(eval $(call stamp_rule,part_views,$(scripts)/write_views.tcl))
@@ -183,7 +184,7 @@ place-top: $(top_results)/3_place.odb
 $(top_results)/3_3_place_gp.odb: $(top_results)/2_floorplan.odb $(call stamp,place)
 	$(top_flow) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(top_results)/3_place.odb: $(top_results)/3_3_place_gp.odb
+$(top_results)/3_place.odb: $(top_results)/3_3_place_gp.odb $(call stamp,top_place)
 	$(top_flow) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
 	cp $(top_results)/3_6_place_repair_timing.odb $@
 

@@ -56,7 +56,7 @@ export PRE_GLOBAL_PLACE_TCL = $(flow_scripts)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(flow_scripts)/scan_stitch.tcl
 export SCAN_CHAINS = core_clk {32 33 34 35 36 37 38} reg_clk {39}
 export SCAN_ASYNC_PORTS = core_rst_n reg_rst_n
-export PRE_DETAIL_PLACE_TCL = $(flow_scripts)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(flow_scripts)/detail_place_top.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(flow_scripts)/padding.tcl
 
 # Clock tree and routing
