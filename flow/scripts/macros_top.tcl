@@ -37,26 +37,3 @@ foreach name $egress {
   $inst setPlacementStatus FIRM
 }
 
-# Channels between the partitions
-# Below the partitions' south edge the strip holds the logic. The channels between and beside
-# them carry only wires: with rows there, the placer put link and egress logic in them, and the
-# nets between neighbouring channels had no way east or west but across the partitions, where
-# M1 to M6 are blocked (22,333 overflows in global routing). A placement blockage covers each
-# channel from the partitions' south edge to the core's top.
-set core [$block getCoreArea]
-set edges {}
-foreach name [lsort -dictionary $partitions] {
-  set box [[$block findInst $name] getBBox]
-  lappend edges [list [$box xMin] [$box xMax]]
-}
-set south [[[$block findInst [lindex [lsort -dictionary $partitions] 0]] getBBox] yMin]
-set west [$core xMin]
-foreach edge $edges {
-  lassign $edge left right
-  if {$left > $west} {
-    odb::dbBlockage_create $block $west $south $left [$core yMax]
-  }
-  set west $right
-}
-set east [expr {min([$core xMax], [ord::microns_to_dbu [lindex $::env(EGRESS_SRAM_X) 0]])}]
-odb::dbBlockage_create $block $west $south $east [$core yMax]

@@ -15,3 +15,6 @@ for {set x $origin} {$x <= [$die xMax]} {incr x [expr {4 * $pitch}]} {
   incr reserved
 }
 puts "Reserved $reserved M7 tracks from x [ord::dbu_to_microns $origin] um at a pitch of [ord::dbu_to_microns [expr {4 * $pitch}]] um"
+
+# Channels between the partitions
+source [file join [file dirname [info script]] channel_rows.tcl]
