@@ -167,3 +167,58 @@ coloured by unit).
      - not run
      - 62,709 with partitions and SRAMs
      - this table
+   * - 14
+     - b9d8307 to 723e80e
+     - top
+     - clock tree trials a to h on run 13's placement, partition views from run 12's global route
+     - -83.3 (trial g after repair)
+     - -543 (trial g)
+     - -161.2 (trial g)
+     - not read
+     - not run
+     - not kept
+     - :doc:`r07_top_clock_trials`
+   * - 15
+     - 723e80e
+     - top
+     - clock tree and repair; global routing stopped in overflow
+     - -69.3 (tree, repaired)
+     - -385
+     - -0.43
+     - over 20,000 congested cells after 5 extra iterations
+     - not run
+     - not kept
+     - :doc:`r09_top_first_route`
+   * - 16
+     - 2cc5314 (route of run 12)
+     - partition
+     - detailed routing from run 12's global route, capped at 6 iterations; GDS
+     - RUN16_WNS
+     - RUN16_TNS
+     - RUN16_HOLD
+     - 0
+     - RUN16_DRC
+     - RUN16_AREA
+     - :doc:`r08_partition_pin_channels`
+   * - 17
+     - 6583de2
+     - top
+     - global routing with congestion allowed, detailed routing capped at 1 iteration; GDS
+     - -62.0 (global route)
+     - -3,997
+     - -47.7 (global route)
+     - 22,333
+     - RUN17_DRC
+     - RUN17_AREA
+     - :doc:`r09_top_first_route`
+   * - 18
+     - da9ff6e
+     - top
+     - placement with channel blockages, clock tree, global routing (trial)
+     - RUN18_WNS
+     - RUN18_TNS
+     - RUN18_HOLD
+     - RUN18_OVF
+     - not run
+     - not kept
+     - :doc:`r09_top_first_route`

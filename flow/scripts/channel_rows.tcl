@@ -1,6 +1,6 @@
 # Channels between the partitions
-# Below the partitions' south edge the strip holds the logic. The channels between the partitions,
-# and the one between the last partition and the egress SRAMs, carry only wires: with rows there,
+# Below the partitions' south edge the strip holds the logic. The channels between the partitions
+# carry only wires: with rows there,
 # the placer put link and egress logic in them, and nets between neighbouring channels had no way
 # east or west but across the partitions, where M1 to M6 are blocked (22,333 overflows in global
 # routing, run 17). The row segments in the channels go, with their tap and end cells.
@@ -17,7 +17,8 @@ set channels {}
 foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
   lappend channels [list [[$left getBBox] xMax] [[$right getBBox] xMin]]
 }
-lappend channels [list [[[lindex $partitions end] getBBox] xMax] [ord::microns_to_dbu [lindex $::env(EGRESS_SRAM_X) 0]]]
+# East of the last partition the rows stay: the egress logic west of the SRAM array needs them
+# (with them gone, global routing overflowed 9,004 times on the SRAMs' read data, run 18).
 
 proc in_channel {box channels south} {
   foreach channel $channels {
