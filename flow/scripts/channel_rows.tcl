@@ -1,9 +1,9 @@
 # Channels between the partitions
 # Below the partitions' south edge the strip holds the logic. The channels between the partitions
-# carry only wires: with rows there,
-# the placer put link and egress logic in them, and nets between neighbouring channels had no way
-# east or west but across the partitions, where M1 to M6 are blocked (22,333 overflows in global
-# routing, run 17). The row segments in the channels go, with their tap and end cells.
+# carry only wires: with rows there, the placer put link and egress logic in them, and nets
+# between neighbouring channels had no way east or west but across the partitions, where M1 to M6
+# are blocked (22,333 overflows in global routing, run 17). The row segments in the channels go,
+# with their tap and end cells.
 set block [ord::get_db_block]
 set partitions {}
 foreach inst [$block getInsts] {
