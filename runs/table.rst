@@ -193,32 +193,32 @@ coloured by unit).
      - 2cc5314 (route of run 12)
      - partition
      - detailed routing from run 12's global route, capped at 6 iterations; GDS
-     - RUN16_WNS
-     - RUN16_TNS
-     - RUN16_HOLD
+     - -44.9 (final report, extracted)
+     - -2,246
+     - +2.5
      - 0
-     - RUN16_DRC
-     - RUN16_AREA
+     - 1,893 (router); sign-off: 1,411 shorts, 4 opens
+     - 6,799 standard cells (52%)
      - :doc:`r08_partition_pin_channels`
    * - 17
      - 6583de2
      - top
-     - global routing with congestion allowed, detailed routing capped at 1 iteration; GDS
+     - global routing with congestion allowed; detailed routing (capped at 1 iteration) stopped on DRT-0255, no GDS
      - -62.0 (global route)
      - -3,997
      - -47.7 (global route)
      - 22,333
-     - RUN17_DRC
-     - RUN17_AREA
+     - detailed routing stopped (DRT-0255) at 50,315 open in its first iteration
+     - not kept
      - :doc:`r09_top_first_route`
    * - 18
      - da9ff6e
      - top
-     - placement with channel blockages, clock tree, global routing (trial)
-     - RUN18_WNS
-     - RUN18_TNS
-     - RUN18_HOLD
-     - RUN18_OVF
+     - placement without rows in all four channels, clock tree, global routing (trial, routed partition views)
+     - -195.9 (tree, repaired)
+     - -24,524
+     - -0.01
+     - 9,004 (egress SRAM read data)
      - not run
      - not kept
      - :doc:`r09_top_first_route`

@@ -66,6 +66,24 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.645]
 
+# Reserved descriptor bits and the link header's zero bits (interface document, sections
+# Descriptor and Headers)
+[[allow]]
+what = "unread_input"
+names = ["desc_data[35]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
+reason = "descriptor bits 35 and 63:58 are reserved and ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["link_header[60]", "link_header[61]", "link_header[62]", "link_header[63]"]
+reason = "link header bits 63:60 are zero on the link; the top fills 61:60 with the sub-core number"
+
+# Synthesis keeps 8 of the 32 keep-mask bits of the link planner: each word's mask is
+# ~(8'hff << last_words), and the bits that always agree are merged.
+[[retimed]]
+registers = ["u_link.plan_keep"]
+reason = "synthesis merges the link planner's keep-mask bits that always hold equal values"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
