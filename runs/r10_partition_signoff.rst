@@ -44,7 +44,9 @@ Gatesim: every test failed from random start ``seed1`` and from all ones, at tim
 
     [0] %Error: egress_buffer.sv:69: Assertion failed in qdp_top_tb.dut.u_egress_buffer.g_ring[3]: 'assert' failed.
 
-The bench set both resets low as their start value, so no reset edge happened; a register
-with an asynchronous reset that started at 1 (the synchronizer stages too) kept that value until
-the first clock edge, and the egress buffer's assertion, enabled by the synchronized reset, saw
-random state. The bench now starts both resets high and drops them at time 0.
+The reset synchronizers are plain flops (no ASAP7 scan flop has an asynchronous reset), so the
+synchronized core reset asserts two clock edges after the port's. From a random start their
+output can stand at 1 for those edges, and the egress buffer's slot assertion, enabled by it,
+checks random counters. A bench that starts both port resets high and drops them at time 0 was
+tried (``--only gatesim``, same failures) and not kept. The assertion needs a qualifier for the
+first edges after power-up; that is an RTL change with this report as its reason, not yet made.

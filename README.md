@@ -11,18 +11,23 @@ a request/acknowledge port. The target is ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V
 
 ![Placed top level](runs/pictures/qdp_top_place.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at full size. The
-partition has a clock tree and a clean global route, and its detailed routing (run 12) got past
-the SRAM pin-access fault of runs 8 and 10 but had not finished at the time of this README. GDS,
-the hand-off views, the top's clock tree and routing, and a full `signoff run` of either level
-are still to come, so hold after routing, insertion delay, skew, IR drop, DRC, LVS and the rule
-report have no figures yet. The RTL is frozen (see "RTL freeze").
+![Routed partition](runs/pictures/qdp_part_route.png)
+
+The design is **not signed off**. The partition is routed to GDS (run 16) and has had its first
+full `signoff run`: SIGNOFF FAIL, 17 checks passed and ten failed, each failure listed in
+`signoff/pending`. Its detailed routing does not converge in the two SRAM pin columns (1,893
+violations left), which gives the routing, DRC, LVS and parasitics failures. The top has a clock
+tree and a global route, but global routing overflows and detailed routing stopped on an egress
+SRAM pin column (DRT-0255), so the top has no GDS, no full sign-off run and no flat timing yet.
+The RTL is frozen (see "RTL freeze").
 
 ## Targets and results
 
-Figures come from the runs named, on commit `2cc5314` unless stated. Timing is setup at SS
-(0.63 V, 100 C) with 5% derates, 27 ps uncertainty, scan flops and clock gates. Top figures rest
-on the partition's abstract and the typical-only SRAM views, so they are estimates.
+Figures come from the runs named: partition run 16 (routing of commit `2cc5314`, sign-off
+run at commit `cd7de53`), top runs 13 and 17 (commits `2cc5314`, `6583de2`). Timing is
+setup at SS (0.63 V, 100 C) with 5% derates, 27 ps uncertainty, scan flops and clock gates; hold
+is at FF. Top figures rest on the partition's abstract and the typical-only SRAM views, and
+partition paths through its SRAMs on their typical-only views, so those are estimates.
 
 | target | goal | result | source |
 |---|---|---|---|
@@ -30,18 +35,23 @@ on the partition's abstract and the typical-only SRAM views, so they are estimat
 | fine sample | at most 16 cycles | 16 | bench `fine` |
 | last operand beat to first `smp_valid` | at most 18 cycles | 18 | bench `latency` |
 | other kinds: coarse+array, fine+array, explicit, explicit+array | 16, 20, 24, 28 cycles | 16, 20, 24, 28 | bench `random` |
-| partition cells (estimate / ceiling) | 25,000 / 50,000 | 36,302 (synthesis; 32,926 before the enables of run 8) | [run 8](runs/r06_partition_route.rst) |
+| partition cells (estimate / ceiling) | 25,000 / 50,000 | 36,298 (synthesis) | run 16 sign-off |
 | top own cells (estimate / ceiling) | 15,000 / 30,000 | 24,319 (synthesis) | run 13 |
-| partition setup at placement | WNS no worse than -45 ps | +3.3 ps placed; +0.01 ps at global route, hold +10.0 ps at FF | [run 12](runs/r06_partition_route.rst) |
-| top setup at placement | WNS no worse than -45 ps | +3.1 ps (estimate, ideal clocks) | run 13 |
-| partition outline | 54% utilization, 1:1.2 | 106.70 x 127.98 um, 53.6% planned | runs 8 to 12 |
+| partition setup | WNS 0 at sign-off | -44.9 ps, 257 endpoints, TNS -2.25 ns (estimate: SRAM paths) | run 16 sign-off |
+| partition hold at FF | 0 or more | +5.9 ps | run 16 sign-off |
+| top setup and hold | WNS 0 at sign-off | not signed off; -62.0 ps and -47.7 ps at global route | [run 17](runs/r09_top_first_route.rst) |
+| partition outline | 54% utilization, 1:1.2 | 106.70 x 127.98 um; 48.5% cells and taps over the free core (51.1% in the floorplan's form), aspect 1.199 | run 16, `make figures-part` |
 | top outline | about 3:1 | 538.27 x 176.04 um, 3.06:1 | run 13, `make figures-top` |
 | channels between partitions | at most 12 um | 10.37 um | run 13, `make figures-top` |
-| SLVT share | at most 35% of cells | top 1.5% (placed) | run 13, `make figures-top` |
-| global route overflow, partition | none | 0 | run 12 |
-| RTL line / branch coverage | at least 90% | passes (`signoff` coverage check, both levels) | `make ci` |
+| SLVT share | at most 35% of cells | partition 13.9% (routed); top 1.5% (placed) | run 16 `make figures-part`, run 13 |
+| global route overflow | none | partition 0 (run 12); top 22,333 (run 17), 9,004 (run 18) | [runs 17, 18](runs/r09_top_first_route.rst) |
+| partition mean clock insertion | at most 220 ps at SS | 139.7 ps (82.2 at FF), extracted | run 16 views |
+| partition IR drop, power | within limit | passes (static, ideal supplies); 58.7 mW | run 16 sign-off |
+| partition DRC, LVS | clean | 1,893 router violations; sign-off DRC fails 4 rules, LVS 1,411 shorts and 4 opens | [run 16](runs/r08_partition_pin_channels.rst) |
+| partition rule report | clean | clock trunk shapes off M5-M6 on 26 nets (145 shapes) | run 16, `make rules-part` |
+| RTL line / branch coverage | at least 90% | passes (`signoff` coverage check, both levels) | `make ci`, run 16 |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | partition 29 / 18, top 28 / 18 | `make ci` |
-| hold at FF after routing, insertion delay (600 ps), skew (100 ps), IR drop (3%), DRC, LVS, rule report | as specified | not run yet | |
+| flat insertion delay (600 ps), skew (100 ps), top DRC, LVS, IR | as specified | not run: no routed top | |
 
 ## What is closed and what is open
 
@@ -50,33 +60,53 @@ Closed: the specification (`doc/spec.rst`, `doc/interface.rst`) and the review t
 schedule check; the Murphi model of the egress merge (`make model`, 1.7 million states, no error);
 the full RTL of both levels at its real size with all 32 SRAMs, now frozen; the self-checking
 testbench, whose twelve runs pass and meet the three locked goals; lock, design, bench, coverage
-and mutants of `signoff` on both levels, in CI; the constraints of both levels and modes, with
-`scan_en` and `test_mode` held by case analysis in sign-off's functional mode; the crossing
-entries of the top; synthesis, floorplan, scan, power grid and placement of both levels; the
-partition's clock tree and global route; the own sign-off scripts (scan shift through every
-chain, four-state reset simulation, physical figures, rule report, flat timing), each with its
-negative tests.
+and mutants of `signoff` on both levels, in CI; the constraints of both levels and modes; the
+crossing entries of the top; synthesis, floorplan, scan, power grid and placement of both
+levels; the partition's clock tree, routing, GDS and views (run 16); in the partition's full
+sign-off run, lock, design, bench, coverage, mutants, size, equiv, crossings, placement, grid,
+macros, corners, sdc, constrained, exceptions, power and ir; the own checks of the routed
+partition: scan shift through its 8 chains, four-state reset simulation, physical figures.
 
-Open:
-- The partition's detailed routing (run 12, running when this README was written), its GDS,
-  views and full `signoff run`; the top's clock tree, routing, GDS and sign-off; the own checks on
-  the routed levels. No full sign-off run has been made, so `signoff/pending` does not exist yet.
-  The runs are listed in [the run table](runs/table.rst).
-- The partition's clock pins (registers and clock gate clones) arrive at SS from 167 to 292 ps,
-  a mean of 264 ps, after its tree in run 12 (placement parasitics), against the plan's 220 ps
-  mean and 60 ps spread; the gate clones are clocked early by their own delay. The top's tree is
-  delayed by the measured partition mean (`flow/scripts/partition_clock.tcl`), but the flat skew
-  figure is not measured yet.
+Open (each sign-off failure also stands in `signoff/pending`):
+- Partition routing at the SRAM pin columns: two facing columns of 212 pins in each 6 um channel
+  leave 1,893 violations and 4 open nets (runs 12 and 16, [record](runs/r08_partition_pin_channels.rst)).
+  Sign-off's routing, drc, lvs and parasitics checks fail on them. The fix is in the floorplan
+  (wider channels, or pins facing open area) and needs a new partition run.
+- Partition setup at SS: -44.9 ps on 257 endpoints, into the SRAM write-data registers next to
+  those columns; clock slew at TT 90 ps on 207 register pins of the unbuffered gated nets (limit
+  60); signal slew over 0.32 ns on 30 pins at SS.
+- Partition gatesim: every bench run fails from two of the four random starts, at the first
+  clock edge. The reset synchronizers are plain flops, so from a random start the synchronized
+  core reset stays released for the first two edges, and the egress buffer's slot assertion
+  checks random counters. A bench that drops the port resets at time 0 did not help; the
+  assertion needs a qualifier for those first edges (an RTL change, with this report as reason).
+- Partition structure and rtl: the reserved descriptor bits and the link header's zero bits are
+  now listed under `[[allow]]`, and the link planner's merged keep-mask bits under
+  `[[retimed]]`; not yet judged by a full run.
+- Partition rule report: 145 clock trunk shapes on 26 nets run on M4, below the M5-M6 layers of
+  the plan.
+- The top: global routing overflows (22,333 in run 17 with logic in the channels between the
+  partitions; 9,004 in run 18 with those rows removed, at the egress SRAMs' read data once the
+  rows west of the SRAM array were removed too; run 19 keeps those), and detailed routing stopped
+  on an egress SRAM pin column (DRT-0255), whose 16 SRAMs stand at four offsets from the 0.432 um
+  grid on which the partition's SRAM pins became routable. No top GDS, no top sign-off, no flat
+  timing, no top rule report ([record](runs/r09_top_first_route.rst)).
+- The top's clock: the partition pins' trunk (about 340 ps at SS, over the plan's 330 ps) is
+  wire-bound and scales little from SS to FF, so a balance made at SS leaves the partition
+  registers 79 ps behind the top's mean at FF and the channel inputs miss hold by up to 56 ps
+  once their hold buffers are removed; the top's own registers arrive at about 590 ps at SS,
+  116 ps after the partition registers with the routed insertion of 139.7 ps, and spread over
+  196 ps ([record](runs/r07_top_clock_trials.rst)).
 - Surviving mutants. Partition draw: 18 (all, a scheduler queue-clear term), 102 and 103
   (control: a link_tx reset term and a scheduler request term). Top draw: 18 (all, the
   `cfg_fanout` reset, flushed within the 25 ns minimum reset), 24 (all, a scheduler request
   term), 95 and 102 (control, scheduler row-match terms). They are argued to change nothing at
-  the ports (terms whose two words always share a bank row, state reloaded within the minimum
-  reset) or to move cycles only in mixed traffic, for which the specification states no figure.
-  The arguments are not proofs, and no better test has been written yet.
+  the ports or to move cycles only in mixed traffic, for which the specification states no
+  figure. The arguments are not proofs, and no better test has been written yet.
+- `make signoff` has not yet run end to end from a clean checkout: the partition stages of this
+  pass were run stage by stage (records r08 and r09 give the commands), and the top stops in
+  detailed routing.
 - The bench's design check allows twelve runs, and both levels use all twelve.
-- The cell estimates of the plan (25,000 and 15,000) were corrected to the synthesized counts;
-  two subtractors come nearest the estimate but miss the locked rate goals, so four are kept.
 
 ## RTL freeze
 
@@ -87,7 +117,7 @@ report, a review or a failing test. The outlines as built:
 
 | level | die (um) | core (um) | utilization |
 |---|---|---|---|
-| partition | 106.704 x 127.980 | 1.080 1.080 105.624 126.900 | 53.6% planned (cells with 15% growth and SRAMs over the core); figure of the routed partition to follow |
+| partition | 106.704 x 127.980 | 1.080 1.080 105.624 126.900 | 53.6% planned (cells with 15% growth and SRAMs over the core); routed (run 16): 51.1% in that form, 48.5% of cells and taps over the free core |
 | top | 538.272 x 176.040 | 1.080 1.080 537.192 174.960 | partitions and SRAMs as macros; own cells at a placement density of 0.22 |
 
 ## Building and testing
