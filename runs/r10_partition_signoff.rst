@@ -38,7 +38,8 @@ check found no partner for the other 23 RTL registers::
     fail registers: 160 of 6107 registers' next states differ from the RTL: u_link.link_data[128], ...
     note: 23 registers of the RTL have no partner: u_link.plan_keep[5], u_link.plan_keep[4], ...
 
-They are listed under ``[[retimed]]`` now.
+They are listed under ``[[retimed]]`` now, and the same ``--only structure,rtl`` run passed rtl
+(7 of 7).
 
 Gatesim: every test failed from random start ``seed1`` and from all ones, at time 0::
 

@@ -80,9 +80,9 @@ Open (each sign-off failure also stands in `signoff/pending`):
   core reset stays released for the first two edges, and the egress buffer's slot assertion
   checks random counters. A bench that drops the port resets at time 0 did not help; the
   assertion needs a qualifier for those first edges (an RTL change, with this report as reason).
-- Partition structure and rtl: the reserved descriptor bits and the link header's zero bits are
-  now listed under `[[allow]]`, and the link planner's merged keep-mask bits under
-  `[[retimed]]`; not yet judged by a full run.
+- Partition structure and rtl failed in the full run; with the reserved descriptor bits and the
+  link header's zero bits under `[[allow]]` and the link planner's merged keep-mask bits under
+  `[[retimed]]`, a run of `--only structure,rtl` passes both (7 of 7 each).
 - Partition rule report: 145 clock trunk shapes on 26 nets run on M4, below the M5-M6 layers of
   the plan.
 - The top: global routing overflows (22,333 in run 17 with logic in the channels between the
