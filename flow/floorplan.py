@@ -25,6 +25,8 @@ PIN_CHANNEL = 6.0
 EDGE_GAP = 2.16
 PARTITION_CHANNEL = 10.368
 EGRESS_PIN_CHANNEL = 6.0
+# Offset from the 0.432 um grid of an R0 SRAM whose M4 pins the router reaches
+R0_OFFSET = 0.108
 EGRESS_ROW_CHANNEL = 5.0
 SAMPLER_BITS = 1024 + 96 + 3
 # The strip under the partitions is sized by routing, not by cells: the four links run east
@@ -178,7 +180,11 @@ def top(args):
 
     part_x = [EDGE_GAP + k * (part_width + PARTITION_CHANNEL) for k in range(4)]
     egress_west = part_x[3] + part_width + PARTITION_CHANNEL
-    egress_x = [snap_up(egress_west + c * (EGRESS_PIN_CHANNEL + sram_width) + EGRESS_PIN_CHANNEL, SITE_WIDTH) for c in range(4)]
+    # Each R0 egress SRAM stands 0.108 um past the 0.432 um grid, as the partition's R0 SRAMs do,
+    # whose pins routed. At four different offsets, the first column's pins were out of the
+    # detailed router's reach (DRT-0255, run 17).
+    egress_x = [snap_up(egress_west + c * (EGRESS_PIN_CHANNEL + sram_width) + EGRESS_PIN_CHANNEL - R0_OFFSET, X_GRID) + R0_OFFSET
+                for c in range(4)]
 
     # Height of the partitions and the strip, or of the egress column if that is taller
     array_height = 4 * sram_height + 3 * EGRESS_ROW_CHANNEL
