@@ -119,7 +119,7 @@ run, where the egress SRAMs stand on the 0.432 um grid that the router reaches):
 | level | die (um) | core (um) | utilization |
 |---|---|---|---|
 | partition | 106.704 x 127.980 | 1.080 1.080 105.624 126.900 | 53.6% planned (cells with 15% growth and SRAMs over the core); routed (run 16): 51.1% in that form, 48.5% of cells and taps over the free core |
-| top | 538.272 x 176.040 (runs 13 to 19); 538.704 x 176.040 from commit `EGRESS_COMMIT`, not yet built | 1.080 1.080 537.192 174.960; 1.080 1.080 537.624 174.960 | partitions and SRAMs as macros; own cells at a placement density of 0.22 |
+| top | 538.272 x 176.040 (runs 13 to 19); 538.704 x 176.040 from commit `3cfd5ff`, not yet built | 1.080 1.080 537.192 174.960; 1.080 1.080 537.624 174.960 | partitions and SRAMs as macros; own cells at a placement density of 0.22 |
 
 ## Building and testing
 
