@@ -94,3 +94,17 @@ Global routing overflowed 9,004 times (M4 3,888, M2 2,196, M6 1,425), now at x 4
 y 0 to 60 um, on the egress SRAMs' read and write data: the rows removed between partition 3 and
 the egress SRAM array had held the egress logic west of the array. Those rows stay from commit
 ``e333dd9`` (run 19).
+
+Run 19: rows west of the egress array kept
+==========================================
+
+Commit ``e333dd9``, six threads, same settings as run 18 otherwise. The tree gave the partition
+pins 339.2 ps and the top registers 592.8 ps after one delay stage; repair left setup at
+-141.7 ps (TNS -965 ps) and hold at -0.02 ps. Global routing overflowed 3,255 times (M4 1,883,
+M2 620, M6 616), all at x 440 to 520 um, y 0 to 60 um, on the egress SRAMs' write data (514
+congested cells) and read data (507): the bottom SRAM row and the strip's east end, where the
+four links meet the array. That is open, with the top's detailed routing.
+
+Commit ``3cfd5ff`` puts every egress SRAM 0.108 um past the 0.432 um grid, the offset of the
+partition's R0 SRAMs whose pins routed, against the failure of run 17; only the next detailed
+route can judge it. The die grows from 538.272 to 538.704 um.

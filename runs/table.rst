@@ -222,3 +222,14 @@ coloured by unit).
      - not run
      - not kept
      - :doc:`r09_top_first_route`
+   * - 19
+     - e333dd9
+     - top
+     - placement without rows in the three channels between partitions, clock tree, global routing (trial)
+     - -141.7 (tree, repaired)
+     - -965
+     - -0.02
+     - 3,255 (egress SRAM read and write data, x 440-520, y 0-60)
+     - not run
+     - not kept
+     - :doc:`r09_top_first_route`

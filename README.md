@@ -44,7 +44,7 @@ partition paths through its SRAMs on their typical-only views, so those are esti
 | top outline | about 3:1 | 538.27 x 176.04 um, 3.06:1 | run 13, `make figures-top` |
 | channels between partitions | at most 12 um | 10.37 um | run 13, `make figures-top` |
 | SLVT share | at most 35% of cells | partition 13.9% (routed); top 1.5% (placed) | run 16 `make figures-part`, run 13 |
-| global route overflow | none | partition 0 (run 12); top 22,333 (run 17), 9,004 (run 18) | [runs 17, 18](runs/r09_top_first_route.rst) |
+| global route overflow | none | partition 0 (run 12); top 22,333 (run 17), 3,255 (run 19) | [runs 17 to 19](runs/r09_top_first_route.rst) |
 | partition mean clock insertion | at most 220 ps at SS | 139.7 ps (82.2 at FF), extracted | run 16 views |
 | partition IR drop, power | within limit | passes (static, ideal supplies); 58.7 mW | run 16 sign-off |
 | partition DRC, LVS | clean | 1,893 router violations; sign-off DRC fails 4 rules, LVS 1,411 shorts and 4 opens | [run 16](runs/r08_partition_pin_channels.rst) |
@@ -86,11 +86,11 @@ Open (each sign-off failure also stands in `signoff/pending`):
 - Partition rule report: 145 clock trunk shapes on 26 nets run on M4, below the M5-M6 layers of
   the plan.
 - The top: global routing overflows (22,333 in run 17 with logic in the channels between the
-  partitions; 9,004 in run 18 with those rows removed, at the egress SRAMs' read data once the
-  rows west of the SRAM array were removed too; run 19 keeps those), and detailed routing stopped
-  on an egress SRAM pin column (DRT-0255), whose 16 SRAMs stand at four offsets from the 0.432 um
-  grid on which the partition's SRAM pins became routable. No top GDS, no top sign-off, no flat
-  timing, no top rule report ([record](runs/r09_top_first_route.rst)).
+  partitions; 3,255 in run 19 without rows there, all at the southwest corner of the egress SRAM
+  array, on the SRAMs' read and write data), and detailed routing stopped on an egress SRAM pin
+  column (DRT-0255, run 17). The egress SRAMs now stand on the grid on which the partition's SRAM
+  pins route (commit `3cfd5ff`, not yet judged). No top GDS, no top sign-off, no flat timing, no
+  top rule report ([record](runs/r09_top_first_route.rst)).
 - The top's clock: the partition pins' trunk (about 340 ps at SS, over the plan's 330 ps) is
   wire-bound and scales little from SS to FF, so a balance made at SS leaves the partition
   registers 79 ps behind the top's mean at FF and the channel inputs miss hold by up to 56 ps
