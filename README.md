@@ -37,7 +37,7 @@ partition paths through its SRAMs on their typical-only views, so those are esti
 | other kinds: coarse+array, fine+array, explicit, explicit+array | 16, 20, 24, 28 cycles | 16, 20, 24, 28 | bench `random` |
 | partition cells (estimate / ceiling) | 25,000 / 50,000 | 36,298 (synthesis) | run 16 sign-off |
 | top own cells (estimate / ceiling) | 15,000 / 30,000 | 24,319 (synthesis) | run 13 |
-| partition setup | WNS 0 at sign-off | -44.9 ps, 257 endpoints, TNS -2.25 ns (estimate: SRAM paths) | run 16 sign-off |
+| partition setup | WNS 0 at sign-off | -44.9 ps, 257 endpoints, TNS -2.25 ns (paths through the SRAMs are estimates) | run 16 sign-off |
 | partition hold at FF | 0 or more | +5.9 ps | run 16 sign-off |
 | top setup and hold | WNS 0 at sign-off | not signed off; -62.0 ps and -47.7 ps at global route | [run 17](runs/r09_top_first_route.rst) |
 | partition outline | 54% utilization, 1:1.2 | 106.70 x 127.98 um; 48.5% cells and taps over the free core (51.1% in the floorplan's form), aspect 1.199 | run 16, `make figures-part` |
