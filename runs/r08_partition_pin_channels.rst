@@ -39,3 +39,10 @@ global-routed database with the iteration count capped at 6 (run 16, ``DETAILED_
 on the command line, same thread count), so that the partition reaches GDS and sign-off with
 its violations counted. The cause is open: the pin channels need to be wider, or the SRAM pins
 to face open area rather than each other, which is a floorplan change and a new partition run.
+
+Run 16 repeated run 12's counts exactly through iteration 5 (same thread count) and ended there
+with 1,893 violations, no antenna violation and 4 open SRAM write-mask nets. Fill, the final
+report (setup -44.9 ps, hold +2.5 ps, 6,799 um2 of standard cells at 52%) and the GDS followed,
+then the views one corner a session: mean register insertion 139.7 ps at SS, 82.2 ps at FF and
+103.0 ps at TT from extracted parasitics. The partition's sign-off is in
+:doc:`r10_partition_signoff`.
