@@ -51,3 +51,9 @@ output can stand at 1 for those edges, and the egress buffer's slot assertion, e
 checks random counters. A bench that starts both port resets high and drops them at time 0 was
 tried (``--only gatesim``, same failures) and not kept. The assertion needs a qualifier for the
 first edges after power-up; that is an RTL change with this report as its reason, not yet made.
+In a scratch copy without the slot assertion (``--only gatesim``), the random start ``seed1``
+passed and the all-ones start stopped on the egress SRAM model's same-row assertion, in the same
+first edges::
+
+    fail synth/test=workload: fails from ones: %Error: fakeregfile_64x64.sv:26: Assertion failed in
+      qdp_top_tb.dut.u_egress_buffer.g_group[2].g_slice[0].u_sram.regfile: 'assert' failed.

@@ -76,10 +76,12 @@ Open (each sign-off failure also stands in `signoff/pending`):
   those columns; clock slew at TT 90 ps on 207 register pins of the unbuffered gated nets (limit
   60); signal slew over 0.32 ns on 30 pins at SS.
 - Partition gatesim: every bench run fails from two of the four random starts, at the first
-  clock edge. The reset synchronizers are plain flops, so from a random start the synchronized
+  clock edges. The reset synchronizers are plain flops, so from a random start the synchronized
   core reset stays released for the first two edges, and the egress buffer's slot assertion
-  checks random counters. A bench that drops the port resets at time 0 did not help; the
-  assertion needs a qualifier for those first edges (an RTL change, with this report as reason).
+  checks random counters; with it left out in a scratch copy, the all-ones start stops on the
+  egress SRAM model's same-row assertion in the same edges. Both assertions need a qualifier for
+  those first edges (an RTL change, with this report as reason). A bench that drops the port
+  resets at time 0 did not help.
 - Partition structure and rtl failed in the full run; with the reserved descriptor bits and the
   link header's zero bits under `[[allow]]` and the link planner's merged keep-mask bits under
   `[[retimed]]`, a run of `--only structure,rtl` passes both (7 of 7 each).
