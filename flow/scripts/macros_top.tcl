@@ -36,4 +36,3 @@ foreach name $egress {
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus FIRM
 }
-
