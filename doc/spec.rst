@@ -531,9 +531,10 @@ in about 9,200 um2, about 50%.
 
 The ingress registers sit along the north edge under their pins, the subtractors and layer
 converters in the middle, the crossbar just north of the SRAMs, and the four SRAMs in a row along
-the south edge in R0/MY pairs. Their pins (left edge, M4) face pin channels of about 6 um, and
-``link_tx`` sits between the SRAMs and the south pins. Signals use M1 to M6. Every north pin
-stands directly below its top port.
+the south edge in R0/MY pairs. The two SRAMs of a pair stand back to back, so that each column
+of pins (left edge in R0, M4) faces about 22 um of logic. Two columns of 212 pins facing each
+other across a 6 um channel could not be routed there. ``link_tx`` sits between the SRAMs and
+the south pins. Signals use M1 to M6. Every north pin stands directly below its top port.
 
 Top
 ---

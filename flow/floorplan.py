@@ -12,6 +12,8 @@ SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 # A multiple of both the site width and the M5 track pitch (0.048), so that block pins and rows line up
 X_GRID = 0.432
+# Offset from the 0.432 um grid of an R0 SRAM whose M4 pins the router reaches
+R0_OFFSET = 0.108
 
 UTILIZATION = 0.54
 BUFFER_GROWTH = 0.15
@@ -19,14 +21,13 @@ PARTITION_ASPECT = 1.2
 
 # Partition
 CORE_MARGIN = 1.08
-PIN_CHANNEL = 6.0
+# Gap between the backs of the two SRAMs of a pair, which leaves no row between them
+PAIR_GAP = 2.16
 
 # Top
 EDGE_GAP = 2.16
 PARTITION_CHANNEL = 10.368
 EGRESS_PIN_CHANNEL = 6.0
-# Offset from the 0.432 um grid of an R0 SRAM whose M4 pins the router reaches
-R0_OFFSET = 0.108
 EGRESS_ROW_CHANNEL = 5.0
 SAMPLER_BITS = 1024 + 96 + 3
 # The strip under the partitions is sized by routing, not by cells: the four links run east
@@ -128,15 +129,16 @@ def partition(args):
     # routing, since its nets can leave only between the macros.
     sram_y = CORE_MARGIN
 
-    # Two pairs, each an MY and an R0 SRAM with their pins facing one channel. The mirrored SRAM
-    # stands on the 0.432 um grid, as bank 0 did when it routed: bank 2, 0.108 um off it, left
-    # pins that detailed routing could not reach (DRT-0255).
-    pair_width = 2 * sram_width + PIN_CHANNEL
+    # Two pairs, each an R0 and an MY SRAM back to back, so that every pin column faces the logic.
+    # Pin columns that faced each other across a 6 um channel left 1,893 routing violations there
+    # (run 16). An R0 SRAM stands R0_OFFSET past the 0.432 um grid and an MY SRAM on it, the
+    # positions whose pins the detailed router reached.
+    pair_width = 2 * sram_width + PAIR_GAP
     gap = (core_width - 2 * pair_width) / 3
     sram_x = []
     for pair in range(2):
-        left = snap_down(CORE_MARGIN + gap + pair * (pair_width + gap), X_GRID)
-        right = snap_up(left + sram_width + PIN_CHANNEL, SITE_WIDTH)
+        left = snap_down(CORE_MARGIN + gap + pair * (pair_width + gap), X_GRID) + R0_OFFSET
+        right = snap_up(left + sram_width + PAIR_GAP, X_GRID)
         sram_x += [left, right]
 
     free_area = core_width * core_height - macro_area

@@ -11,7 +11,8 @@ UTILIZATION = (0.46, 0.60)
 PARTITION_ASPECT = (1.1, 1.3)
 TOP_ASPECT = (2.7, 3.3)
 MAX_CHANNEL = 12.0
-PIN_CHANNEL = (5.0, 7.0)
+PAIR_GAP = (2.16, 2.6)
+PIN_SIDE_ROOM = 15.0
 EGRESS_ROW_CHANNEL = (4.0, 6.0)
 EDGE_GAP = 2.5
 LEVELS = {
@@ -189,12 +190,15 @@ def check_partition(block, settings):
     if len(srams) == 4:
         boxes = [box_um(block, s.getBBox()) for s in srams]
         orients = [s.getOrient() for s in srams]
-        check(orients == ["MY", "R0", "MY", "R0"], f"SRAM orientations west to east {orients} (target MY R0 MY R0)")
+        check(orients == ["R0", "MY", "R0", "MY"], f"SRAM orientations west to east {orients} (target R0 MY R0 MY)")
         check(len({round(b[1], 3) for b in boxes}) == 1, "SRAMs in one row")
         check(boxes[0][1] - core[1] < 0.3 * height, f"SRAM row at y {boxes[0][1]:.1f} um, in the south of the core")
         for pair in (0, 2):
-            channel = boxes[pair + 1][0] - boxes[pair][2]
-            check(PIN_CHANNEL[0] <= channel <= PIN_CHANNEL[1], f"pin channel of SRAMs {pair} and {pair + 1}: {channel:.2f} um")
+            gap = boxes[pair + 1][0] - boxes[pair][2]
+            check(PAIR_GAP[0] <= gap <= PAIR_GAP[1], f"gap between the backs of SRAMs {pair} and {pair + 1}: {gap:.2f} um")
+        # Room in front of each pin column, up to the core edge or the next SRAM's pins
+        fronts = [boxes[0][0] - core[0], boxes[2][0] - boxes[1][2], core[2] - boxes[3][2]]
+        check(min(fronts) >= PIN_SIDE_ROOM, f"logic in front of the SRAM pins: {', '.join(f'{f:.1f}' for f in fronts)} um (at least {PIN_SIDE_ROOM})")
         check(all(s.getPlacementStatus() in ("FIRM", "LOCKED", "COVER") for s in srams), "SRAMs fixed")
         check_keepouts(block, srams, halo)
 

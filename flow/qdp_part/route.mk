@@ -6,11 +6,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -clk_nets core_clk
 export PRE_CTS_TCL = $(flow_scripts)/clock_tree.tcl
 export POST_CTS_TCL = $(flow_scripts)/clock_tree_repair.tcl
-export CLOCK_GATE_SINKS = 24
+# ICGx4 clones of 24 registers gave 90 ps of clock slew at TT, over the 60 ps limit (run 16).
+export CLOCK_GATE_SINKS = 16
 export SRAM_CHANNEL_WIDTH = 4.0
 # The rows beside an SRAM start 1.08 um away, with their end caps.
 export SRAM_CHANNEL_MARGIN = 1.7
-export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_L
+export CLOCK_GATE_MASTER = ICGx8DC_ASAP7_75t_L
 # Port budgets count from the mean register arrival, so timing is repaired only once the
 # constraints have been read again with the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -22,3 +23,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(flow_scripts)/route_capacity.tcl
+
+# Detailed routing
+# A route still dirty by then goes on to GDS, so that sign-off counts what is left.
+export DETAILED_ROUTE_END_ITERATION = 24

@@ -9,11 +9,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -clk_nets "core_clk reg_clk" -apply_ndr none -no_insertion_delay
 export PRE_CTS_TCL = $(flow_scripts)/clock_tree.tcl
 export POST_CTS_TCL = $(flow_scripts)/clock_tree_repair.tcl
-export CLOCK_GATE_SINKS = 24
+# ICGx4 clones of 24 registers gave 90 ps of clock slew at TT, over the 60 ps limit (run 16).
+export CLOCK_GATE_SINKS = 16
 export SRAM_CHANNEL_WIDTH = 4.0
 # The rows beside an SRAM start 1.08 um away, with their end caps.
 export SRAM_CHANNEL_MARGIN = 1.7
-export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_L
+export CLOCK_GATE_MASTER = ICGx8DC_ASAP7_75t_L
 # Partition clock pins get a balanced tree of their own, and the rest of the tree waits for the
 # partitions' mean register insertion, measured on the routed partition at SS. The trunk stages
 # are 120 um apart: a BUFx12's own delay, not the wire, sets the trunk's delay.
@@ -28,6 +29,8 @@ export CLOCKED_SDC_FILE = $(SDC_FILE)
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(flow_scripts)/clock_trunk.tcl
+# A route still dirty by then goes on to GDS, so that sign-off counts what is left.
+export DETAILED_ROUTE_END_ITERATION = 24
 
 # GDS
 export ADDITIONAL_GDS = $(partition_views)/qdp_part.gds

@@ -1,5 +1,5 @@
-# Staging SRAMs in bank order along the south edge, above the link_tx strip. Each pair faces its
-# pins (west edge in R0) into one channel: banks 0 and 2 are mirrored, banks 1 and 3 are not.
+# Staging SRAMs in bank order along the south edge. The two SRAMs of a pair stand back to back with
+# their pins (west edge in R0) facing the logic: banks 1 and 3 are mirrored, banks 0 and 2 are not.
 set block [ord::get_db_block]
 set banks {}
 foreach inst [$block getInsts] {
@@ -13,7 +13,7 @@ if {[llength $banks] != 4} {
 }
 
 set y [ord::microns_to_dbu $::env(STAGING_SRAM_Y)]
-foreach bank $banks x $::env(STAGING_SRAM_X) orientation {MY R0 MY R0} {
+foreach bank $banks x $::env(STAGING_SRAM_X) orientation {R0 MY R0 MY} {
   set sram [$block findInst $bank]
   $sram setOrient $orientation
   $sram setLocation [ord::microns_to_dbu $x] $y
