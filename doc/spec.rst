@@ -548,9 +548,11 @@ and the reset synchronizers. At its east end it uses about 62% of the horizontal
 The egress buffer stands in an east column of about 60 um beside partition 3 as a 4 x 4 array of
 SRAMs (8.36 x 28 um each, pins facing west toward the write data). Over an SRAM only M6 runs east
 to west, and about 300 read and write wires must cross each SRAM row against about 265 usable M6
-tracks. We therefore leave 5 um horizontal channels between the SRAM rows (review finding R13),
-each opening about 78 M6 and 104 M4 tracks. Four rows of 28 um and three channels make the array
-127 um tall. ``port_tx`` stands against the east edge, where the 1,024 data pins spread over the
+tracks. We therefore leave horizontal channels between the SRAM rows (review finding R13). At
+5 um each would open about 78 M6 and 104 M4 tracks, but global routing then overflowed where the
+links meet the array's southwest corner, so the rows spread over the height that the partitions
+and the strip set, with channels of about 19 um. The pin channels between the SRAM columns are
+8 um wide. ``port_tx`` stands against the east edge, where the 1,024 data pins spread over the
 whole edge on M4 and M6.
 
 For the current partition the generator places the partitions at x = 2.16, 116.21, 230.26 and

@@ -27,7 +27,8 @@ PAIR_GAP = 2.16
 # Top
 EDGE_GAP = 2.16
 PARTITION_CHANNEL = 10.368
-EGRESS_PIN_CHANNEL = 6.0
+EGRESS_PIN_CHANNEL = 8.0
+# Least channel between egress SRAM rows; the rows then spread over the die's height
 EGRESS_ROW_CHANNEL = 5.0
 SAMPLER_BITS = 1024 + 96 + 3
 # The strip under the partitions is sized by routing, not by cells: the four links run east
@@ -199,7 +200,10 @@ def top(args):
     die_width = snap_up(egress_x[3] + sram_width + port_column + EDGE_GAP, X_GRID)
     part_y = die_height - EDGE_GAP - part_height
 
-    egress_y = [snap_up(egress_bottom + r * (sram_height + EGRESS_ROW_CHANNEL), ROW_HEIGHT) for r in range(4)]
+    # Rows 5 um apart overflowed global routing at the array's southwest corner (run 19), where the
+    # links meet it, so the rows spread over the height that the partitions set.
+    row_channel = snap_down((die_height - egress_bottom - EDGE_GAP - CORE_MARGIN - 4 * sram_height) / 3, ROW_HEIGHT)
+    egress_y = [snap_up(egress_bottom + r * (sram_height + row_channel), ROW_HEIGHT) for r in range(4)]
 
     core = (CORE_MARGIN, CORE_MARGIN, die_width - CORE_MARGIN, die_height - CORE_MARGIN)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -218,7 +222,7 @@ def top(args):
     lines = [
         f"cells {sum(counts.values())}, own standard cell area with scan flops {standard:.0f} um2",
         f"die {fmt(die_width)} x {fmt(die_height)} um ({die_width / die_height:.2f}:1), partitions at x {settings['PARTITION_X']}, y {fmt(part_y)}",
-        f"channels {PARTITION_CHANNEL} um, egress array x {settings['EGRESS_SRAM_X']}, y {settings['EGRESS_SRAM_Y']}, port column {fmt(port_column)} um",
+        f"channels {PARTITION_CHANNEL} um, egress row channels {fmt(row_channel)} um, egress array x {settings['EGRESS_SRAM_X']}, y {settings['EGRESS_SRAM_Y']}, port column {fmt(port_column)} um",
         f"free core area {free_area:.0f} um2, place density {density:.2f}",
     ]
     write_settings(args.output, settings, lines)

@@ -13,7 +13,7 @@ TOP_ASPECT = (2.7, 3.3)
 MAX_CHANNEL = 12.0
 PAIR_GAP = (2.16, 2.6)
 PIN_SIDE_ROOM = 15.0
-EGRESS_ROW_CHANNEL = (4.0, 6.0)
+EGRESS_ROW_CHANNEL = (5.0, 25.0)
 EDGE_GAP = 2.5
 LEVELS = {
     "part": {"layers": ("M1", "M6"), "clock_layers": "M5", "chains": {"core_clk": range(0, 8)}},

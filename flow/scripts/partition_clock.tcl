@@ -3,6 +3,7 @@
 # repeated trunk from the port to the middle of the row, two branches, and a tap buffer under each
 # pin. The rest of the top's tree then goes behind a delay chain, until its registers arrive at
 # the partition pins' mean arrival plus the partition's own mean insertion (PARTITION_INSERTION_PS).
+# Where the rest comes later than that, the partition trunk gets the delay chain instead.
 proc clock_buffer {name input x y {net ""}} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PARTITION_CLOCK_BUFFER)] $name]
@@ -103,5 +104,19 @@ while {[mean_arrival $registers] < $target - $::env(PARTITION_CLOCK_TOLERANCE_PS
     error "partition_clock: no balance after 40 delay stages"
   }
 }
-puts [format "Partition pins %.1f ps, partition insertion %s ps, top registers %.1f ps over %d pins after %d delay stages" \
-  $pins $::env(PARTITION_INSERTION_PS) [mean_arrival $registers] [llength $registers] [expr {$stage + 1}]]
+
+# Delay ahead of the partition trunk, where the rest of the tree comes later than the partitions
+set first [$block findInst clkbuf_part_trunk_1]
+set lead 0
+while {[mean_arrival $registers] > [mean_arrival $taps] + $::env(PARTITION_INSERTION_PS) + $::env(PARTITION_CLOCK_TOLERANCE_PS)} {
+  incr lead
+  set net [clock_buffer clkbuf_part_lead_$lead [[$first findITerm A] getNet] 6.0 [expr {3.0 + 0.27 * $lead}]]
+  [$first findITerm A] connect $net
+  global_connect
+  estimate_parasitics -placement
+  if {$lead > 40} {
+    error "partition_clock: no balance after 40 stages ahead of the partition trunk"
+  }
+}
+puts [format "Partition pins %.1f ps after %d lead stages, partition insertion %s ps, top registers %.1f ps over %d pins after %d delay stages" \
+  [mean_arrival $taps] $lead $::env(PARTITION_INSERTION_PS) [mean_arrival $registers] [llength $registers] [expr {$stage + 1}]]
