@@ -23,6 +23,9 @@ export HOLD_SLACK_MARGIN = 10
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(flow_scripts)/route_capacity.tcl
+# Repair after global routing aims 20% under the slew limit: the routed wires of run 16 took
+# 30 pins up to 17% over it.
+export SLEW_MARGIN = 20
 
 # Detailed routing
 # A route still dirty by then goes on to GDS, so that sign-off counts what is left.

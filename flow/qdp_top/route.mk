@@ -31,6 +31,8 @@ export CLOCKED_SDC_FILE = $(SDC_FILE)
 export PRE_GLOBAL_ROUTE_TCL = $(flow_scripts)/clock_trunk.tcl
 # A route still dirty by then goes on to GDS, so that sign-off counts what is left.
 export DETAILED_ROUTE_END_ITERATION = 24
+# Repair after global routing aims 20% under the slew limit, since routed wires come out slower.
+export SLEW_MARGIN = 20
 
 # GDS
 export ADDITIONAL_GDS = $(partition_views)/qdp_part.gds
