@@ -994,8 +994,11 @@ module qdp_top_tb;
       core_reset_age = core_reset_age + 1;
     else
       core_reset_age = 0;
-    if (core_reset_age >= RESET_SETTLE)
+    if (core_reset_age >= RESET_SETTLE) begin
+      if (!armed)
+        $asserton;
       armed = 1'b1;
+    end
     if (core_rst_n)
       release_age = release_age + 1;
     else
@@ -1915,6 +1918,9 @@ module qdp_top_tb;
   end
 
   initial begin : main
+    // The design's assertions wait for the first core reset, since the reset synchronizers' flops
+    // and the SRAM ports power up unknown.
+    $assertoff;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))

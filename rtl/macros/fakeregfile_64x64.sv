@@ -21,16 +21,9 @@ module fakeregfile_64x64 (
   end
 
   // The read returns the old word, but the design must never read a row in its write cycle.
-  // The ports carry power-up values until the synchronized resets reach their registers, a few
-  // edges after power-up, so the check starts at edge 16, well inside the 25 ns minimum reset.
-  int unsigned edges = 0;
-
   always_ff @(posedge rclk) begin
-    if (edges < 16) begin
-      edges <= edges + 1;
-    end
     if (ren_in) begin
-      assert (edges < 16 || !(wen_in && waddr_in == raddr_in));
+      assert (!(wen_in && waddr_in == raddr_in));
       rdata_out <= rows[raddr_in];
     end
   end

@@ -33,16 +33,6 @@ module egress_buffer (
   logic [255:0] group_write_data [4];
   logic [5:0]  read_address;
 
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   // write slot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -73,15 +63,12 @@ module egress_buffer (
       end
     end
 
-    // The slot rule only holds when the four beats of a port row arrive back to back. The
-    // check waits for the first reset, since the reset synchronizer's flops power up unknown.
-`ifndef SYNTHESIS
+    // The slot rule only holds when the four beats of a port row arrive back to back.
     always_ff @(posedge clk) begin
-      if (reset_seen && rst_n && write_beat[p] != 2'd0) begin
+      if (rst_n && write_beat[p] != 2'd0) begin
         assert (beat_valid[p]);
       end
     end
-`endif
 
     assign row_last[p] = last_flag[{2'(p), read_row[p]}];
   end
