@@ -57,6 +57,10 @@ export POST_GLOBAL_PLACE_TCL = $(flow_scripts)/scan_stitch.tcl
 export SCAN_CHAINS = core_clk {32 33 34 35 36 37 38} reg_clk {39}
 export SCAN_ASYNC_PORTS = core_rst_n reg_rst_n
 export PRE_DETAIL_PLACE_TCL = $(flow_scripts)/detail_place_top.tcl
+# Pin channels in front of the egress SRAMs, kept free of cells from detailed placement on.
+# The rows beside an SRAM start 1.08 um away, with their end caps.
+export SRAM_CHANNEL_WIDTH = 4.0
+export SRAM_CHANNEL_MARGIN = 1.7
 # A repeater that global placement left over a partition or a blocked channel lies farther than the
 # legalizer's default reach from a row (DPL-0036 in run 18).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 300}

@@ -11,9 +11,6 @@ export PRE_CTS_TCL = $(flow_scripts)/clock_tree.tcl
 export POST_CTS_TCL = $(flow_scripts)/clock_tree_repair.tcl
 # ICGx4 clones of 24 registers gave 90 ps of clock slew at TT, over the 60 ps limit (run 16).
 export CLOCK_GATE_SINKS = 16
-export SRAM_CHANNEL_WIDTH = 4.0
-# The rows beside an SRAM start 1.08 um away, with their end caps.
-export SRAM_CHANNEL_MARGIN = 1.7
 export CLOCK_GATE_MASTER = ICGx8DC_ASAP7_75t_L
 # Partition clock pins get a balanced tree of their own, and the rest of the tree waits for the
 # partitions' mean register insertion, measured on the routed partition at SS. The trunk stages
