@@ -64,7 +64,7 @@ $(eval $(call stamp_rule,top_grt,$(scripts)/routing_layers.tcl $(scripts)/clock_
 
 .PHONY: FORCE all synth-part floorplan-part place-part cts-part grt-part route-part final-part views-part synth-top floorplan-top place-top cts-top grt-top route-top final-top \
   early early-part early-top check-floorplan check-floorplan-part check-floorplan-top \
-  ci-flow ci ci-signoff test-model test-unit test-assert model signoff signoff-part signoff-top own-checks
+  ci-flow ci ci-signoff test-model test-unit test-assert model signoff signoff-part signoff-top own-checks own-checks-all
 
 all: final-part views-part final-top
 
@@ -220,16 +220,31 @@ ci-flow: $(part_results)/3_3_place_gp.odb
 	  echo "ci-flow: a constraint matches nothing"; exit 1; fi
 
 # Sign-off of both levels, the partition first, since the top's run reads its verdict, then the
-# project's own checks of the routed levels and their negative tests
-signoff: signoff-part signoff-top own-checks
+# project's own checks of the routed levels and their negative tests. A failed check does not stop
+# the others: each step writes its exit status under build/signoff/status, and the last step
+# fails if any of them failed. A flow stage that fails stops the run.
+signoff_status := build/signoff/status
+
+signoff: signoff-part signoff-top own-checks-all
+	@echo "make signoff: exit status of each step"; failed=0; \
+	for step in signoff-part signoff-top own-checks; do \
+	  code=$$(cat $(signoff_status)/$$step 2>/dev/null || echo missing); echo "  $$step: $$code"; \
+	  [ "$$code" = 0 ] || failed=1; \
+	done; exit $$failed
 
 own-checks: scan-shift reset-x figures rules flat-timing test-scan-shift test-reset-x test-checks
 
+own-checks-all: signoff-top
+	@mkdir -p $(signoff_status)
+	$(MAKE) -k own-checks; echo $$? > $(signoff_status)/own-checks
+
 signoff-part: $(part_results)/6_final.gds
-	signoff run signoff/qdp_part.toml -j $(CORES) --record
+	@mkdir -p $(signoff_status)
+	signoff run signoff/qdp_part.toml -j $(CORES) --record; echo $$? > $(signoff_status)/signoff-part
 
 signoff-top: $(top_results)/6_final.gds signoff-part
-	signoff run signoff/qdp_top.toml -j $(CORES) --record
+	@mkdir -p $(signoff_status)
+	signoff run signoff/qdp_top.toml -j $(CORES) --record; echo $$? > $(signoff_status)/signoff-top
 
 # Sign-off before routing
 early: early-part early-top
