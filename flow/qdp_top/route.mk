@@ -31,5 +31,8 @@ export DETAILED_ROUTE_END_ITERATION = 24
 # Repair after global routing aims 20% under the slew limit, since routed wires come out slower.
 export SLEW_MARGIN = 20
 
+# Final report
+export PRE_FINAL_REPORT_TCL = $(flow_scripts)/final_report_top.tcl
+
 # GDS
 export ADDITIONAL_GDS = $(partition_views)/qdp_part.gds
