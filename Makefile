@@ -59,8 +59,9 @@ $(eval $(call stamp_rule,top_synth,$(call design_files,designs/qdp_top.json) flo
 $(eval $(call stamp_rule,top_pins,$(scripts)/pins_top.tcl $(scripts)/partition_pins.tcl $(scripts)/scan_swap.tcl $(scripts)/routing_layers.tcl))
 $(eval $(call stamp_rule,top_macros,$(scripts)/macros_top.tcl))
 $(eval $(call stamp_rule,top_pdn,$(scripts)/pdn_top.tcl $(scripts)/reserve_tracks.tcl $(scripts)/channel_rows.tcl))
-$(eval $(call stamp_rule,top_cts,flow/qdp_top/route.mk $(scripts)/clock_tree.tcl $(scripts)/clock_gates.tcl $(scripts)/sram_channels.tcl $(scripts)/clock_tree_repair.tcl $(scripts)/partition_clock.tcl))
+$(eval $(call stamp_rule,top_cts,flow/qdp_top/route.mk $(scripts)/clock_tree.tcl $(scripts)/clock_gates.tcl $(scripts)/sram_channels.tcl $(scripts)/clock_tree_repair.tcl $(scripts)/partition_clock.tcl $(scripts)/sram_clock_buffers.tcl))
 $(eval $(call stamp_rule,top_grt,$(scripts)/routing_layers.tcl $(scripts)/clock_trunk.tcl $(scripts)/channel_ports.tcl))
+$(eval $(call stamp_rule,top_final,$(scripts)/final_report_top.tcl))
 
 .PHONY: FORCE all synth-part floorplan-part place-part cts-part grt-part route-part final-part views-part synth-top floorplan-top place-top cts-top grt-top route-top final-top \
   early early-part early-top check-floorplan check-floorplan-part check-floorplan-top \
@@ -209,7 +210,7 @@ $(top_results)/5_route.odb: $(top_results)/5_1_grt.odb
 # Top fill, final report and GDS with the partition's layout merged
 final-top: $(top_results)/6_final.gds
 
-$(top_results)/6_final.odb $(top_results)/6_final.gds &: $(top_results)/5_route.odb $(part_views)/qdp_part.gds
+$(top_results)/6_final.odb $(top_results)/6_final.gds &: $(top_results)/5_route.odb $(part_views)/qdp_part.gds $(call stamp,top_final)
 	$(top_route_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Placement gate of continuous integration: the partition through global placement
