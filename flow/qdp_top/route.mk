@@ -8,8 +8,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # clocked the sampler port's gates up to 200 ps after the rest: it is told to ignore it.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -clk_nets "core_clk reg_clk" -apply_ndr none -no_insertion_delay
 export PRE_CTS_TCL = $(flow_scripts)/clock_tree.tcl
-# The egress SRAMs get a clock buffer each (sram_clock_buffers.tcl), ahead of the repair.
-export POST_CTS_TCL = $(flow_scripts)/sram_clock_buffers.tcl
+# The egress SRAMs get a clock buffer each and the channel port nets are kept from repair (cts_top.tcl).
+export POST_CTS_TCL = $(flow_scripts)/cts_top.tcl
 export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 # ICGx4 clones of 24 registers gave 90 ps of clock slew at TT, over the 60 ps limit (run 16).
 export CLOCK_GATE_SINKS = 16

@@ -56,6 +56,3 @@ dict for {name pins} $by_sram {
 }
 set ::sram_clock_pins {}
 global_connect
-
-# Partition clock, padding and timing repair, as in the partition
-source [file join [file dirname [info script]] clock_tree_repair.tcl]
