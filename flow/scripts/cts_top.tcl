@@ -1,5 +1,6 @@
 # Top clock tree hook: the egress SRAMs' own clock buffers, the channel port nets kept out of
-# repair, then the repair shared with the partition (partition clock, padding, timing repair).
+# repair, design repair of the gate enables, then the repair shared with the partition (partition
+# clock, padding, timing repair).
 source [file join [file dirname [info script]] sram_clock_buffers.tcl]
 
 # Channel port nets
@@ -25,5 +26,13 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 puts "Kept $kept channel port nets from repair"
+
+# Enable nets of the clock gate clones
+# The clones split before the tree share their gate's enable net, which then spans their groups:
+# the sampler port's output gate drove 70 clones over the egress column through one inverter,
+# 1,229 ps of slew at SS and a setup miss of 324 ps that timing repair did not mend (trial 3 with
+# early partition views). Slew, capacitance and fanout are repaired here, ahead of timing repair.
+estimate_parasitics -placement
+repair_design_helper
 
 source [file join [file dirname [info script]] clock_tree_repair.tcl]
