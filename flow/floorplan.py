@@ -14,6 +14,11 @@ ROW_HEIGHT = 0.27
 X_GRID = 0.432
 # Offset from the 0.432 um grid of an R0 SRAM whose M4 pins the router reaches
 R0_OFFSET = 0.108
+# The SRAMs' M4 pins are on the horizontal M4 tracks (0.012 um + 0.048 n) only when the SRAM's
+# y is a multiple of the track pitch. At y 1.080 every staging SRAM pin stood half a pitch
+# between two tracks, and the routing violations of runs 16 and 20 stayed at the pin columns
+# whether the columns faced each other or the logic.
+PIN_Y_GRID = 0.048
 
 UTILIZATION = 0.54
 BUFFER_GROWTH = 0.15
@@ -128,7 +133,7 @@ def partition(args):
 
     # The SRAM row stands on the core's south edge. A strip of cells under it overflowed in global
     # routing, since its nets can leave only between the macros.
-    sram_y = CORE_MARGIN
+    sram_y = snap_up(CORE_MARGIN, PIN_Y_GRID)
 
     # Two pairs, each an R0 and an MY SRAM back to back, so that every pin column faces the logic.
     # Pin columns that faced each other across a 6 um channel left 1,893 routing violations there
@@ -203,7 +208,7 @@ def top(args):
     # Rows 5 um apart overflowed global routing at the array's southwest corner (run 19), where the
     # links meet it, so the rows spread over the height that the partitions set.
     row_channel = snap_down((die_height - egress_bottom - EDGE_GAP - CORE_MARGIN - 4 * sram_height) / 3, ROW_HEIGHT)
-    egress_y = [snap_up(egress_bottom + r * (sram_height + row_channel), ROW_HEIGHT) for r in range(4)]
+    egress_y = [snap_up(snap_up(egress_bottom + r * (sram_height + row_channel), ROW_HEIGHT), PIN_Y_GRID) for r in range(4)]
 
     core = (CORE_MARGIN, CORE_MARGIN, die_width - CORE_MARGIN, die_height - CORE_MARGIN)
     core_area = (core[2] - core[0]) * (core[3] - core[1])

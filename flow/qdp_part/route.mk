@@ -28,5 +28,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(flow_scripts)/route_capacity.tcl
 export SLEW_MARGIN = 20
 
 # Detailed routing
-# A route still dirty by then goes on to GDS, so that sign-off counts what is left.
-export DETAILED_ROUTE_END_ITERATION = 24
+# A route still dirty by then goes on to GDS, so that sign-off counts what is left. Runs 12, 16
+# and 20 took off under 10% of their violations from the fifth iteration on, at about 4 minutes
+# an iteration.
+export DETAILED_ROUTE_END_ITERATION = 12
