@@ -533,7 +533,11 @@ The ingress registers sit along the north edge under their pins, the subtractors
 converters in the middle, the crossbar just north of the SRAMs, and the four SRAMs in a row along
 the south edge in R0/MY pairs. The two SRAMs of a pair stand back to back, so that each column
 of pins (left edge in R0, M4) faces about 22 um of logic. Two columns of 212 pins facing each
-other across a 6 um channel could not be routed there. ``link_tx`` sits between the SRAMs and
+other across a 6 um channel could not be routed there. An SRAM's M4 pins lie on the horizontal
+M4 tracks only when its y is a multiple of the 0.048 um track pitch, so the SRAM row stands at
+y = 1.104 um; at 1.080 um every pin stood half a pitch between two tracks, and the routing
+violations stayed at the pin columns with the columns facing the logic. The egress SRAM rows of
+the top follow the same grid. ``link_tx`` sits between the SRAMs and
 the south pins. Signals use M1 to M6. Every north pin stands directly below its top port.
 
 Top
