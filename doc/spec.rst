@@ -559,9 +559,10 @@ and the strip set, with channels of about 19 um. The pin channels between the SR
 8 um wide. ``port_tx`` stands against the east edge, where the 1,024 data pins spread over the
 whole edge on M4 and M6.
 
-For the current partition the generator places the partitions at x = 2.16, 116.21, 230.26 and
-344.30 um (10.37 um channels), the egress columns from x = 464.4 um, and gives a die of
-526.18 x 172.26 um (3.05:1). It grew from the plan's figure below with the partition.
+For the current partition (106.704 x 127.980 um) the generator places the partitions at
+x = 2.160, 119.232, 236.304 and 353.376 um (10.37 um channels), the egress columns from
+x = 478.764 um, and gives a die of 546.480 x 176.040 um (3.10:1). It grew from the plan's figure
+below with the partition.
 
 Top outline (plan estimate):
 
