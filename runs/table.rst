@@ -233,3 +233,58 @@ coloured by unit).
      - not run
      - not kept
      - :doc:`r09_top_first_route`
+   * - 20
+     - 03ae4e8
+     - partition
+     - SRAM pairs back to back, pins facing the logic: tree, global routing, detailed routing stopped after 8 iterations
+     - -11.2 (global route, repaired)
+     - not kept
+     - +8.1 (tree, repaired)
+     - 0
+     - 1,947 router violations after 8 iterations, all at the SRAM pin columns
+     - 6,922
+     - :doc:`r11_partition_pin_grid`
+   * - 21
+     - 30cdb1f
+     - top
+     - trial on early partition views: tree stage stopped in legalization (DPL-0036)
+     - -1,587.7 (tree, before repair)
+     - -352,306
+     - -286.5 (before repair)
+     - not run
+     - not run
+     - not kept
+     - :doc:`r12_top_trials_early_views`
+   * - 22
+     - 03c494e
+     - top
+     - trial on early partition views, egress SRAM clock buffers: tree stage stopped in legalization (DPL-0036)
+     - -378.7 (tree, repaired)
+     - -96,880
+     - -15.4 (repaired)
+     - not run
+     - not run
+     - not kept
+     - :doc:`r12_top_trials_early_views`
+   * - 23
+     - 613bde8
+     - top
+     - trial on early partition views, channel port nets kept from repair: tree, global routing (stopped in repair)
+     - -378.8 (tree, repaired); -323.7 functional
+     - -96,752
+     - -41.0 (channel inputs)
+     - 0
+     - not run
+     - not kept
+     - :doc:`r12_top_trials_early_views`
+   * - 24
+     - c1df7c1
+     - top
+     - trial on early partition views, gate enables repaired: tree, global routing
+     - -190.6 (tree, repaired); -83.9 functional
+     - -1,843
+     - -36.5 (channel inputs)
+     - 0
+     - see record
+     - not kept
+     - :doc:`r12_top_trials_early_views`

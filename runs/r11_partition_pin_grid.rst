@@ -1,0 +1,46 @@
+=================================
+Partition SRAM pins and M4 tracks
+=================================
+
+Run 20: pin columns facing the logic
+====================================
+
+Commit ``03ae4e8``, eight threads, from synthesis. The staging SRAMs stood as two R0/MY pairs
+back to back (commit ``c332644``), so that each 212-pin column faced about 22 um of logic instead
+of the other column across a 6 um channel. The tree split 22 clock gates into 174 clones of at
+most 16 registers (``ICGx8DC``); repair after it left setup at +0.85 ps and hold at +8.1 ps with
+placement parasitics. Global routing had no overflow; the repair after it took 41 minutes and
+left setup at -11.2 ps. Detailed routing did not converge:
+
+==========  ==========  ==========
+Iteration   Violations  Minutes
+==========  ==========  ==========
+0           22,938      24
+1           6,645       23
+2           5,890       19
+3           2,374       10
+4           2,153       5
+5           2,085       4
+6           2,054       4
+7           1,947       4
+==========  ==========  ==========
+
+The router's report after iteration 5 puts them all at the four pin columns again (y 0 to
+30 um): 1,153 end-of-line keep-outs, 258 spacing, 240 shorts, 198 end-of-line spacing; 1,804 of
+the 2,085 name an SRAM instance, 1,373 the SRAM write data::
+
+    violation type: Metal Spacing
+        srcs: net:sram_write_data\[146\] net:sram_write_data\[149\]
+        bbox = (64.4530, 13.6560) - (64.4690, 13.7040) on Layer M4
+
+So the facing columns were not the cause. The SRAM's pins are 0.024 um squares on M4 at its
+edge, 0.144 um apart, centred 0.060 um above the SRAM's origin. The horizontal M4 tracks lie at
+0.012 + 0.048 n um, so with the SRAM row at y = 1.080 um every pin centre (1.140 + 0.144 k) stood
+exactly half a pitch between two tracks, and each access needed a jog beside the SRAM's
+obstruction. The violation above sits on pin 87 (y 13.668 um), between the tracks at 13.644 and
+13.692 um. The run was stopped after iteration 7.
+
+Fix (commit ``ff7e8aa``): SRAM y on the 0.048 um pitch at both levels, the staging row at
+1.104 um and the egress rows at 3.264, 50.496, 97.776 and 145.008 um (``flow/floorplan.py``,
+``PIN_Y_GRID``). Detailed routing of the partition is capped at 12 iterations, since runs 12,
+16 and 20 gained under 10% from the fifth on.
