@@ -26,6 +26,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(flow_scripts)/route_capacity.tcl
 # Repair after global routing aims 20% under the slew limit: the routed wires of run 16 took
 # 30 pins up to 17% over it.
 export SLEW_MARGIN = 20
+# Repair after global routing took 41 minutes on every violating endpoint in run 20, for setup
+# from -32 to -11 ps; it works on the worst fifth of them.
+export TNS_END_PERCENT = 20
 
 # Detailed routing
 # A route still dirty by then goes on to GDS, so that sign-off counts what is left. Runs 12, 16
