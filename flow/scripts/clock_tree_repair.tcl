@@ -3,18 +3,10 @@
 # is clocked with the tree's leaves around it. Around the top's egress SRAMs every register is
 # behind a clock gate, and a buffer of its own on the net above an ungated register's leaf put
 # all 32 SRAM pins on one net, far behind the registers.
+source [file join [file dirname [info script]] clock_leaves.tcl]
 foreach sram_pin $::sram_clock_pins {
   lassign [$sram_pin getAvgXY] found sram_x sram_y
-  set nearest ""
-  set shortest inf
-  foreach leaf_pin [concat $::register_clock_pins $::gate_clock_pins] {
-    lassign [$leaf_pin getAvgXY] found x y
-    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-    if {$distance < $shortest} {
-      set shortest $distance
-      set nearest $leaf_pin
-    }
-  }
+  lassign [nearest_leaf_pin $sram_x $sram_y] nearest shortest
   $sram_pin connect [$nearest getNet]
   puts [format "%s/%s on %s, %.1f um from its leaf pin" [[$sram_pin getInst] getName] \
     [[$sram_pin getMTerm] getName] [[$nearest getNet] getName] [ord::dbu_to_microns $shortest]]

@@ -6,6 +6,7 @@
 # placed at its clock pins and fed from the net above the nearest leaf buffer, so that it is
 # clocked like a leaf of the tree. The shared hook in clock_tree_repair.tcl then has no SRAM pin
 # left to hang.
+source [file join [file dirname [info script]] clock_leaves.tcl]
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set by_sram [dict create]
@@ -20,16 +21,7 @@ dict for {name pins} $by_sram {
     set sx [expr {$sx + $x / [llength $pins]}]
     set sy [expr {$sy + $y / [llength $pins]}]
   }
-  set nearest ""
-  set shortest inf
-  foreach leaf_pin [concat $::register_clock_pins $::gate_clock_pins] {
-    lassign [$leaf_pin getAvgXY] found x y
-    set distance [expr {abs($x - $sx) + abs($y - $sy)}]
-    if {$distance < $shortest} {
-      set shortest $distance
-      set nearest $leaf_pin
-    }
-  }
+  lassign [nearest_leaf_pin $sx $sy] nearest shortest
   # The net above the leaf buffer that drives the nearest leaf pin
   set leaf_net [$nearest getNet]
   set feed $leaf_net
