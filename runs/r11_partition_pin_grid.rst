@@ -44,3 +44,11 @@ Fix (commit ``ff7e8aa``): SRAM y on the 0.048 um pitch at both levels, the stagi
 1.104 um and the egress rows at 3.264, 50.496, 97.776 and 145.008 um (``flow/floorplan.py``,
 ``PIN_Y_GRID``). Detailed routing of the partition is capped at 12 iterations, since runs 12,
 16 and 20 gained under 10% from the fifth on.
+
+The floorplan check (``scripts/check_floorplan.py``) now holds every M4 signal pin of the SRAMs
+on an M4 track of the die's grid at both levels. It failed on run 24's placed top, at the old
+egress rows (``FAIL SRAM M4 pins on M4 tracks: 3328 off, first
+u_egress_buffer.g_group\[0\].g_slice\[0\].u_sram.regfile/rdata_out[0] at y 3.348``), and passed
+on the partition of run 25 and the top of run 26 after global placement. The same check's padding
+rule now accepts a hook that sources ``padding.tcl``: it had failed on the top, whose detailed
+placement hook does, and still fails on a hook that does not.

@@ -90,6 +90,13 @@ def utilization(block):
     return area / (core.dx() * core.dy())
 
 
+def sets_padding(hook):
+    """A hook that is padding.tcl, or a flow script that sources it."""
+    name = Path(hook).name
+    script = Path(__file__).resolve().parent.parent / "flow" / "scripts" / name
+    return name == "padding.tcl" or (name != "" and script.is_file() and "padding.tcl" in script.read_text())
+
+
 def check_layers(settings, level):
     low, high = LEVELS[level]["layers"]
     check(settings.get("MIN_ROUTING_LAYER") == low and settings.get("MAX_ROUTING_LAYER") == high,
@@ -99,7 +106,7 @@ def check_layers(settings, level):
           f"clock trunks {settings.get('MIN_CLK_ROUTING_LAYER')}-{high} (target {clock}-{high})")
     for hook in ("PRE_GLOBAL_PLACE_TCL", "PRE_DETAIL_PLACE_TCL", "PRE_REPAIR_TIMING_POST_PLACE_TCL", "PRE_CTS_TCL",
                  "PRE_GLOBAL_ROUTE_TCL"):
-        check(settings.get(hook, "").endswith("padding.tcl"), f"padding set in {hook}")
+        check(sets_padding(settings.get(hook, "")), f"padding set in {hook}")
 
 
 def clock_root(net, depth=0):
@@ -201,6 +208,7 @@ def check_partition(block, settings):
         check(min(fronts) >= PIN_SIDE_ROOM, f"logic in front of the SRAM pins: {', '.join(f'{f:.1f}' for f in fronts)} um (at least {PIN_SIDE_ROOM})")
         check(all(s.getPlacementStatus() in ("FIRM", "LOCKED", "COVER") for s in srams), "SRAMs fixed")
         check_keepouts(block, srams, halo)
+        check_pins_on_tracks(block, srams)
 
     check_pin_side(block, r"(desc|opnd)_.*", "north")
     check_pin_side(block, r"(link_.*|issue_valid|cfg_.*|rst_n|scan_.*|test_mode)", "south")
@@ -212,6 +220,29 @@ def check_partition(block, settings):
         + [f"opnd_data[{i}]" for i in range(256)] + ["opnd_ready"]
     xs = [pin_box(block, n)[0] for n in order if pin_box(block, n)]
     check(len(xs) == len(order) and xs == sorted(xs), "north pins in their fixed order, west to east")
+
+
+def check_pins_on_tracks(block, srams):
+    """Every M4 signal pin of the SRAMs centred on a horizontal M4 track of the die's grid."""
+    layer = block.getDataBase().getTech().findLayer("M4")
+    grid = block.findTrackGrid(layer)
+    tracks = set(grid.getGridY()) if grid else set()
+    off = []
+    for sram in srams:
+        transform = sram.getTransform()
+        for mterm in sram.getMaster().getMTerms():
+            if mterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            for mpin in mterm.getMPins():
+                for shape in mpin.getGeometry():
+                    if shape.getTechLayer() != layer:
+                        continue
+                    centre = odb.Point((shape.xMin() + shape.xMax()) // 2, (shape.yMin() + shape.yMax()) // 2)
+                    transform.apply(centre)
+                    if centre.y() not in tracks:
+                        off.append(f"{sram.getName()}/{mterm.getName()} at y {microns(block, centre.y()):.3f}")
+    check(tracks and not off, f"SRAM M4 pins on M4 tracks: {len(off)} off"
+          + (f", first {off[0]}" if off else "") + ("" if tracks else ", no M4 track grid"))
 
 
 def check_keepouts(block, macros, halo):
@@ -275,6 +306,7 @@ def check_top(block, settings):
     if boxes and columns:
         check(columns[0] > boxes[-1][2], "egress array east of partition 3")
     check_keepouts(block, srams, float(settings.get("MACRO_ROWS_HALO_X", "0")))
+    check_pins_on_tracks(block, srams)
 
     drops = []
     for k, part in enumerate(parts):
