@@ -13,13 +13,16 @@ a request/acknowledge port. The target is ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V
 
 ![Routed partition](runs/pictures/qdp_part_route.png)
 
-The design is **not signed off**. The partition is routed to GDS (run 16) and has had its first
-full `signoff run`: SIGNOFF FAIL, 17 checks passed and ten failed, each failure listed in
-`signoff/pending`. Its detailed routing does not converge in the two SRAM pin columns (1,893
-violations left), which gives the routing, DRC, LVS and parasitics failures. The top has a clock
-tree and a global route, but global routing overflows and detailed routing stopped on an egress
-SRAM pin column (DRT-0255), so the top has no GDS, no full sign-off run and no flat timing yet.
-The RTL is frozen (see "RTL freeze").
+The design is **not signed off**. The last full `signoff run` of the partition (run 16, on
+run 16's GDS) gave SIGNOFF FAIL, with each failure listed in `signoff/pending`; the top has no
+GDS and no sign-off run yet. This pass found why the partition's detailed routing stalls at
+its SRAM pin columns: with the SRAM row at y = 1.080 um every SRAM pin stood half a pitch between
+two M4 tracks, and with the pin columns turned to face the logic (run 20) the violations stayed
+there (1,947 after 8 iterations). The SRAMs of both levels now stand on the M4 pitch (commit
+`ff7e8aa`), and partition run 25 routes with it (see "What is closed and what is open"). On
+early partition views the top passed its clock tree and, for the first time, global routing
+without overflow (trial runs 23 and 24). `make signoff` has not yet run end to end. The RTL is
+frozen (see "RTL freeze").
 
 ## Targets and results
 
@@ -68,46 +71,47 @@ macros, corners, sdc, constrained, exceptions, power and ir; the own checks of t
 partition: scan shift through its 8 chains, four-state reset simulation, physical figures.
 
 Open (each sign-off failure also stands in `signoff/pending`):
-- Partition routing at the SRAM pin columns: two facing columns of 212 pins in each 6 um channel
-  leave 1,893 violations and 4 open nets (runs 12 and 16, [record](runs/r08_partition_pin_channels.rst)).
-  Sign-off's routing, drc, lvs and parasitics checks fail on them. The fix is in the floorplan
-  (wider channels, or pins facing open area) and needs a new partition run.
-- Partition setup at SS: -44.9 ps on 257 endpoints, into the SRAM write-data registers next to
-  those columns; clock slew at TT 90 ps on 207 register pins of the unbuffered gated nets (limit
-  60); signal slew over 0.32 ns on 30 pins at SS.
-- Partition gatesim: every bench run fails from two of the four random starts, at the first
-  clock edges. The reset synchronizers are plain flops, so from a random start the synchronized
-  core reset stays released for the first two edges, and the egress buffer's slot assertion
-  checks random counters; with it left out in a scratch copy, the all-ones start stops on the
-  egress SRAM model's same-row assertion in the same edges. Both assertions need a qualifier for
-  those first edges (an RTL change, with this report as reason). A bench that drops the port
-  resets at time 0 did not help.
-- Partition structure and rtl failed in the full run; with the reserved descriptor bits and the
-  link header's zero bits under `[[allow]]` and the link planner's merged keep-mask bits under
-  `[[retimed]]`, a run of `--only structure,rtl` passes both (7 of 7 each).
-- Partition rule report: 145 clock trunk shapes on 26 nets run on M4, below the M5-M6 layers of
-  the plan.
-- The top: global routing overflows (22,333 in run 17 with logic in the channels between the
-  partitions; 3,255 in run 19 without rows there, all at the southwest corner of the egress SRAM
-  array, on the SRAMs' read and write data), and detailed routing stopped on an egress SRAM pin
-  column (DRT-0255, run 17). The egress SRAMs now stand on the grid on which the partition's SRAM
-  pins route (commit `3cfd5ff`, not yet judged). No top GDS, no top sign-off, no flat timing, no
-  top rule report ([record](runs/r09_top_first_route.rst)).
-- The top's clock: the partition pins' trunk (about 340 ps at SS, over the plan's 330 ps) is
-  wire-bound and scales little from SS to FF, so a balance made at SS leaves the partition
-  registers 79 ps behind the top's mean at FF and the channel inputs miss hold by up to 56 ps
-  once their hold buffers are removed; the top's own registers arrive at about 590 ps at SS,
-  116 ps after the partition registers with the routed insertion of 139.7 ps, and spread over
-  196 ps ([record](runs/r07_top_clock_trials.rst)).
+- Partition routing at the SRAM pin columns: 1,893 violations and 4 open nets with two columns
+  facing each other across 6 um channels (run 16, [record](runs/r08_partition_pin_channels.rst)),
+  1,947 after 8 iterations with every column facing the logic (run 20). The pins stood half a
+  pitch off the M4 tracks ([record](runs/r11_partition_pin_grid.rst)); run 25 routes with the
+  SRAMs on the pitch. Sign-off's routing, drc, lvs and parasitics checks failed on run 16.
+- Partition setup at SS: -44.9 ps on 257 endpoints at run 16's sign-off, into the SRAM
+  write-data registers next to those columns; -11.2 ps after global routing in run 20. Clock
+  slew at TT 90 ps on 207 register pins of the gated nets (limit 60) at run 16, before the clones
+  went to ICGx8 with 16 registers; signal slew over 0.32 ns on 30 pins at SS, before the 20% slew
+  margin after global routing. Both changes wait for the next sign-off run.
+- Partition structure and rtl failed in run 16's full run; with the reserved descriptor bits and
+  the link header's zero bits under `[[allow]]` and the link planner's merged keep-mask bits
+  under `[[retimed]]`, a run of `--only structure,rtl` passed both (7 of 7 each). Gatesim failed
+  there from two of the four random starts at the first clock edges; the bench now holds the
+  assertions off until the first core reset has settled, and `--only gatesim` on run 16's
+  netlist passed (24 of 24). All three wait for the next full run.
+- Partition rule report: 145 clock trunk shapes on 26 nets ran on M4, below the M5-M6 layers of
+  the plan (run 16).
+- The top is not routed. With the egress rows spread over the die height and 8 um pin channels,
+  global routing ended without overflow for the first time, on early partition views written
+  from run 20's tree (trial runs 23 and 24, [record](runs/r12_top_trials_early_views.rst)); the
+  tree stage now gives each egress SRAM a clock buffer, keeps the channel port nets from repair
+  and repairs the clock gate clones' enable nets. Detailed routing of the top, its GDS, sign-off,
+  flat timing and rule report are open; an earlier detailed route stopped on an egress SRAM pin
+  column (DRT-0255, run 17, [record](runs/r09_top_first_route.rst)).
+- The top's clock: the partition pins' trunk (about 340 ps at SS in run 18, 333 ps with one lead
+  stage on the early views) is wire-bound and scales little from SS to FF, so a balance made at
+  SS leaves the partition registers behind the top's mean at FF, and the channel inputs miss
+  hold (-56 ps in run 17, -36.5 ps in trial run 24) with no row for hold buffers near them. The
+  top's own registers arrive at 510 to 743 ps at SS (run 19), so flat insertion (600 ps) and
+  skew (100 ps) will be missed; the partition's tree reports 134 ps of setup skew, clock gates
+  included, against a register spread budget of 60 ps (run 25, placement parasitics)
+  ([record](runs/r07_top_clock_trials.rst)).
 - Surviving mutants. Partition draw: 18 (all, a scheduler queue-clear term), 102 and 103
   (control: a link_tx reset term and a scheduler request term). Top draw: 18 (all, the
   `cfg_fanout` reset, flushed within the 25 ns minimum reset), 24 (all, a scheduler request
   term), 95 and 102 (control, scheduler row-match terms). They are argued to change nothing at
   the ports or to move cycles only in mixed traffic, for which the specification states no
   figure. The arguments are not proofs, and no better test has been written yet.
-- `make signoff` has not yet run end to end from a clean checkout: the partition stages of this
-  pass were run stage by stage (records r08 and r09 give the commands), and the top stops in
-  detailed routing.
+- `make signoff` has not yet run end to end from a clean checkout. It now runs every sign-off
+  step and own check even where one fails, and fails at the end if any did.
 - The bench's design check allows twelve runs, and both levels use all twelve.
 
 ## RTL freeze
