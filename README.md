@@ -9,9 +9,11 @@ SRAMs. The top merges the four partition links in issue order through a sixteen-
 buffer onto a 1,024-bit credit-controlled sampler port, and holds a small register file behind
 a request/acknowledge port. The target is ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C).
 
-![Placed top level](runs/pictures/qdp_top_place.png)
+![Top level after the clock tree, trial run 24 on early partition views](runs/pictures/qdp_top_cts.png)
 
-![Routed partition](runs/pictures/qdp_part_route.png)
+![Partition after the clock tree, run 25, SRAMs on the M4 pitch](runs/pictures/qdp_part_cts.png)
+
+![Routed partition, run 16](runs/pictures/qdp_part_route.png)
 
 The design is **not signed off**. The last full `signoff run` of the partition (run 16, on
 run 16's GDS) gave SIGNOFF FAIL, with each failure listed in `signoff/pending`; the top has no
