@@ -29,7 +29,9 @@ frozen (see "RTL freeze").
 ## Targets and results
 
 Figures come from the runs named: partition run 16 (routing of commit `2cc5314`, sign-off
-run at commit `cd7de53`), top runs 13 and 17 (commits `2cc5314`, `6583de2`). Timing is
+run at commit `cd7de53`), partition runs 20 and 25 (commits `03ae4e8` and `fd60d01`), top runs
+13 and 17 (commits `2cc5314`, `6583de2`) and the top's trial runs 21 to 24 (commits `30cdb1f` to
+`c1df7c1`, on early partition views). Run table: `runs/table.rst`. Timing is
 setup at SS (0.63 V, 100 C) with 5% derates, 27 ps uncertainty, scan flops and clock gates; hold
 is at FF. Top figures rest on the partition's abstract and the typical-only SRAM views, and
 partition paths through its SRAMs on their typical-only views, so those are estimates.
@@ -40,16 +42,16 @@ partition paths through its SRAMs on their typical-only views, so those are esti
 | fine sample | at most 16 cycles | 16 | bench `fine` |
 | last operand beat to first `smp_valid` | at most 18 cycles | 18 | bench `latency` |
 | other kinds: coarse+array, fine+array, explicit, explicit+array | 16, 20, 24, 28 cycles | 16, 20, 24, 28 | bench `random` |
-| partition cells (estimate / ceiling) | 25,000 / 50,000 | 36,298 (synthesis) | run 16 sign-off |
+| partition cells (estimate / ceiling) | 25,000 / 50,000 | 36,302 (synthesis) | runs 20 and 25 |
 | top own cells (estimate / ceiling) | 15,000 / 30,000 | 24,319 (synthesis) | run 13 |
-| partition setup | WNS 0 at sign-off | -44.9 ps, 257 endpoints, TNS -2.25 ns (paths through the SRAMs are estimates) | run 16 sign-off |
+| partition setup | WNS 0 at sign-off | -44.9 ps, 257 endpoints, TNS -2.25 ns (paths through the SRAMs are estimates); -3.5 ps after global routing in run 25 | run 16 sign-off, run 25 |
 | partition hold at FF | 0 or more | +5.9 ps | run 16 sign-off |
-| top setup and hold | WNS 0 at sign-off | not signed off; -62.0 ps and -47.7 ps at global route | [run 17](runs/r09_top_first_route.rst) |
+| top setup and hold | WNS 0 at sign-off | not signed off; -83.9 ps and -18.5 ps after the tree with the functional constraints, on early partition views (estimates) | [trial run 24](runs/r12_top_trials_early_views.rst) |
 | partition outline | 54% utilization, 1:1.2 | 106.70 x 127.98 um; 48.5% cells and taps over the free core (51.1% in the floorplan's form), aspect 1.199 | run 16, `make figures-part` |
-| top outline | about 3:1 | 538.27 x 176.04 um, 3.06:1 | run 13, `make figures-top` |
+| top outline | about 3:1 | 546.48 x 176.04 um, 3.10:1 (floorplan generator) | commit `e2c8488`, trial runs 21 to 24 |
 | channels between partitions | at most 12 um | 10.37 um | run 13, `make figures-top` |
 | SLVT share | at most 35% of cells | partition 13.9% (routed); top 1.5% (placed) | run 16 `make figures-part`, run 13 |
-| global route overflow | none | partition 0 (run 12); top 22,333 (run 17), 3,255 (run 19) | [runs 17 to 19](runs/r09_top_first_route.rst) |
+| global route overflow | none | partition 0 (runs 20 and 25); top 0 on early partition views (trial runs 23 and 24), after 22,333 (run 17) and 3,255 (run 19) | [runs 21 to 24](runs/r12_top_trials_early_views.rst) |
 | partition mean clock insertion | at most 220 ps at SS | 139.7 ps (82.2 at FF), extracted | run 16 views |
 | partition IR drop, power | within limit | passes (static, ideal supplies); 58.7 mW | run 16 sign-off |
 | partition DRC, LVS | clean | 1,893 router violations; sign-off DRC fails 4 rules, LVS 1,411 shorts and 4 opens | [run 16](runs/r08_partition_pin_channels.rst) |
