@@ -288,3 +288,25 @@ coloured by unit).
      - see record
      - not kept
      - :doc:`r12_top_trials_early_views`
+   * - 25
+     - fd60d01
+     - partition
+     - SRAMs on the M4 pitch: tree, global routing, detailed routing (running when the session closed)
+     - -3.5 (global route, repaired)
+     - not kept
+     - +9.9 (tree, repaired)
+     - 0
+     - 20,728 after the first iteration; see record
+     - not kept
+     - :doc:`r11_partition_pin_grid`
+   * - 26
+     - 827b6de
+     - top
+     - trial on early partition views, egress SRAMs on the M4 pitch: tree, global routing
+     - -275.5 (tree, repaired)
+     - not kept
+     - -35.9 (channel inputs)
+     - see record
+     - not run
+     - not kept
+     - :doc:`r12_top_trials_early_views`

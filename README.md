@@ -123,13 +123,13 @@ Open (each sign-off failure also stands in `signoff/pending`):
 The RTL is frozen from commit `d217604` (the last RTL change, which made the derivative stages
 and the scheduler queue entries load by enable after the clock tree trials of
 [run 6 and 7](runs/r05_clock_gate_trials.rst)). A later RTL change needs a reason from a
-report, a review or a failing test. The outlines as built (the top's grows by 0.432 um in its next
-run, where the egress SRAMs stand on the 0.432 um grid that the router reaches):
+report, a review or a failing test; the RTL and the SRAM models have not changed since. The
+outlines as built:
 
 | level | die (um) | core (um) | utilization |
 |---|---|---|---|
-| partition | 106.704 x 127.980 | 1.080 1.080 105.624 126.900 | 53.6% planned (cells with 15% growth and SRAMs over the core); routed (run 16): 51.1% in that form, 48.5% of cells and taps over the free core |
-| top | 538.272 x 176.040 (runs 13 to 19); 538.704 x 176.040 from commit `3cfd5ff`, not yet built | 1.080 1.080 537.192 174.960; 1.080 1.080 537.624 174.960 | partitions and SRAMs as macros; own cells at a placement density of 0.22 |
+| partition | 106.704 x 127.980 (runs 16 to 25) | 1.080 1.080 105.624 126.900 | 53.6% planned (cells with 15% growth and SRAMs over the core); routed (run 16): 51.1% in that form, 48.5% of cells and taps over the free core; 53% after global routing in run 20 (6,922 um2) |
+| top | 546.480 x 176.040 (from commit `e2c8488`, trial runs 21 to 26; 538.272 in runs 13 to 19) | 1.080 1.080 545.400 174.960 | partitions and SRAMs as macros; own cells at a placement density of 0.22; 67% in the flow's own measure after global routing in trial run 24 |
 
 ## Building and testing
 
