@@ -52,3 +52,25 @@ u_egress_buffer.g_group\[0\].g_slice\[0\].u_sram.regfile/rdata_out[0] at y 3.348
 on the partition of run 25 and the top of run 26 after global placement. The same check's padding
 rule now accepts a hook that sources ``padding.tcl``: it had failed on the top, whose detailed
 placement hook does, and still fails on a hook that does not.
+
+Run 25: SRAMs on the M4 pitch
+=============================
+
+Commit ``fd60d01`` (the floorplan of ``ff7e8aa``; the tree and routing settings of ``b72530e``
+and ``fd60d01``, read when the tree stage started), eight threads, from the floorplan. Repair
+after the tree left setup at +1.56 ps and hold at +9.9 ps (3,233 hold buffers, placement
+parasitics). Global routing had no overflow; repair after it, now on the worst fifth of the
+violating endpoints, took minutes instead of 41 and left setup at -3.5 ps. Detailed routing,
+against run 20 at the same iterations:
+
+==========  ==========  ==========
+Iteration   Run 20      Run 25
+==========  ==========  ==========
+0           22,938      20,728
+1           6,645       4,478
+2           5,890       about 3,600 (80% of the iteration done)
+==========  ==========  ==========
+
+The run was still in its third iteration (of at most 12) when the session closed, so whether the
+pin columns now route clean is open; the router's report after the fifth iteration will say
+where what is left stands.

@@ -71,3 +71,21 @@ left setup at -190.6 ps (TNS -1,843 ps) in the flow's constraints and hold at -3
 1,754 hold buffers. With the functional constraints (``scripts/func_paths.tcl``), setup was -83.9 ps
 (TNS -501 ps), worst at ``scan_out[24]`` behind the partition's scan output, whose arc in the
 early view is 465 ps, and hold -18.5 ps (TNS -3,508 ps).
+
+Run 24 went on into detailed routing at four threads: 39,724 violations after the first
+iteration and 28,182 after the second, about 40 minutes an iteration. It was stopped there;
+the egress SRAMs still stood off the M4 pitch in it.
+
+Run 26: egress SRAMs on the M4 pitch
+====================================
+
+Commit ``827b6de``, three threads, from the floorplan, with the egress rows at 3.264, 50.496,
+97.776 and 145.008 um. The first try of the tree stage (commit ``650558b``) stopped in the
+placement check on one tap (``TAP_TAPCELL_ROW_8_1_7864``, DPL-0004): the bottom SRAM row now
+enters row 8 off the row grid, and the detailed placement hook had moved only the taps whose row
+lies wholly beside an SRAM; it now moves every tap whose row overlaps one. The tree then gave
+the partition pins 333.4 ps after one lead stage and the top registers 560.2 ps; repair left
+setup at -275.5 ps in the flow's constraints and hold at -35.9 ps (1,934 hold buffers). Global
+routing needed all 30 extra iterations of its first pass, dropped the clock rule of
+``clknet_2_3_0_core_clk`` (GRT-0273), and was in the extra iterations of its second pass when
+the session closed, so its overflow is not known.
