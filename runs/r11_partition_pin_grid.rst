@@ -60,7 +60,8 @@ Commit ``fd60d01`` (the floorplan of ``ff7e8aa``; the tree and routing settings 
 and ``fd60d01``, read when the tree stage started), eight threads, from the floorplan. Repair
 after the tree left setup at +1.56 ps and hold at +9.9 ps (3,233 hold buffers, placement
 parasitics). Global routing had no overflow; repair after it, now on the worst fifth of the
-violating endpoints, took minutes instead of 41 and left setup at -3.5 ps. Detailed routing,
+violating endpoints, took 17 minutes instead of 41 and left setup at -3.5 ps (6,958 um2 of
+cells, 53%). Detailed routing,
 against run 20 at the same iterations:
 
 ==========  ==========  ==========

@@ -297,7 +297,7 @@ coloured by unit).
      - +9.9 (tree, repaired)
      - 0
      - 20,728 after the first iteration; see record
-     - not kept
+     - 6,958
      - :doc:`r11_partition_pin_grid`
    * - 26
      - 827b6de
