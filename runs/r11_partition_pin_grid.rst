@@ -69,9 +69,9 @@ Iteration   Run 20      Run 25
 ==========  ==========  ==========
 0           22,938      20,728
 1           6,645       4,478
-2           5,890       about 3,600 (80% of the iteration done)
+2           5,890       3,711
 ==========  ==========  ==========
 
-The run was still in its third iteration (of at most 12) when the session closed, so whether the
+The run was in its fourth iteration (of at most 12) when the session closed, so whether the
 pin columns now route clean is open; the router's report after the fifth iteration will say
 where what is left stands.

@@ -296,7 +296,7 @@ coloured by unit).
      - not kept
      - +9.9 (tree, repaired)
      - 0
-     - 20,728 after the first iteration; see record
+     - 3,711 after the third iteration (5,890 in run 20); see record
      - 6,958
      - :doc:`r11_partition_pin_grid`
    * - 26

@@ -21,7 +21,8 @@ GDS and no sign-off run yet. This pass found why the partition's detailed routin
 its SRAM pin columns: with the SRAM row at y = 1.080 um every SRAM pin stood half a pitch between
 two M4 tracks, and with the pin columns turned to face the logic (run 20) the violations stayed
 there (1,947 after 8 iterations). The SRAMs of both levels now stand on the M4 pitch (commit
-`ff7e8aa`), and partition run 25 routes with it (see "What is closed and what is open"). On
+`ff7e8aa`), and partition run 25 routes with it: 3,711 violations after three iterations
+against 5,890 in run 20, with its later iterations still to come. On
 early partition views the top passed its clock tree and, for the first time, global routing
 without overflow (trial runs 23 and 24). `make signoff` has not yet run end to end. The RTL is
 frozen (see "RTL freeze").
