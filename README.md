@@ -17,7 +17,7 @@ a request/acknowledge port. The target is ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V
 
 The design is **not signed off**. The last full `signoff run` of the partition (run 16, on
 run 16's GDS) gave SIGNOFF FAIL, with each failure listed in `signoff/pending`; the top has no
-GDS and no sign-off run yet. This pass found why the partition's detailed routing stalls at
+GDS and no sign-off run yet. The likely cause of the partition's detailed routing stalling at
 its SRAM pin columns: with the SRAM row at y = 1.080 um every SRAM pin stood half a pitch between
 two M4 tracks, and with the pin columns turned to face the logic (run 20) the violations stayed
 there (1,947 after 8 iterations). The SRAMs of both levels now stand on the M4 pitch (commit
