@@ -109,12 +109,30 @@ Open (each sign-off failure also stands in `signoff/pending`):
   skew (100 ps) will be missed; the partition's tree reports 134 ps of setup skew, clock gates
   included, against a register spread budget of 60 ps (run 25, placement parasitics)
   ([record](runs/r07_top_clock_trials.rst)).
-- Surviving mutants. Partition draw: 18 (all, a scheduler queue-clear term), 102 and 103
-  (control: a link_tx reset term and a scheduler request term). Top draw: 18 (all, the
-  `cfg_fanout` reset, flushed within the 25 ns minimum reset), 24 (all, a scheduler request
-  term), 95 and 102 (control, scheduler row-match terms). They are argued to change nothing at
-  the ports or to move cycles only in mixed traffic, for which the specification states no
-  figure. The arguments are not proofs, and no better test has been written yet.
+- Surviving mutants, the same in a bench run of both levels at commit `621926c`. Partition
+  draw: 18 (all), 102 and 103 (control). Top draw: 18, 24 (all), 95 and 102 (control). No test
+  from the specification catches them, and none has been added:
+  - Partition 103, top 24 and 102, partition 18 sit on the scheduler's odd slots. With four
+    subtractors the derivative words come in pairs (slots 2i and 2i+1 share bank, row and word)
+    and are pushed, matched and granted together, so an odd slot never leads its bank and a
+    forced match or a dropped request term changes nothing. Monitors on a copy of the RTL over
+    the twelve bench runs in all four partitions saw no cycle in which these terms mattered.
+    With three or five subtractors (legal values) the logic would be live, but the bench cannot
+    set the parameter.
+  - Top 95 stalls the subtractors for one cycle in mixed traffic only (8 cycles in the twelve
+    runs). The same change, emulated over 1,530 single messages of every kind and live-quad
+    pattern, 3,000 random ones with operand gaps and 1,380 steady streams, left every latency
+    and rate that the specification states unchanged. Only a cycle-exact model of the scheduler
+    would see it.
+  - Partition 102 and top 18 are reset terms whose flops reload from state that the reset
+    clears within three cycles; the specification's minimum reset is about 27 cycles, and the
+    mid-traffic resets of the bench do not show them.
+  These are arguments backed by simulation, not proofs.
+- The scheduler's bank priority departs from the specification (Write schedule, Pipeline): the
+  specification puts B's pending lanes ahead of the queued groups, while `bank_scheduler` lets
+  an older message's groups go ahead of the lanes of a beat that carries no derivative group.
+  The bench passes with it and meets the locked goals. The RTL is frozen, so the choice between
+  amending the specification and changing the RTL is open.
 - `make signoff` has not yet run end to end from a clean checkout. It now runs every sign-off
   step and own check even where one fails, and fails at the end if any did.
 - The bench's design check allows twelve runs, and both levels use all twelve.
