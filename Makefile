@@ -62,6 +62,7 @@ $(eval $(call stamp_rule,top_pdn,$(scripts)/pdn_top.tcl $(scripts)/reserve_track
 $(eval $(call stamp_rule,top_cts,flow/qdp_top/route.mk $(scripts)/clock_tree.tcl $(scripts)/clock_gates.tcl $(scripts)/sram_channels.tcl $(scripts)/clock_tree_repair.tcl $(scripts)/clock_leaves.tcl $(scripts)/partition_clock.tcl $(scripts)/sram_clock_buffers.tcl $(scripts)/cts_top.tcl))
 $(eval $(call stamp_rule,top_grt,$(scripts)/routing_layers.tcl $(scripts)/clock_trunk.tcl $(scripts)/channel_ports.tcl))
 $(eval $(call stamp_rule,top_final,$(scripts)/final_report_top.tcl))
+$(eval $(call stamp_rule,fill,$(scripts)/fill.tcl))
 
 .PHONY: FORCE all synth-part floorplan-part place-part cts-part grt-part route-part final-part views-part synth-top floorplan-top place-top cts-top grt-top route-top final-top \
   early early-part early-top check-floorplan check-floorplan-part check-floorplan-top \
@@ -121,8 +122,12 @@ $(part_results)/5_1_grt.odb: $(part_results)/4_cts.odb $(call stamp,part_grt)
 
 route-part: $(part_results)/5_route.odb
 
-$(part_results)/5_route.odb: $(part_results)/5_1_grt.odb
-	$(part_route_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(part_results)/5_2_route.odb: $(part_results)/5_1_grt.odb
+	$(part_route_flow) do-5_2_route
+
+# Row fill, which sets its own cells in a hook
+$(part_results)/5_route.odb: $(part_results)/5_2_route.odb $(call stamp,fill)
+	$(part_route_flow) PRE_FILLCELL_TCL=$(CURDIR)/$(scripts)/fill.tcl do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Partition fill, final report and GDS
 final-part: $(part_results)/6_final.gds
@@ -204,8 +209,11 @@ $(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb $(call stamp,top_grt)
 
 route-top: $(top_results)/5_route.odb
 
-$(top_results)/5_route.odb: $(top_results)/5_1_grt.odb
-	$(top_route_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(top_results)/5_2_route.odb: $(top_results)/5_1_grt.odb
+	$(top_route_flow) do-5_2_route
+
+$(top_results)/5_route.odb: $(top_results)/5_2_route.odb $(call stamp,fill)
+	$(top_route_flow) PRE_FILLCELL_TCL=$(CURDIR)/$(scripts)/fill.tcl do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Top fill, final report and GDS with the partition's layout merged
 final-top: $(top_results)/6_final.gds
