@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] padding.tcl]
 
 # Sub-core channel ports
 source [file join [file dirname [info script]] channel_ports.tcl]
+source [file join [file dirname [info script]] north_edge.tcl]
 
 # Clock trunk rule
 # The deck allows no double-width wire on M6, so the trunk takes 0.16 um with 0.072 um spacing
