@@ -72,6 +72,46 @@ Iteration   Run 20      Run 25
 2           5,890       3,711
 ==========  ==========  ==========
 
-The run was in its fourth iteration (of at most 12) when the session closed, so whether the
-pin columns now route clean is open; the router's report after the fifth iteration will say
-where what is left stands.
+Run 25 was resumed from its saved global route in the next session, at the same eight
+threads, and routed clean:
+
+==========  ==========  ==========
+Iteration   Violations  Minutes
+==========  ==========  ==========
+0           20,728      22
+1           4,478       23
+2           3,711       17
+3           139         10
+4           5           2
+5           0           0
+==========  ==========  ==========
+
+The pin columns route once the pins stand on the tracks. The final report gives setup -18.8 ps
+(TNS -70.7 ps) at SS on ``u_scheduler.queue_pending[5]`` to ``u_xbar.sram_write_data[170]``, hold
++3.5 ps at FF, no slew, capacitance or fanout violator, no antenna violation and 6,958 um2 of
+cells (53%). The views written from it give a mean register insertion of 139.2 ps at SS,
+102.6 ps at TT and 81.9 ps at FF.
+
+Sign-off of run 25
+==================
+
+The first full ``signoff run`` on run 25's GDS (commit ``621926c``) passed lock, design,
+structure, equiv, crossings, placement, grid, size, macros, corners, sdc, constrained,
+exceptions, power, ir, bench, coverage, mutants, gatesim and rtl. Routing and LVS failed where
+no router violation stood::
+
+    rules/Short/M1 fail 2651 ... _00015_ and inst:FILLER_355_1371 at 75.213 96.984 um
+    shorts fail 1200 shorts: link_header[2] to the inside of FILLER_1_327, ...
+    wells fail 62 n-wells reach no tap (fill every row): 53.46,32.13 um, ...
+
+``FILLER_355_1371`` is a ``DECAPx4``. The platform's fill list holds the decap cells, which carry
+M1 inside, and fill runs after detailed routing, so a decap landed on M1 wires that the router
+had laid over empty sites. The SRAM pin channels are placement blockages, which fill leaves
+empty, so the rows between two channels (x 48.8 to 60.5 um) kept n-wells without a tap. Run 16's
+1,411 shorts, put down then to the unfinished routing at the pin columns, were most likely the
+same.
+
+Fix (commit ``95daf11``): fill is a stage of its own after detailed routing at both levels, and
+its hook (``flow/scripts/fill.tcl``) sets fillers only (``FILLERxp5`` and ``FILLER`` in the three
+threshold voltages) and removes the placement blockages first. Run 25 was filled again from its
+routed database; the partition views kept their LEF and Liberty, and only the GDS changed.

@@ -289,15 +289,15 @@ coloured by unit).
      - not kept
      - :doc:`r12_top_trials_early_views`
    * - 25
-     - fd60d01
+     - fd60d01; fill 95daf11
      - partition
-     - SRAMs on the M4 pitch: tree, global routing, detailed routing (running when the session closed)
-     - -3.5 (global route, repaired)
-     - not kept
-     - +9.9 (tree, repaired)
+     - SRAMs on the M4 pitch: tree, global routing, detailed routing clean after 5 iterations, fill, GDS, views, two sign-off runs
+     - -18.8 (final report and sign-off, extracted)
+     - -70.8
+     - +6.3 (sign-off, FF)
      - 0
-     - 3,711 after the third iteration (5,890 in run 20); see record
-     - 6,958
+     - 0 router violations; sign-off: 1 DRC marker (V1.S.2), LVS clean after the fill fix
+     - 6,958 (53%)
      - :doc:`r11_partition_pin_grid`
    * - 26
      - 827b6de
@@ -310,3 +310,36 @@ coloured by unit).
      - not run
      - not kept
      - :doc:`r12_top_trials_early_views`
+   * - 27
+     - 621926c
+     - top
+     - placement on views written from run 25's global route; superseded by run 29
+     - -98.7 (placement, repaired)
+     - -643
+     - not run
+     - not run
+     - not run
+     - not kept
+     - :doc:`r13_top_routed_views`
+   * - 28
+     - 621926c
+     - top
+     - trial on run 27's placement: tree, global routing; its repair stopped (DPL-0036)
+     - -147.2 (tree, repaired)
+     - -16,105
+     - -33.5 (channel inputs)
+     - 0
+     - not run
+     - not kept
+     - :doc:`r13_top_routed_views`
+   * - 29
+     - 621926c; north edge 575e4af
+     - top
+     - routed partition views: placement, tree, global routing (repair stopped, DPL-0036, then passed with the north edge blocked), detailed routing at twelve threads
+     - -66.0 (global route, repaired); -105.3 functional after the tree
+     - -2,225
+     - -77.5 (tree, repaired); -56.4 functional at FF
+     - 0
+     - see record
+     - 63,181 with partitions and SRAMs (67%)
+     - :doc:`r13_top_routed_views`
