@@ -41,6 +41,11 @@ lef = "build/qdp_part/views/qdp_part.lef"
 gds = "build/qdp_part/views/qdp_part.gds"
 lib = { slow = "build/qdp_part/views/qdp_part_slow.lib", fast = "build/qdp_part/views/qdp_part_fast.lib", typical = "build/qdp_part/views/qdp_part_typical.lib" }
 
+[[allow]]
+what = "constant_output"
+names = ["smp_header[62]", "smp_header[63]"]
+reason = "sampler header bits 63:62 are zero at the port; bits 61:60 carry the sub-core number"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
