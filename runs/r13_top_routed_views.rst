@@ -54,3 +54,19 @@ Global routing ended without overflow, and its repair stopped on the same error
 blocked above every partition up to the die's north edge before global routing; the sub-core
 channel ports cross the gap on M5. Global routing again from run 29's tree ended without
 overflow after 22 extra iterations (11 minutes), and the repair after it went through.
+
+Detailed routing of run 29, at twelve threads, reached no violation in 37 minutes:
+
+==========  ==========  ==========
+Iteration   Violations  Minutes
+==========  ==========  ==========
+0           14,159      16
+1           2,133       14
+2           916         5
+3           26          2
+4           0           0
+==========  ==========  ==========
+
+Most of the first iteration's violations were M2 end-of-line keep-outs (3,584) and shorts
+(1,390) among the cells, which the later iterations cleared, against 39,724 in trial run 24
+before the egress SRAMs stood on the M4 pitch.
