@@ -70,3 +70,51 @@ Iteration   Violations  Minutes
 Most of the first iteration's violations were M2 end-of-line keep-outs (3,584) and shorts
 (1,390) among the cells, which the later iterations cleared, against 39,724 in trial run 24
 before the egress SRAMs stood on the M4 pitch.
+
+The final report of run 29 gives setup -85.9 ps (TNS -714 ps) in the flow's constraints, and
+design area 63,181 um2 with the partitions and SRAMs (67%).
+
+Sign-off of run 29
+==================
+
+The first full ``signoff run`` of the top (commit ``09e5d57``, twelve threads) passed lock,
+size, design, equiv, bench, placement, coverage, rtl, gatesim, crossings, grid, parasitics,
+corners, power, macros, mutants, exceptions, constrained, sdc, ir and routing. It failed:
+
+- structure, on ``smp_header[63:62]``, which the interface ties to zero at the port and the
+  configuration did not yet list; with the entry (commit ``64e16d8`` onward), ``--only
+  structure`` passes (7 of 7).
+- slack: setup -31.5 ps at SS on 4 endpoints, output setup -71.1 ps at ``scan_out[38]``, and
+  hold at the channel inputs, -46.0 ps at FF on 501 endpoints::
+
+      fail hold/func/FF: -0.045955 ns (at least 0), sc3_desc_valid to u_part3/desc_valid;
+      501 of 13304 endpoints miss, by 4.037 ns in all
+
+- clocks: port skew of the sampler port registers (128.7 ps at SS against 45.45) and clock
+  slew 87.5 ps at TT on 42 pins.
+- electrical: signal slew over 0.32 ns on 29 pins at SS, and the 1,296 channel ports that meet
+  the partition pins with no buffer between.
+- lvs::
+
+      fail gds/cells: 1 cells differ between the GDS and the database: qdp_part is not drawn as
+      in its library
+
+  The partition cell of the merged GDS is identical to the partition's own GDS in its own
+  shapes and instances, but one via cell, ``VIA_VIA56_3_2_66_58``, exists in both levels' GDS
+  with different shapes, and the merge kept the top's (49 shapes on layer 60/0 in the
+  partition's cell, 432 in the merged one). The partition's generated cells need names of their
+  own before the merge.
+
+Flat timing (``make flat-timing``) read both netlists and the SPEF of each copy, and failed its
+own parasitics check on the nets that cross into a partition, whose two halves come from two
+SPEFs that sta does not join. Its figures, estimates with that caveat:
+
+======  ==============  ==========  ============  ==========
+Corner  Setup (ps)      Hold (ps)   Insertion     Skew (ps)
+======  ==============  ==========  ============  ==========
+SS      -97.7           -25.6       394 to 629    234.9
+FF      +61.3           -28.1       266 to 424    157.8
+======  ==============  ==========  ============  ==========
+
+The earliest and latest core_clk registers are both the top's own (``u_issue_order`` and
+``u_port_tx.smp_data``), so the spread is the top's tree, not the partition balance.

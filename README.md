@@ -9,30 +9,30 @@ SRAMs. The top merges the four partition links in issue order through a sixteen-
 buffer onto a 1,024-bit credit-controlled sampler port, and holds a small register file behind
 a request/acknowledge port. The target is ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C).
 
-![Top level after the clock tree, trial run 24 on early partition views](runs/pictures/qdp_top_cts.png)
+![Routed top level, run 29](runs/pictures/qdp_top_route.png)
 
-![Partition after the clock tree, run 25, SRAMs on the M4 pitch](runs/pictures/qdp_part_cts.png)
+![Routed partition, run 25](runs/pictures/qdp_part_route.png)
 
-![Routed partition, run 16](runs/pictures/qdp_part_route.png)
-
-The design is **not signed off**. The last full `signoff run` of the partition (run 16, on
-run 16's GDS) gave SIGNOFF FAIL, with each failure listed in `signoff/pending`; the top has no
-GDS and no sign-off run yet. The likely cause of the partition's detailed routing stalling at
-its SRAM pin columns: with the SRAM row at y = 1.080 um every SRAM pin stood half a pitch between
-two M4 tracks, and with the pin columns turned to face the logic (run 20) the violations stayed
-there (1,947 after 8 iterations). The SRAMs of both levels now stand on the M4 pitch (commit
-`ff7e8aa`), and partition run 25 routes with it: 3,711 violations after three iterations
-against 5,890 in run 20, with its later iterations still to come. On
-early partition views the top passed its clock tree and, for the first time, global routing
-without overflow (trial runs 23 and 24). `make signoff` has not yet run end to end. The RTL is
-frozen (see "RTL freeze").
+The design is **not signed off**. Both levels now route to GDS without a router violation. The
+partition (run 25) routed clean once its SRAM pins stood on the M4 tracks, and its full `signoff
+run` gives SIGNOFF OPEN with three misses, all listed in `signoff/pending`: setup -18.8 ps at SS
+on 21 endpoints, clock slew 74.3 ps at TT on 7 register pins (limit 60), and one DRC marker
+(V1.S.2). The top (run 29, on the routed partition's views) passed global routing without
+overflow once its horizontal layers were kept out of the gap above the partitions, and detailed
+routing reached no violation after five iterations. Its first full `signoff run` gives SIGNOFF
+FAIL: 22 checks pass, and structure, drc, lvs, slack, clocks and electrical fail. Structure
+passes since, with one more allowed constant output, and every other miss now stands in
+`signoff/pending`. The largest are hold at the channel inputs (-46.0 ps at FF), which reach the
+partition pins before the partitions' late clock, and LVS, which stops on a via cell that both
+levels' GDS name alike. `make signoff` has not yet run end to end from a clean checkout in one
+go: the figures here come from its steps run one by one on the build cache. The RTL is frozen
+(see "RTL freeze").
 
 ## Targets and results
 
-Figures come from the runs named: partition run 16 (routing of commit `2cc5314`, sign-off
-run at commit `cd7de53`), partition runs 20 and 25 (commits `03ae4e8` and `fd60d01`), top runs
-13 and 17 (commits `2cc5314`, `6583de2`) and the top's trial runs 21 to 24 (commits `30cdb1f` to
-`c1df7c1`, on early partition views). Run table: `runs/table.rst`. Timing is
+Figures come from the runs named: partition run 25 (routing of commit `fd60d01`, fill of
+`95daf11`, sign-off runs at `95daf11` and `09e5d57`), top run 29 (commit `621926c` with the north
+edge of `575e4af`, sign-off at `09e5d57`) and older runs where a row says so. Run table: `runs/table.rst`. Timing is
 setup at SS (0.63 V, 100 C) with 5% derates, 27 ps uncertainty, scan flops and clock gates; hold
 is at FF. Top figures rest on the partition's abstract and the typical-only SRAM views, and
 partition paths through its SRAMs on their typical-only views, so those are estimates.
@@ -45,21 +45,22 @@ partition paths through its SRAMs on their typical-only views, so those are esti
 | other kinds: coarse+array, fine+array, explicit, explicit+array | 16, 20, 24, 28 cycles | 16, 20, 24, 28 | bench `random` |
 | partition cells (estimate / ceiling) | 25,000 / 50,000 | 36,302 (synthesis) | runs 20 and 25 |
 | top own cells (estimate / ceiling) | 15,000 / 30,000 | 24,319 (synthesis) | run 13 |
-| partition setup | WNS 0 at sign-off | -44.9 ps, 257 endpoints, TNS -2.25 ns (paths through the SRAMs are estimates); -3.5 ps after global routing in run 25 | run 16 sign-off, run 25 |
-| partition hold at FF | 0 or more | +5.9 ps | run 16 sign-off |
-| top setup and hold | WNS 0 at sign-off | not signed off; -83.9 ps and -18.5 ps after the tree with the functional constraints, on early partition views (estimates) | [trial run 24](runs/r12_top_trials_early_views.rst) |
-| partition outline | 54% utilization, 1:1.2 | 106.70 x 127.98 um; 48.5% cells and taps over the free core (51.1% in the floorplan's form), aspect 1.199 | run 16, `make figures-part` |
-| top outline | about 3:1 | 546.48 x 176.04 um, 3.10:1 (floorplan generator) | commit `e2c8488`, trial runs 21 to 24 |
-| channels between partitions | at most 12 um | 10.37 um | run 13, `make figures-top` |
-| SLVT share | at most 35% of cells | partition 13.9% (routed); top 1.5% (placed) | run 16 `make figures-part`, run 13 |
-| global route overflow | none | partition 0 (runs 20 and 25); top 0 on early partition views (trial runs 23 and 24), after 22,333 (run 17) and 3,255 (run 19) | [runs 21 to 24](runs/r12_top_trials_early_views.rst) |
-| partition mean clock insertion | at most 220 ps at SS | 139.7 ps (82.2 at FF), extracted | run 16 views |
-| partition IR drop, power | within limit | passes (static, ideal supplies); 58.7 mW | run 16 sign-off |
-| partition DRC, LVS | clean | 1,893 router violations; sign-off DRC fails 4 rules, LVS 1,411 shorts and 4 opens | [run 16](runs/r08_partition_pin_channels.rst) |
-| partition rule report | clean | clock trunk shapes off M5-M6 on 26 nets (145 shapes) | run 16, `make rules-part` |
-| RTL line / branch coverage | at least 90% | passes (`signoff` coverage check, both levels) | `make ci`, run 16 |
+| partition setup | WNS 0 at sign-off | -18.8 ps at SS, 21 of 12,015 endpoints, TNS -70.8 ps (paths through the SRAMs are estimates) | run 25 sign-off |
+| partition hold at FF | 0 or more | +6.3 ps | run 25 sign-off |
+| top setup and hold | WNS 0 at sign-off | setup -31.5 ps at SS (4 endpoints), output setup -71.1 ps; hold -46.0 ps at FF on 501 endpoints at the channel inputs (estimates: partition abstract, typical-only SRAM views) | [run 29](runs/r13_top_routed_views.rst) sign-off |
+| partition outline | 54% utilization, 1:1.2 | 106.70 x 127.98 um; 49.9% cells and taps over the free core (52.4% in the floorplan's form), aspect 1.199 | run 25, `make figures-part` |
+| top outline | about 3:1 | 546.48 x 176.04 um, 3.104:1 | run 29, `make figures-top` |
+| channels between partitions | at most 12 um | 10.368 um | run 29, `make figures-top` |
+| SLVT share | at most 35% of cells | partition 14.0%, top 4.4% (routed) | runs 25 and 29, `make figures` |
+| global route overflow | none | partition 0 (run 25); top 0 (run 29, with the gap above the partitions blocked) | [run 29](runs/r13_top_routed_views.rst) |
+| partition mean clock insertion | at most 220 ps at SS | 139.2 ps (81.9 at FF), extracted | run 25 views |
+| partition IR drop, power | within limit | passes, 2.6 mV (0.37%, static, ideal supplies); 59.4 mW | run 25 sign-off |
+| partition DRC, LVS | clean | no router violation; sign-off DRC 1 marker (V1.S.2), LVS clean once fill left out the decap cells | [run 25](runs/r11_partition_pin_grid.rst) |
+| partition rule report | clean | clock trunk shapes off M5-M6 on 30 nets (246 shapes) | run 25, `make rules-part` |
+| RTL line / branch coverage | at least 90% | partition 100% / 99.6%; passes at both levels | run 25 and 29 sign-off, `make ci` |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | partition 29 / 18, top 28 / 18 | `make ci` |
-| flat insertion delay (600 ps), skew (100 ps), top DRC, LVS, IR | as specified | not run: no routed top | |
+| flat insertion delay (600 ps), skew (100 ps) | as specified | 629.3 ps and 234.9 ps at SS, 423.7 ps and 157.8 ps at FF; the flat parasitics check fails (estimates) | `make flat-timing` on runs 25 and 29 |
+| top DRC, LVS, IR | as specified | IR passes; LVS stops on the merged partition cell; DRC fails gds/cells on the same cell and M7.S.2 (112), V7.M7.EN.1 (229), M6.AUX.3 (10) and V1.S.2 (2) in the windows drawn | run 29 sign-off |
 
 ## What is closed and what is open
 
@@ -69,46 +70,39 @@ schedule check; the Murphi model of the egress merge (`make model`, 1.7 million 
 the full RTL of both levels at its real size with all 32 SRAMs, now frozen; the self-checking
 testbench, whose twelve runs pass and meet the three locked goals; lock, design, bench, coverage
 and mutants of `signoff` on both levels, in CI; the constraints of both levels and modes; the
-crossing entries of the top; synthesis, floorplan, scan, power grid and placement of both
-levels; the partition's clock tree, routing, GDS and views (run 16); in the partition's full
-sign-off run, lock, design, bench, coverage, mutants, size, equiv, crossings, placement, grid,
-macros, corners, sdc, constrained, exceptions, power and ir; the own checks of the routed
-partition: scan shift through its 8 chains, four-state reset simulation, physical figures.
+crossing entries of the top; synthesis, floorplan, scan, power grid, placement, clock tree,
+global and detailed routing, fill and GDS of both levels (partition run 25, top run 29), and the
+partition's views. In the partition's full sign-off run (SIGNOFF OPEN at commit `09e5d57`) every
+check passes but slack, clocks and drc. The own checks of the routed partition pass but the rule
+report: scan shift through its 8 chains, four-state reset simulation, physical figures. Of the
+routed top: scan shift through its 40 chains, four-state reset simulation (12 control outputs
+known), SLVT share, aspect and channel widths, reserved M7 tracks and padding.
 
 Open (each sign-off failure also stands in `signoff/pending`):
-- Partition routing at the SRAM pin columns: 1,893 violations and 4 open nets with two columns
-  facing each other across 6 um channels (run 16, [record](runs/r08_partition_pin_channels.rst)),
-  1,947 after 8 iterations with every column facing the logic (run 20). The pins stood half a
-  pitch off the M4 tracks ([record](runs/r11_partition_pin_grid.rst)); run 25 routes with the
-  SRAMs on the pitch. Sign-off's routing, drc, lvs and parasitics checks failed on run 16.
-- Partition setup at SS: -44.9 ps on 257 endpoints at run 16's sign-off, into the SRAM
-  write-data registers next to those columns; -11.2 ps after global routing in run 20. Clock
-  slew at TT 90 ps on 207 register pins of the gated nets (limit 60) at run 16, before the clones
-  went to ICGx8 with 16 registers; signal slew over 0.32 ns on 30 pins at SS, before the 20% slew
-  margin after global routing. Both changes wait for the next sign-off run.
-- Partition structure and rtl failed in run 16's full run; with the reserved descriptor bits and
-  the link header's zero bits under `[[allow]]` and the link planner's merged keep-mask bits
-  under `[[retimed]]`, a run of `--only structure,rtl` passed both (7 of 7 each). Gatesim failed
-  there from two of the four random starts at the first clock edges; the bench now holds the
-  assertions off until the first core reset has settled, and `--only gatesim` on run 16's
-  netlist passed (24 of 24). All three wait for the next full run.
-- Partition rule report: 145 clock trunk shapes on 26 nets ran on M4, below the M5-M6 layers of
-  the plan (run 16).
-- The top is not routed. With the egress rows spread over the die height and 8 um pin channels,
-  global routing ended without overflow for the first time, on early partition views written
-  from run 20's tree (trial runs 23 and 24, [record](runs/r12_top_trials_early_views.rst)); the
-  tree stage now gives each egress SRAM a clock buffer, keeps the channel port nets from repair
-  and repairs the clock gate clones' enable nets. Detailed routing of the top, its GDS, sign-off,
-  flat timing and rule report are open; an earlier detailed route stopped on an egress SRAM pin
-  column (DRT-0255, run 17, [record](runs/r09_top_first_route.rst)).
-- The top's clock: the partition pins' trunk (about 340 ps at SS in run 18, 333 ps with one lead
-  stage on the early views) is wire-bound and scales little from SS to FF, so a balance made at
-  SS leaves the partition registers behind the top's mean at FF, and the channel inputs miss
-  hold (-56 ps in run 17, -36.5 ps in trial run 24) with no row for hold buffers near them. The
-  top's own registers arrive at 510 to 743 ps at SS (run 19), so flat insertion (600 ps) and
-  skew (100 ps) will be missed; the partition's tree reports 134 ps of setup skew, clock gates
-  included, against a register spread budget of 60 ps (run 25, placement parasitics)
-  ([record](runs/r07_top_clock_trials.rst)).
+- Partition timing and one DRC marker: setup -18.8 ps at SS on 21 endpoints into the SRAM
+  write-data registers, clock slew 74.3 ps at TT on 7 register pins, one V1.S.2 marker. No timing
+  repair runs after detailed routing; the next step is a scripted ECO stage on the routed
+  database (sizing on those endpoints and the slow clock net, then incremental routing).
+- Rule report, both levels: clock trunk shapes run below the planned layers (partition 246 on
+  30 nets off M5-M6, top 355 on 31 nets off M6-M7, run 25 and run 29). The flow sets no layer
+  range for the trunk nets in detailed routing.
+- Top timing (run 29 sign-off): setup -31.5 ps at SS on 4 endpoints, output setup -71.1 ps at
+  `scan_out[38]`, and hold -46.0 ps at FF on 501 endpoints at the channel inputs. The tree
+  brings the partition clock pins 419 ps late so that the partition registers meet the top's
+  (558.9 ps at SS), and the channel inputs, wired straight to the partition pins and kept from
+  repair, then reach the pins too early. The sampler port registers miss the port skew limit
+  (128.7 ps at SS against 45.45), clock slew reaches 87.5 ps at TT on 42 pins, signal slew
+  exceeds 0.32 ns on 29 pins, and the 1,296 channel ports have no buffer of their own.
+- Top LVS: the merged GDS draws the partition with the top's version of a via cell that both
+  levels name `VIA_VIA56_3_2_66_58`, so sign-off finds the partition not drawn as in its library
+  and traces no connection. The partition's cells need names of their own before the merge.
+- Flat timing (`make flat-timing`) runs on both routed levels but fails its own parasitics check:
+  the nets that cross into a partition get their parasitics from two SPEFs that sta does not
+  join. With that caveat, core_clk insertion reaches 629.3 ps at SS (limit 600) and skew
+  234.9 ps (limit 100), 157.8 ps at FF; the spread lies among the top's own registers.
+- Top DRC, besides the merged partition cell: M7 spacing (112) and V7 enclosure (229) markers at
+  the south-east corner of partition 3, ten M6 bends over partition 1 and two V1 corner
+  spacings, in the 198 windows that the deck drew. Their causes have not been read.
 - Surviving mutants, the same in a bench run of both levels at commit `621926c`. Partition
   draw: 18 (all), 102 and 103 (control). Top draw: 18, 24 (all), 95 and 102 (control). No test
   from the specification catches them, and none has been added:
@@ -133,8 +127,9 @@ Open (each sign-off failure also stands in `signoff/pending`):
   an older message's groups go ahead of the lanes of a beat that carries no derivative group.
   The bench passes with it and meets the locked goals. The RTL is frozen, so the choice between
   amending the specification and changing the RTL is open.
-- `make signoff` has not yet run end to end from a clean checkout. It now runs every sign-off
-  step and own check even where one fails, and fails at the end if any did.
+- `make signoff` has not yet run end to end from a clean checkout in one go. Its steps ran one
+  by one on the build cache in this pass: both flows to GDS, `signoff run` on both levels, and
+  the own checks of both levels (scan shift, reset, figures, rules, flat timing).
 - The bench's design check allows twelve runs, and both levels use all twelve.
 
 ## RTL freeze
@@ -147,8 +142,8 @@ outlines as built:
 
 | level | die (um) | core (um) | utilization |
 |---|---|---|---|
-| partition | 106.704 x 127.980 (runs 16 to 25) | 1.080 1.080 105.624 126.900 | 53.6% planned (cells with 15% growth and SRAMs over the core); routed (run 16): 51.1% in that form, 48.5% of cells and taps over the free core; 53% after global routing in run 20 (6,922 um2) |
-| top | 546.480 x 176.040 (from commit `e2c8488`, trial runs 21 to 26; 538.272 in runs 13 to 19) | 1.080 1.080 545.400 174.960 | partitions and SRAMs as macros; own cells at a placement density of 0.22; 67% in the flow's own measure after global routing in trial run 24 |
+| partition | 106.704 x 127.980 (runs 16 to 25) | 1.080 1.080 105.624 126.900 | 53.6% planned (cells with 15% growth and SRAMs over the core); routed (run 25): 52.4% in that form, 49.9% of cells and taps over the free core; 6,958 um2 of cells (53% in the flow's measure) |
+| top | 546.480 x 176.040 (from commit `e2c8488`, runs 21 to 29) | 1.080 1.080 545.400 174.960 | partitions and SRAMs as macros; routed (run 29): 66.5% of cells and macros over the core, 14.6% of cells and taps over the free core; 67% in the flow's measure |
 
 ## Building and testing
 
