@@ -335,11 +335,11 @@ coloured by unit).
    * - 29
      - 621926c; north edge 575e4af
      - top
-     - routed partition views: placement, tree, global routing (repair stopped, DPL-0036, then passed with the north edge blocked), detailed routing at twelve threads
-     - -66.0 (global route, repaired); -105.3 functional after the tree
-     - -2,225
-     - -77.5 (tree, repaired); -56.4 functional at FF
+     - routed partition views: placement, tree, global routing (repair stopped, DPL-0036, then passed with the north edge blocked), detailed routing clean after 5 iterations at twelve threads, fill, GDS, sign-off
+     - -31.5 (sign-off, extracted); -85.9 in the final report
+     - -62.6 (sign-off)
+     - -46.0 (sign-off, FF, channel inputs)
      - 0
-     - see record
+     - 0 router violations; sign-off DRC and LVS fail on the merged partition cell, see record
      - 63,181 with partitions and SRAMs (67%)
      - :doc:`r13_top_routed_views`
