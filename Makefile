@@ -1,7 +1,10 @@
 FLOW_HOME ?= /opt/orfs/flow
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
-# Threads of one level run; give CORES=4 to each of two runs side by side
+# The flow's goals of one recipe run in order, also under make -j
+ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile
+# Threads of one level run; give CORES=4 to each of two runs side by side, or set each level's
 CORES ?= 8
+PART_CORES ?= $(CORES)
+TOP_CORES ?= $(CORES)
 # Stage whose database the early sign-off and the floorplan check read
 PLACED ?= 3_place
 
@@ -16,17 +19,17 @@ part_results := $(part)/results/asap7/qdp_part/base
 part_logs := $(part)/logs/asap7/qdp_part/base
 part_views := $(part)/views
 part_flow := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/qdp_part/config.mk WORK_HOME=$(CURDIR)/$(part) \
-  NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)'
+  NUM_CORES=$(PART_CORES) DONT_USE_CELLS='$(DONT_USE)'
 # From the clock tree on, the settings of route.mk are added
 part_route_flow := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/qdp_part/route.mk WORK_HOME=$(CURDIR)/$(part) \
-  NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)'
+  NUM_CORES=$(PART_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 top := build/qdp_top
 top_results := $(top)/results/asap7/qdp_top/base
 top_flow := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/qdp_top/config.mk WORK_HOME=$(CURDIR)/$(top) \
-  NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)' QDP_SDC_DIR=$(CURDIR)/flow/sdc
+  NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(DONT_USE)' QDP_SDC_DIR=$(CURDIR)/flow/sdc
 top_route_flow := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/qdp_top/route.mk WORK_HOME=$(CURDIR)/$(top) \
-  NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)' QDP_SDC_DIR=$(CURDIR)/flow/sdc
+  NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(DONT_USE)' QDP_SDC_DIR=$(CURDIR)/flow/sdc
 
 scripts := flow/scripts
 
@@ -54,7 +57,7 @@ $(eval $(call stamp_rule,place,$(scripts)/padding.tcl $(scripts)/scan_stitch.tcl
 $(eval $(call stamp_rule,top_place,$(scripts)/detail_place_top.tcl $(scripts)/channel_ports.tcl))
 $(eval $(call stamp_rule,part_cts,flow/qdp_part/route.mk $(scripts)/clock_tree.tcl $(scripts)/clock_gates.tcl $(scripts)/sram_channels.tcl $(scripts)/clock_tree_repair.tcl $(scripts)/clock_leaves.tcl))
 $(eval $(call stamp_rule,part_grt,$(scripts)/routing_layers.tcl $(scripts)/route_capacity.tcl))
-$(eval $(call stamp_rule,part_views,$(scripts)/write_views.tcl))
+$(eval $(call stamp_rule,part_views,$(scripts)/write_views.tcl $(scripts)/gds_prefix.py))
 $(eval $(call stamp_rule,top_synth,$(call design_files,designs/qdp_top.json) flow/qdp_top/config.mk flow/sdc/qdp_top.flow.sdc flow/sdc/qdp_top.func.sdc $(scripts)/synth_blackboxes.tcl))
 $(eval $(call stamp_rule,top_pins,$(scripts)/pins_top.tcl $(scripts)/partition_pins.tcl $(scripts)/scan_swap.tcl $(scripts)/routing_layers.tcl))
 $(eval $(call stamp_rule,top_macros,$(scripts)/macros_top.tcl))
@@ -135,8 +138,9 @@ final-part: $(part_results)/6_final.gds
 $(part_results)/6_final.odb $(part_results)/6_final.gds &: $(part_results)/5_route.odb
 	$(part_route_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# Partition views for the top, from the routed partition, one corner a session. A view is copied
-# only when its content changes, so the top is not placed again for an unchanged abstract.
+# Partition views for the top, from the routed partition, one corner a session. The layout view
+# gives the partition's via cells names of their own for the top's merge. A view is copied only
+# when its content changes, so the top is not placed again for an unchanged abstract.
 part_view_files := $(addprefix $(part_views)/,qdp_part.lef qdp_part.gds qdp_part_slow.lib qdp_part_fast.lib \
   qdp_part_typical.lib qdp_part_insertion_slow.txt qdp_part_insertion_fast.txt qdp_part_insertion_typical.txt)
 views-part: $(stamps)/part_views.done
@@ -147,7 +151,8 @@ $(stamps)/part_views.done: $(part_results)/6_final.odb $(part_results)/6_final.g
 	  $(part_route_flow) run RUN_SCRIPT=$(CURDIR)/$(scripts)/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEW_DIR=$(CURDIR)/$(part_views)/new || exit 1; \
 	done
-	cp $(part_results)/6_final.gds $(part_views)/new/qdp_part.gds
+	klayout -b -r $(scripts)/gds_prefix.py -rd source=$(part_results)/6_final.gds \
+	  -rd target=$(part_views)/new/qdp_part.gds -rd top=qdp_part
 	for view in $(notdir $(part_view_files)); do \
 	  cmp -s $(part_views)/new/$$view $(part_views)/$$view || cp $(part_views)/new/$$view $(part_views)/$$view; \
 	done
@@ -187,7 +192,8 @@ $(top_results)/2_floorplan.odb: $(top_results)/2_3_floorplan_tapcell.odb $(call 
 # Top placement
 place-top: $(top_results)/3_place.odb
 
-$(top_results)/3_3_place_gp.odb: $(top_results)/2_floorplan.odb $(call stamp,place)
+$(top_results)/3_3_place_gp.odb: $(top_results)/2_floorplan.odb $(call stamp,place) $(part_views)/qdp_part_slow.lib \
+    $(part_views)/qdp_part_fast.lib
 	$(top_flow) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(top_results)/3_place.odb: $(top_results)/3_3_place_gp.odb $(call stamp,top_place)
@@ -245,15 +251,15 @@ own-checks: scan-shift reset-x figures rules flat-timing test-scan-shift test-re
 
 own-checks-all: signoff-top
 	@mkdir -p $(signoff_status)
-	$(MAKE) -k own-checks; echo $$? > $(signoff_status)/own-checks
+	$(MAKE) -j1 -k own-checks; echo $$? > $(signoff_status)/own-checks
 
 signoff-part: $(part_results)/6_final.gds
 	@mkdir -p $(signoff_status)
-	signoff run signoff/qdp_part.toml -j $(CORES) --record; echo $$? > $(signoff_status)/signoff-part
+	signoff run signoff/qdp_part.toml -j $(PART_CORES) --record; echo $$? > $(signoff_status)/signoff-part
 
 signoff-top: $(top_results)/6_final.gds signoff-part
 	@mkdir -p $(signoff_status)
-	signoff run signoff/qdp_top.toml -j $(CORES) --record; echo $$? > $(signoff_status)/signoff-top
+	signoff run signoff/qdp_top.toml -j $(TOP_CORES) --record; echo $$? > $(signoff_status)/signoff-top
 
 # Sign-off before routing
 early: early-part early-top
