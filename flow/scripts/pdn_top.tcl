@@ -49,9 +49,12 @@ foreach inst [$block getInsts] {
   # The instance argument is a glob pattern, so a name with escaped brackets is escaped once more.
   set pattern [string map {\\ \\\\ [ \\[ ] \\]} $name]
   # The halo reaches the core's north edge, so the 1.08 um strip above the partition is not left
-  # as a channel that the core grid cannot cross (PDN-0179).
+  # as a channel that the core grid cannot cross (PDN-0179). To the south it keeps the core grid's
+  # M7 straps clear of the partition's own on the same tracks: without it they ended 32 nm apart at
+  # the partition's edge, and the deck's end-to-end spacing and via end enclosure failed there
+  # (M7.S.2 and V7.M7.EN.1 in the sign-off of run 29).
   define_pdn_grid -name $name -macro -instances [list $pattern] -voltage_domains CORE -grid_over_boundary \
-    -halo {0 0 0 1.2}
+    -halo {0 1.08 0 1.2}
   add_pdn_stripe -grid $name -layer M7 -width $m7_width -spacing [expr {$m7_group - $m7_width}] -pitch [expr {2 * $m7_group}] \
     -offset [free_track_offset $left $m7_origin $m7_group] -starts_with POWER
   add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch {0.34 0.08}
