@@ -5,7 +5,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # buffers, so that the gates are clocked with the registers.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -clk_nets core_clk
 export PRE_CTS_TCL = $(flow_scripts)/clock_tree.tcl
-export POST_CTS_TCL = $(flow_scripts)/clock_tree_repair.tcl
+# Layer of the clock wire estimate: the trunk routes on M5 and M6
+export CLOCK_WIRE_LAYER = M5
+# The staging SRAMs get a clock buffer each (cts_part.tcl).
+export POST_CTS_TCL = $(flow_scripts)/cts_part.tcl
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 # ICGx4 clones of 24 registers gave 90 ps of clock slew at TT, over the 60 ps limit (run 16).
 export CLOCK_GATE_SINKS = 16
 export SRAM_CHANNEL_WIDTH = 4.0

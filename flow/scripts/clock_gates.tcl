@@ -4,67 +4,44 @@
 # 100 to 170 ps early. So every gate is split here into clones of CLOCK_GATE_MASTER with at most
 # CLOCK_GATE_SINKS registers each, grouped by location and placed at the middle of their group.
 # The clones drive their registers without a tree of their own, and sit on the tree beside them.
+# The groups come from recursive bisection, compact and of even size: k-means groups of 2 to 29
+# registers were clocked through 26 to 64 ps.
 proc cluster_sinks {sinks count} {
   set points {}
   foreach sink $sinks {
     lassign [$sink getAvgXY] found x y
     lappend points [list $x $y $sink]
   }
+  set result {}
+  foreach group [bisect_points $points $count] {
+    set sum_x 0
+    set sum_y 0
+    foreach point $group {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set center [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    lappend result [list $center [lmap point $group {lindex $point 2}]]
+  }
+  return $result
+}
 
-  # Start from evenly spaced points along the longer side, then refine by k-means
+# Recursive bisection across the longer side of the points' box, in proportion to the groups
+# that each side will hold, so that the groups are compact and differ in size by one at most.
+proc bisect_points {points count} {
+  if {$count <= 1} {
+    return [list $points]
+  }
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
   set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set axis [expr {$span_x >= $span_y ? 0 : 1}]
   set sorted [lsort -real -index $axis $points]
-  set centers {}
-  for {set k 0} {$k < $count} {incr k} {
-    set point [lindex $sorted [expr {int(($k + 0.5) * [llength $sorted] / $count)}]]
-    lappend centers [lrange $point 0 1]
-  }
-
-  for {set iteration 0} {$iteration < 12} {incr iteration} {
-    set groups [lrepeat $count {}]
-    foreach point $points {
-      lassign $point x y
-      set best 0
-      set shortest inf
-      set k 0
-      foreach center $centers {
-        lassign $center cx cy
-        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-        if {$distance < $shortest} {
-          set shortest $distance
-          set best $k
-        }
-        incr k
-      }
-      lset groups $best [concat [lindex $groups $best] [list $point]]
-    }
-    set centers {}
-    foreach group $groups {
-      if {[llength $group] == 0} {
-        lappend centers {0 0}
-        continue
-      }
-      set sum_x 0
-      set sum_y 0
-      foreach point $group {
-        set sum_x [expr {$sum_x + [lindex $point 0]}]
-        set sum_y [expr {$sum_y + [lindex $point 1]}]
-      }
-      lappend centers [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-    }
-  }
-
-  set result {}
-  foreach group $groups center $centers {
-    if {[llength $group] > 0} {
-      lappend result [list $center [lmap point $group {lindex $point 2}]]
-    }
-  }
-  return $result
+  set low [expr {$count / 2}]
+  set cut [expr {int(round(double([llength $sorted]) * $low / $count))}]
+  return [concat [bisect_points [lrange $sorted 0 [expr {$cut - 1}]] $low] \
+    [bisect_points [lrange $sorted $cut end] [expr {$count - $low}]]]
 }
 
 set block [ord::get_db_block]

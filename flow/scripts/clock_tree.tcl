@@ -5,9 +5,10 @@ source [file join [file dirname [info script]] padding.tcl]
 source [file join [file dirname [info script]] sram_channels.tcl]
 
 # Clock wire estimate
-# Clock nets above the leaf buffers route on M5 and M6, which have under half the resistance of
-# the platform's clock wire estimate.
-set_wire_rc -clock -layer M5
+# Clock nets above the leaf buffers route on the level's clock layers (M5 and M6 in the partition,
+# M6 and M7 at the top), which have under half the resistance of the platform's clock wire
+# estimate. CLOCK_WIRE_LAYER names the layer whose resistance and capacitance the estimate takes.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 # Clock gates split by location
 source [file join [file dirname [info script]] clock_gates.tcl]

@@ -1,5 +1,5 @@
-# Egress SRAM clock buffers
-# The egress SRAMs stand between pin channels that hold no cells, up to 56 um from the nearest
+# SRAM clock buffers, at both levels
+# The top's egress SRAMs stand between pin channels that hold no cells, up to 56 um from the nearest
 # leaf pin of the register tree. Hung on those leaf nets, their 64 clock pins loaded five leaf
 # buffers with long wires and were clocked 880 to 930 ps at SS, over 400 ps after the registers
 # that write them (trial of the spread egress rows). Each SRAM gets a buffer of its own instead,
