@@ -24,10 +24,13 @@ set core [at_mean_arrival core_clk]
 
 # Descriptor and operand channels
 # The top gives these channels 410 ps in and 455 ps out at its sub-core ports. Each top pin stands
-# straight above its partition pin, and its port buffer and 2 um drop take 30 ps more.
+# straight above its partition pin, and the drop between them is given 30 ps. The top wires its
+# ports straight to these pins and repairs no hold on them, so the inputs keep their
+# hold margin here against the spread of the top's registers around the mean (40 ps): run 29's
+# top missed hold at them by 46 ps at FF with a minimum input delay of 0.
 set channel_inputs [get_ports {desc_valid desc_data[*] opnd_valid opnd_data[*]}]
 set_input_delay {*}$core -max 440 $channel_inputs
-set_input_delay {*}$core -min 0 $channel_inputs
+set_input_delay {*}$core -min -40 $channel_inputs
 set channel_outputs [get_ports {desc_ready opnd_ready}]
 set_output_delay {*}$core -max 485 $channel_outputs
 set_output_delay {*}$core -min 0 $channel_outputs
