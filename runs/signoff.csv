@@ -37,7 +37,7 @@ qdp_top,exceptions,22
 qdp_top,hold_slack_ns,-0.066297
 qdp_top,max_delays_ns,16.909
 qdp_top,period_ns,0.909
-qdp_top,power_mw,416.875
+qdp_top,power_mw,179.191
 qdp_top,setup_slack_ns,-0.071101
 qdp_top,synth_cells,24299
 qdp_top,timed_endpoints,29021

@@ -343,3 +343,36 @@ coloured by unit).
      - 0 router violations; sign-off DRC and LVS fail on the merged partition cell, see record
      - 63,181 with partitions and SRAMs (67%)
      - :doc:`r13_top_routed_views`
+   * - 30
+     - 621926c placement; trials of 1f1f453
+     - top
+     - tree-stage trials on run 29's placement: clock wire estimate, clock gate clones, SRAM clock buffers, tree builder options
+     - -49.2 (trial 4, tree, repaired)
+     - -177.5
+     - -26.6 (trial 4, channel inputs)
+     - not run
+     - not run
+     - not kept
+     - :doc:`r14_tree_trials_eco`
+   * - 31
+     - 3e015c9; pending list 2fe9c0c
+     - partition
+     - ``make signoff`` from a clean checkout at twelve threads: synthesis to GDS, views and sign-off; the same as run 25 (views identical byte for byte)
+     - -18.8 (sign-off, extracted)
+     - -70.8
+     - +6.3 (sign-off, FF)
+     - 0
+     - 0 router violations after 5 iterations; sign-off: 1 DRC marker (V1.S.2)
+     - 6,958 (53%)
+     - :doc:`r15_clean_signoff`
+   * - 32
+     - 3e015c9; pending list 2fe9c0c
+     - top
+     - ``make signoff`` from a clean checkout at twelve threads, on run 31's views: the same layout as run 29, merged with the renamed partition via cells; sign-off OPEN
+     - -31.5 (sign-off, extracted); -85.9 in the final report
+     - -62.6 (sign-off)
+     - -46.0 (sign-off, FF, channel inputs)
+     - 0
+     - 0 router violations after 5 iterations; sign-off: M7.S.2 (112), V7.M7.EN.1 (229), V1.S.2 (2); LVS passes
+     - 63,181 with partitions and SRAMs (67%)
+     - :doc:`r15_clean_signoff`

@@ -13,26 +13,29 @@ a request/acknowledge port. The target is ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V
 
 ![Routed partition, run 25](runs/pictures/qdp_part_route.png)
 
-The design is **not signed off**. Both levels now route to GDS without a router violation. The
-partition (run 25) routed clean once its SRAM pins stood on the M4 tracks, and its full `signoff
-run` gives SIGNOFF OPEN with three misses, all listed in `signoff/pending`: setup -18.8 ps at SS
-on 21 endpoints, clock slew 74.3 ps at TT on 7 register pins (limit 60), and one DRC marker
-(V1.S.2). The top (run 29, on the routed partition's views) passed global routing without
-overflow once its horizontal layers were kept out of the gap above the partitions, and detailed
-routing reached no violation after five iterations. Its first full `signoff run` gives SIGNOFF
-FAIL: 22 checks pass, and structure, drc, lvs, slack, clocks and electrical fail. Structure
-passes since, with one more allowed constant output, and every other miss now stands in
-`signoff/pending`. The largest are hold at the channel inputs (-46.0 ps at FF), which reach the
-partition pins before the partitions' late clock, and LVS, which stops on a via cell that both
-levels' GDS name alike. `make signoff` has not yet run end to end from a clean checkout in one
-go: the figures here come from its steps run one by one on the build cache. The RTL is frozen
-(see "RTL freeze").
+The design is **not signed off**. `make signoff` has run end to end from a clean checkout with an
+empty build folder (commit `3e015c9`, its pending list at `2fe9c0c`; runs 31 and 32, [record](runs/r15_clean_signoff.rst)),
+in about 5 h 40 min at twelve threads. It rebuilt both levels exactly as runs 25 and 29 had (the same
+router violations iteration by iteration, the partition's abstract and timing views identical byte
+for byte), so the
+figures of those runs below are also those of the clean run. The partition's `signoff run` gives
+SIGNOFF OPEN with three misses, all in `signoff/pending`: setup -18.8 ps at SS on 21 endpoints,
+clock slew 74.3 ps at TT on 7 register pins (limit 60), and one DRC marker (V1.S.2). The top's
+gives SIGNOFF OPEN: 24 checks pass, and drc, slack, clocks, electrical and levels miss, all in
+`signoff/pending`. Its LVS now passes, since the partition's own via cells get names of their own
+before the merge. The largest top misses are hold at the channel inputs (-46.0 ps at FF) and the
+spread of the top's clock tree (port skew 128.7 ps at SS against 45.45, flat skew 234.9 ps
+against 100). Commits after the clean run change the flow for these misses (the clock trees of
+both levels, the partition's input hold margin, the top's M7 straps); they were judged at the
+stage they change (run 30) and have not yet run to GDS. The RTL is frozen (see "RTL freeze").
 
 ## Targets and results
 
 Figures come from the runs named: partition run 25 (routing of commit `fd60d01`, fill of
-`95daf11`, sign-off runs at `95daf11` and `09e5d57`), top run 29 (commit `621926c` with the north
-edge of `575e4af`, sign-off at `09e5d57`) and older runs where a row says so. Run table: `runs/table.rst`. Timing is
+`95daf11`, sign-off runs at `95daf11` and `09e5d57`) and run 31 (the clean run of commit
+`3e015c9`, the same layout), top run 29 (commit `621926c` with the north edge of `575e4af`,
+sign-off at `09e5d57`) and run 32 (the clean run, the same layout, merged with the renamed
+partition cells), and older runs where a row says so. Run table: `runs/table.rst`. Timing is
 setup at SS (0.63 V, 100 C) with 5% derates, 27 ps uncertainty, scan flops and clock gates; hold
 is at FF. Top figures rest on the partition's abstract and the typical-only SRAM views, and
 partition paths through its SRAMs on their typical-only views, so those are estimates.
@@ -60,7 +63,7 @@ partition paths through its SRAMs on their typical-only views, so those are esti
 | RTL line / branch coverage | at least 90% | partition 100% / 99.6%; passes at both levels | run 25 and 29 sign-off, `make ci` |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | partition 29 / 18, top 28 / 18 | `make ci` |
 | flat insertion delay (600 ps), skew (100 ps) | as specified | 629.3 ps and 234.9 ps at SS, 423.7 ps and 157.8 ps at FF; the flat parasitics check fails (estimates) | `make flat-timing` on runs 25 and 29 |
-| top DRC, LVS, IR | as specified | IR passes; LVS stops on the merged partition cell; DRC fails gds/cells on the same cell and M7.S.2 (112), V7.M7.EN.1 (229), M6.AUX.3 (10) and V1.S.2 (2) in the windows drawn | run 29 sign-off |
+| top DRC, LVS, IR | as specified | IR and LVS pass; DRC: M7.S.2 (112), V7.M7.EN.1 (229) and V1.S.2 (2) in the windows drawn | run 32 sign-off |
 
 ## What is closed and what is open
 
@@ -72,7 +75,7 @@ testbench, whose twelve runs pass and meet the three locked goals; lock, design,
 and mutants of `signoff` on both levels, in CI; the constraints of both levels and modes; the
 crossing entries of the top; synthesis, floorplan, scan, power grid, placement, clock tree,
 global and detailed routing, fill and GDS of both levels (partition run 25, top run 29), and the
-partition's views. In the partition's full sign-off run (SIGNOFF OPEN at commit `09e5d57`) every
+partition's views; `make signoff` from a clean checkout (runs 31 and 32); the top's LVS. In the partition's full sign-off run (SIGNOFF OPEN at commit `09e5d57`) every
 check passes but slack, clocks and drc. The own checks of the routed partition pass but the rule
 report: scan shift through its 8 chains, four-state reset simulation, physical figures. Of the
 routed top: scan shift through its 40 chains, four-state reset simulation (12 control outputs
@@ -80,29 +83,39 @@ known), SLVT share, aspect and channel widths, reserved M7 tracks and padding.
 
 Open (each sign-off failure also stands in `signoff/pending`):
 - Partition timing and one DRC marker: setup -18.8 ps at SS on 21 endpoints into the SRAM
-  write-data registers, clock slew 74.3 ps at TT on 7 register pins, one V1.S.2 marker. No timing
-  repair runs after detailed routing; the next step is a scripted ECO stage on the routed
-  database (sizing on those endpoints and the slow clock net, then incremental routing).
+  write-data registers, clock slew 74.3 ps at TT on 7 register pins, one V1.S.2 marker. The slew
+  comes from the staging SRAMs' clock pins on the registers' leaf nets; the tree stage now gives
+  each SRAM a clock buffer (commit `1f1f453`; at the tree stage the worst clock pin slew at SS fell
+  from 80 to 47 ps and setup after repair rose to +0.1 ps, run 30). An ECO stage on the routed
+  database (`flow/scripts/eco_part.tcl`) reached +5.1 ps setup in repair on run 25, but its
+  routing did not finish in the trial, so it is not part of `make` yet.
 - Rule report, both levels: clock trunk shapes run below the planned layers (partition 246 on
   30 nets off M5-M6, top 355 on 31 nets off M6-M7, run 25 and run 29). The flow sets no layer
   range for the trunk nets in detailed routing.
-- Top timing (run 29 sign-off): setup -31.5 ps at SS on 4 endpoints, output setup -71.1 ps at
-  `scan_out[38]`, and hold -46.0 ps at FF on 501 endpoints at the channel inputs. The tree
-  brings the partition clock pins 419 ps late so that the partition registers meet the top's
-  (558.9 ps at SS), and the channel inputs, wired straight to the partition pins and kept from
-  repair, then reach the pins too early. The sampler port registers miss the port skew limit
-  (128.7 ps at SS against 45.45), clock slew reaches 87.5 ps at TT on 42 pins, signal slew
-  exceeds 0.32 ns on 29 pins, and the 1,296 channel ports have no buffer of their own.
-- Top LVS: the merged GDS draws the partition with the top's version of a via cell that both
-  levels name `VIA_VIA56_3_2_66_58`, so sign-off finds the partition not drawn as in its library
-  and traces no connection. The partition's cells need names of their own before the merge.
+- Top timing (run 29 and 32 sign-off): setup -31.5 ps at SS on 4 endpoints, output setup
+  -71.1 ps at `scan_out[38]`, and hold -46.0 ps at FF on 501 endpoints at the channel inputs.
+  The channel inputs are wired straight to the partition pins and kept from repair, so their
+  hold rests on the partition's own margin, which its constraints now set at 40 ps (commit
+  `68e83e8`, not yet run). The top's tree spreads the registers over 396 to 661 ps at SS
+  (routed), and the sampler port registers miss the port skew limit (128.7 ps against 45.45).
+  Tree-stage trials (run 30) traced that to the clock gates' 5.75 fF clock pins, weak SRAM clock
+  buffers, uneven clock gate clones and a clock wire estimate on the wrong layer; with those
+  mended (commit `1f1f453`) the tree stage spreads the registers over 408 to 570 ps instead of 400
+  to 627, and the rest lies in the tree's long leaf wires to the east strip. Clock slew reaches
+  87.5 ps at TT on 42 pins, signal slew exceeds 0.32 ns on 29 pins, and the 1,296 channel ports
+  have no buffer of their own.
 - Flat timing (`make flat-timing`) runs on both routed levels but fails its own parasitics check:
   the nets that cross into a partition get their parasitics from two SPEFs that sta does not
   join. With that caveat, core_clk insertion reaches 629.3 ps at SS (limit 600) and skew
   234.9 ps (limit 100), 157.8 ps at FF; the spread lies among the top's own registers.
-- Top DRC, besides the merged partition cell: M7 spacing (112) and V7 enclosure (229) markers at
-  the south-east corner of partition 3, ten M6 bends over partition 1 and two V1 corner
-  spacings, in the 198 windows that the deck drew. Their causes have not been read.
+- Top DRC (run 32): M7.S.2 (112) and V7.M7.EN.1 (229) at the partitions' south edge, and two
+  V1.S.2 corner spacings whose cause has not been read. The M7 markers lay where the core grid's M7 straps ended 32 nm from the
+  partition grid's straps at the partitions' south edge; the grid now keeps them 1.08 um apart
+  (commit `972b470`, checked on the power grid stage only).
+- Top level check (run 32): the top merges the partition's layout view with its via cells
+  renamed, a GDS that no partition sign-off run has judged; the partition's own final GDS should
+  carry the renamed cells, so that both runs judge one file. The partition's own sign-off is also
+  still open.
 - Surviving mutants, the same in a bench run of both levels at commit `621926c`. Partition
   draw: 18 (all), 102 and 103 (control). Top draw: 18, 24 (all), 95 and 102 (control). No test
   from the specification catches them, and none has been added:
@@ -127,9 +140,8 @@ Open (each sign-off failure also stands in `signoff/pending`):
   an older message's groups go ahead of the lanes of a beat that carries no derivative group.
   The bench passes with it and meets the locked goals. The RTL is frozen, so the choice between
   amending the specification and changing the RTL is open.
-- `make signoff` has not yet run end to end from a clean checkout in one go. Its steps ran one
-  by one on the build cache in this pass: both flows to GDS, `signoff run` on both levels, and
-  the own checks of both levels (scan shift, reset, figures, rules, flat timing).
+- The flow changes after the clean run (commits `972b470`, `1f1f453`, `68e83e8`) have not yet
+  run end to end.
 - The bench's design check allows twelve runs, and both levels use all twelve.
 
 ## RTL freeze
@@ -156,9 +168,10 @@ its two deliberate failures, `signoff run --only lock,design,bench,coverage,muta
 levels, the partition flow through global placement with its checks, `signoff run --early` on
 both levels, and the floorplan and scan target check.
 
-The sign-off of both levels, from a clean checkout to GDS (several hours on 8 threads):
+The sign-off of both levels, from a clean checkout to GDS (about 5 h 40 min at twelve threads in runs
+31 and 32, with the partition's sign-off beside the top's flow):
 
-    make signoff
+    make -j2 signoff PART_CORES=12 TOP_CORES=12
 
 It builds the partition to GDS and its views, the top to GDS, runs `signoff run` on `qdp_part`
 and then `qdp_top` (recording `runs/signoff.csv`), then the project's own checks of the routed
@@ -176,7 +189,8 @@ levels and their negative tests. Other targets:
 | `make check-floorplan` | placed databases and flow settings against the floorplan and scan targets |
 | `make model` | the Murphi model of the egress merge (outside CI; needs the Debian package rumur) |
 
-`build/` holds every result and may be a link to a cache folder. `make` rebuilds every result
+`CORES` (8 by default) sets the threads of both levels, `PART_CORES` and `TOP_CORES` those of
+one. `build/` holds every result and may be a link to a cache folder. `make` rebuilds every result
 from the committed files, and a stage restarts when the content of its inputs changes.
 
 Tools the project needs: `signoff` (the sign-off command; only its SIGNOFF PASS signs the design
