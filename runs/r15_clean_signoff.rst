@@ -57,5 +57,23 @@ which the partition's own sign-off did not read. The M7 markers come from the to
 Own checks
 ==========
 
-OWNCHECKS
+The own checks started after the top's sign-off, at 05:04, and had not all finished when the
+session had to end at 05:30: the flat timing at FF and the three negative-test targets
+(``test-scan-shift``, ``test-reset-x``, ``test-checks``) were still to run, so ``make signoff``
+did not reach its last step and wrote no exit status for ``own-checks``. What ran, on runs 31 and
+32:
+
+- scan shift: PASS on the partition (8 chains, longest 708) and the top (40 chains, longest 742;
+  11 minutes).
+- reset: PASS, 6 control outputs of the partition and 12 of the top known after reset.
+- figures: PASS; SLVT 14.0% and 4.4%, partition 49.9% over the free core (52.4% in the
+  floorplan's form), aspect 1.199; top aspect 3.104, channels 10.368 um.
+- rules: FAIL at both levels, clock trunk shapes off their layers away from pins (partition 246
+  on 30 nets, top 355 on 31 nets); reserved M7 tracks and padding pass.
+- flat timing at SS: FAIL, as for runs 25 and 29: core_clk insertion 629.3 ps (limit 600), skew
+  234.9 ps (limit 100), and the parasitics of nets that cross into a partition stay partial;
+  reg_clk passes (156.9 ps, skew 60.4 ps).
+
+So the flow and ``signoff run`` of both levels ran end to end from the clean checkout in one
+``make`` (5 h 18 min to the top's verdict); the own checks' last targets have not yet run in it.
 

@@ -13,9 +13,11 @@ a request/acknowledge port. The target is ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V
 
 ![Routed partition, run 25](runs/pictures/qdp_part_route.png)
 
-The design is **not signed off**. `make signoff` has run end to end from a clean checkout with an
-empty build folder (commit `3e015c9`, its pending list at `2fe9c0c`; runs 31 and 32, [record](runs/r15_clean_signoff.rst)),
-in about 5 h 40 min at twelve threads. It rebuilt both levels exactly as runs 25 and 29 had (the same
+The design is **not signed off**. `make signoff` has run from a clean checkout with an empty
+build folder (commit `3e015c9`, its pending list at `2fe9c0c`; runs 31 and 32, [record](runs/r15_clean_signoff.rst))
+through both flows and both `signoff run`s in 5 h 18 min at twelve threads; of its own checks,
+scan shift, reset, figures, rules and flat timing at SS ran, and flat timing at FF and the
+negative tests had not run when the session ended. It rebuilt both levels exactly as runs 25 and 29 had (the same
 router violations iteration by iteration, the partition's abstract and timing views identical byte
 for byte), so the
 figures of those runs below are also those of the clean run. The partition's `signoff run` gives
@@ -141,7 +143,8 @@ Open (each sign-off failure also stands in `signoff/pending`):
   The bench passes with it and meets the locked goals. The RTL is frozen, so the choice between
   amending the specification and changing the RTL is open.
 - The flow changes after the clean run (commits `972b470`, `1f1f453`, `68e83e8`) have not yet
-  run end to end.
+  run end to end, and the clean run's own checks stopped before flat timing at FF and the
+  negative tests (`test-scan-shift`, `test-reset-x`, `test-checks`).
 - The bench's design check allows twelve runs, and both levels use all twelve.
 
 ## RTL freeze
@@ -168,7 +171,7 @@ its two deliberate failures, `signoff run --only lock,design,bench,coverage,muta
 levels, the partition flow through global placement with its checks, `signoff run --early` on
 both levels, and the floorplan and scan target check.
 
-The sign-off of both levels, from a clean checkout to GDS (about 5 h 40 min at twelve threads in runs
+The sign-off of both levels, from a clean checkout to GDS (5 h 18 min to the top's verdict at twelve threads in runs
 31 and 32, with the partition's sign-off beside the top's flow):
 
     make -j2 signoff PART_CORES=12 TOP_CORES=12
