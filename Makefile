@@ -57,7 +57,8 @@ $(eval $(call stamp_rule,place,$(scripts)/padding.tcl $(scripts)/scan_stitch.tcl
 $(eval $(call stamp_rule,top_place,$(scripts)/detail_place_top.tcl $(scripts)/channel_ports.tcl))
 $(eval $(call stamp_rule,part_cts,flow/qdp_part/route.mk $(scripts)/clock_tree.tcl $(scripts)/clock_gates.tcl $(scripts)/sram_channels.tcl $(scripts)/clock_tree_repair.tcl $(scripts)/clock_leaves.tcl $(scripts)/cts_part.tcl $(scripts)/sram_clock_buffers.tcl))
 $(eval $(call stamp_rule,part_grt,$(scripts)/routing_layers.tcl $(scripts)/route_capacity.tcl))
-$(eval $(call stamp_rule,part_views,$(scripts)/write_views.tcl $(scripts)/gds_prefix.py))
+$(eval $(call stamp_rule,part_final,$(scripts)/gds_prefix.py))
+$(eval $(call stamp_rule,part_views,$(scripts)/write_views.tcl))
 $(eval $(call stamp_rule,top_synth,$(call design_files,designs/qdp_top.json) flow/qdp_top/config.mk flow/sdc/qdp_top.flow.sdc flow/sdc/qdp_top.func.sdc $(scripts)/synth_blackboxes.tcl))
 $(eval $(call stamp_rule,top_pins,$(scripts)/pins_top.tcl $(scripts)/partition_pins.tcl $(scripts)/scan_swap.tcl $(scripts)/routing_layers.tcl))
 $(eval $(call stamp_rule,top_macros,$(scripts)/macros_top.tcl))
@@ -132,15 +133,20 @@ $(part_results)/5_2_route.odb: $(part_results)/5_1_grt.odb
 $(part_results)/5_route.odb: $(part_results)/5_2_route.odb $(call stamp,fill)
 	$(part_route_flow) PRE_FILLCELL_TCL=$(CURDIR)/$(scripts)/fill.tcl do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Partition fill, final report and GDS
+# Partition fill, final report and GDS. The GDS's via cells (VIA_*) get the partition's name as a
+# prefix, since the top's own GDS holds via cells of the same names with other shapes and its merge
+# keeps one cell a name; the partition's sign-off and the top's merge so read one file.
 final-part: $(part_results)/6_final.gds
 
-$(part_results)/6_final.odb $(part_results)/6_final.gds &: $(part_results)/5_route.odb
+$(part_results)/6_final.odb $(part_results)/6_final.gds &: $(part_results)/5_route.odb $(call stamp,part_final)
 	$(part_route_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	klayout -b -r $(scripts)/gds_prefix.py -rd source=$(part_results)/6_final.gds \
+	  -rd target=$(part_results)/6_final.prefixed.gds -rd top=qdp_part
+	mv $(part_results)/6_final.prefixed.gds $(part_results)/6_final.gds
 
-# Partition views for the top, from the routed partition, one corner a session. The layout view
-# gives the partition's via cells names of their own for the top's merge. A view is copied only
-# when its content changes, so the top is not placed again for an unchanged abstract.
+# Partition views for the top, from the routed partition, one corner a session, and its final GDS.
+# A view is copied only when its content changes, so the top is not placed again for an unchanged
+# abstract.
 part_view_files := $(addprefix $(part_views)/,qdp_part.lef qdp_part.gds qdp_part_slow.lib qdp_part_fast.lib \
   qdp_part_typical.lib qdp_part_insertion_slow.txt qdp_part_insertion_fast.txt qdp_part_insertion_typical.txt)
 views-part: $(stamps)/part_views.done
@@ -151,8 +157,7 @@ $(stamps)/part_views.done: $(part_results)/6_final.odb $(part_results)/6_final.g
 	  $(part_route_flow) run RUN_SCRIPT=$(CURDIR)/$(scripts)/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEW_DIR=$(CURDIR)/$(part_views)/new || exit 1; \
 	done
-	klayout -b -r $(scripts)/gds_prefix.py -rd source=$(part_results)/6_final.gds \
-	  -rd target=$(part_views)/new/qdp_part.gds -rd top=qdp_part
+	cp $(part_results)/6_final.gds $(part_views)/new/qdp_part.gds
 	for view in $(notdir $(part_view_files)); do \
 	  cmp -s $(part_views)/new/$$view $(part_views)/$$view || cp $(part_views)/new/$$view $(part_views)/$$view; \
 	done
@@ -234,8 +239,9 @@ ci-flow: $(part_results)/3_3_place_gp.odb
 	@if grep -E "STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(part_logs)/ci_checks.log; then \
 	  echo "ci-flow: a constraint matches nothing"; exit 1; fi
 
-# Sign-off of both levels, the partition first, since the top's run reads its verdict, then the
-# project's own checks of the routed levels and their negative tests. A failed check does not stop
+# Sign-off of both levels, the partition first, since the top's run reads its verdict, and the
+# project's own checks of the routed levels and their negative tests, which read only the routed
+# databases and so run beside the top's sign-off (make -j2). A failed check does not stop
 # the others: each step writes its exit status under build/signoff/status, and the last step
 # fails if any of them failed. A flow stage that fails stops the run.
 signoff_status := build/signoff/status
@@ -249,7 +255,7 @@ signoff: signoff-part signoff-top own-checks-all
 
 own-checks: scan-shift reset-x figures rules flat-timing test-scan-shift test-reset-x test-checks
 
-own-checks-all: signoff-top
+own-checks-all: $(top_results)/6_final.gds signoff-part
 	@mkdir -p $(signoff_status)
 	$(MAKE) -j1 -k own-checks; echo $$? > $(signoff_status)/own-checks
 
