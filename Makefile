@@ -373,14 +373,15 @@ rules-top:
 	  --clocks core_clk reg_clk --clock-layers M6-M7 --reserve $(scripts)/reserve_tracks.tcl \
 	  --through-blocks qdp_part --json $(checks)/rules_top.json
 
-# Flat timing: netlists and SPEF of both levels, then one STA session a corner.
+# Flat timing: netlists and SPEF of both levels, the SPEFs merged into one in which each net that
+# crosses a partition edge is joined at the partition pin, then one STA session a corner.
 # FLAT_SPEF=0 times without parasitics, an estimate that never passes.
 FLAT_SPEF ?= 1
 FLAT_CORNERS ?= ss ff
 flat := $(checks)/flat
 flat_part := $(flat)/part_$(basename $(notdir $(PART_ODB)))
 flat_top := $(flat)/top_$(basename $(notdir $(TOP_ODB)))
-flat_spefs := $(if $(filter 1,$(FLAT_SPEF)),$(flat_part)/qdp_part.spef $(flat_top)/qdp_top.spef)
+flat_spef := $(if $(filter 1,$(FLAT_SPEF)),$(flat_top)/flat.spef)
 kit_lib := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 flat_macro_libs := $(kit_lib)/fakeregfile_128x64.lib $(kit_lib)/fakeregfile_64x64.lib
 
@@ -406,8 +407,9 @@ flat-spef:
 	  CHECK_DATABASE=$$database CHECK_SPEF=$$spef CHECK_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	    $(check_tcl) scripts/write_spef.tcl || exit 1; \
 	done
+	python3 scripts/merge_spef.py $(flat_top)/qdp_top.spef $(flat_part)/qdp_part.spef qdp_part $(flat_top)/flat.spef
 
-flat-timing: flat-netlists $(if $(flat_spefs),flat-spef) $(flat)/libraries.txt
+flat-timing: flat-netlists $(if $(flat_spef),flat-spef) $(flat)/libraries.txt
 	@status=0; for corner in $(FLAT_CORNERS); do \
 	  if [ $$corner = ss ]; then kind=WC; else kind=BC; fi; \
 	  libs="$$(sed -n "s/^$${kind}_NLDM_LIB_FILES: //p" $(flat)/libraries.txt) $(flat_macro_libs)"; \
@@ -415,7 +417,7 @@ flat-timing: flat-netlists $(if $(flat_spefs),flat-spef) $(flat)/libraries.txt
 	  echo "flat timing at $$corner, log $$log"; \
 	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_PARTITION=qdp_part \
 	  FLAT_TOP_NETLIST=$(flat_top)/qdp_top.v FLAT_PART_NETLIST=$(flat_part)/qdp_part.v \
-	  FLAT_TOP_SPEF=$(filter %qdp_top.spef,$(flat_spefs)) FLAT_PART_SPEF=$(filter %qdp_part.spef,$(flat_spefs)) \
+	  FLAT_SPEF_FILE=$(flat_spef) \
 	  FLAT_SDC="flow/sdc/qdp_top.func.sdc flow/sdc/qdp_top.func_held.sdc" FLAT_JSON=$(flat_top)/flat_$$corner.json \
 	  sta -threads 2 -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|NOTE|Error|partition copies|flat_timing:|ss |ff |  insertion|  skew|[0-9]+ failed|flat timing)' $$log; \

@@ -37,14 +37,10 @@ set libraries [need FLAT_LIBS]
 set constraints [need FLAT_SDC]
 set partition [need FLAT_PARTITION]
 set report [need FLAT_JSON]
-set top_spef [expr {[info exists ::env(FLAT_TOP_SPEF)] ? $::env(FLAT_TOP_SPEF) : ""}]
-set part_spef [expr {[info exists ::env(FLAT_PART_SPEF)] ? $::env(FLAT_PART_SPEF) : ""}]
-foreach path [concat $top_netlist $part_netlist $libraries $constraints $top_spef $part_spef] {
+# One SPEF for the whole hierarchy (scripts/merge_spef.py), or none
+set spef [expr {[info exists ::env(FLAT_SPEF_FILE)] ? $::env(FLAT_SPEF_FILE) : ""}]
+foreach path [concat $top_netlist $part_netlist $libraries $constraints $spef] {
   must_exist $path
-}
-if {($top_spef eq "") != ($part_spef eq "")} {
-  puts "flat_timing: give both SPEF files or neither"
-  exit 1
 }
 
 set_cmd_units -time ps -capacitance fF
@@ -83,20 +79,12 @@ if {$unlinked} {
 }
 
 # Parasitics
-set estimate [expr {$top_spef eq ""}]
+set estimate [expr {$spef eq ""}]
 if {$estimate} {
   puts "NOTE no SPEF: wires carry no parasitics, so every figure below is an estimate"
-} else {
-  foreach copy $copies {
-    if {![read_spef -path $copy $part_spef]} {
-      puts "flat_timing: cannot read $part_spef for $copy"
-      exit 1
-    }
-  }
-  if {![read_spef $top_spef]} {
-    puts "flat_timing: cannot read $top_spef"
-    exit 1
-  }
+} elseif {![read_spef $spef]} {
+  puts "flat_timing: cannot read $spef"
+  exit 1
 }
 
 # Constraints
@@ -228,7 +216,7 @@ dict for {clock values} $clocks {
   lappend clock_json $clock [json_object $fields]
 }
 set figures [json_object [list corner [json_string $corner] estimate [expr {$estimate ? "true" : "false"}] \
-  top_spef [json_string $top_spef] part_spef [json_string $part_spef] slack [json_object $slack_json] \
+  spef [json_string $spef] slack [json_object $slack_json] \
   clocks [json_object $clock_json] unannotated_drivers [llength $unannotated] \
   failures "\[[join [lmap failure $failures {json_string $failure}] {, }]\]"]]
 file mkdir [file dirname $report]

@@ -107,20 +107,38 @@ run make_spef env CHECK_DATABASE=$gcd CHECK_SPEF=$cases/gcd.spef CHECK_RCX_RULES
 expect make_spef pass
 
 flat_run() {
-  local name=$1 top_spef=$2 part_spef=$3
+  local name=$1 spef=$2
   run $name env FLAT_CORNER=ss FLAT_LIBS="$libs" FLAT_PARTITION=qdp_part FLAT_TOP_NETLIST=$top_netlist \
-    FLAT_PART_NETLIST=$part_netlist FLAT_TOP_SPEF=$top_spef FLAT_PART_SPEF=$part_spef \
+    FLAT_PART_NETLIST=$part_netlist FLAT_SPEF_FILE=$spef \
     FLAT_SDC="flow/sdc/qdp_top.func.sdc flow/sdc/qdp_top.func_held.sdc" FLAT_JSON=$cases/$name.json \
     sta -threads 2 -no_splash -exit scripts/flat_timing.tcl
 }
-flat_run flat_missing $cases/none.spef $cases/gcd.spef
+flat_run flat_missing $cases/none.spef
 expect flat_missing fail "flat_timing: .*none.spef is missing"
 
 # The SPEF of another design matches no net of the flat netlist, and the placed netlists have no
 # clock tree, so both the annotation and the insertion delay must fail.
-flat_run flat_mismatch $cases/gcd.spef $cases/gcd.spef
+flat_run flat_mismatch $cases/gcd.spef
 expect flat_mismatch fail "^FAIL drivers with loads and no or partial parasitics: [1-9]" \
   "^FAIL ss core_clk insertion delay [0-9.]+ ps \(at most 600\)"
+
+# The SPEF merge: a top without partition pins, a partition net that joins two ports, a SPEF line
+# it cannot read, and a small top of two copies whose merged SPEF must equal
+# tests/cases/merge_expected.spef (written by scripts/merge_spef.py from merge_top.spef and
+# merge_part.spef, and read node by node when it was committed)
+run merge_nopart python3 scripts/merge_spef.py $cases/gcd.spef $cases/gcd.spef qdp_part $cases/merge_nopart.spef
+expect merge_nopart fail "^merge_spef: .*gcd.spef: no pin of qdp_part$"
+run merge_ports python3 scripts/merge_spef.py tests/cases/merge_top.spef tests/cases/merge_part_ports.spef qdp_part \
+  $cases/merge_ports.spef
+expect merge_ports fail "^merge_spef: .*merge_part_ports.spef: net y joins the ports y a$"
+run merge_line python3 scripts/merge_spef.py tests/cases/merge_top.spef tests/cases/merge_part_line.spef qdp_part \
+  $cases/merge_line.spef
+expect merge_line fail "^merge_spef: .*merge_part_line.spef:[0-9]+: unparsed capacitance"
+run merge_good python3 scripts/merge_spef.py tests/cases/merge_top.spef tests/cases/merge_part.spef qdp_part \
+  $cases/merge_good.spef
+expect merge_good pass "^merge_spef: 2 top nets, 2 of them joined with partition nets; 3 partition nets in 2 copies"
+cmp -s $cases/merge_good.spef tests/cases/merge_expected.spef && echo "ok    merge_expected" || {
+  echo "WRONG merge_expected: $cases/merge_good.spef differs from tests/cases/merge_expected.spef"; failed=1; }
 
 if [ $failed -ne 0 ]; then
   echo "test-checks: some checks did not fail as they must"
