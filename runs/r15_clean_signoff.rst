@@ -3,7 +3,8 @@
 =============================================
 
 Runs 31 and 32: one ``make -j2 signoff PART_CORES=12 TOP_CORES=12`` in a fresh clone of commit
-``3e015c9`` with an empty build folder, started at 23:46 and ended at ENDTIME (DURATION). Before the
+``3e015c9`` with an empty build folder, started at 23:46; the top's verdict came at 05:04 (5 h
+18 min), and the run was stopped at 05:30 during its own checks, when the session ended. Before the
 top's sign-off began, the clone was moved to commit ``2fe9c0c``, which differs from ``3e015c9``
 only in ``signoff/pending`` (the top's LVS row removed, since ``--only lvs`` had passed on run 29
 merged with the renamed partition view). With ``-j2`` the partition's sign-off ran beside the
