@@ -66,7 +66,7 @@ $(eval $(call stamp_rule,top_pdn,$(scripts)/pdn_top.tcl $(scripts)/reserve_track
 $(eval $(call stamp_rule,top_cts,flow/qdp_top/route.mk $(scripts)/clock_tree.tcl $(scripts)/clock_gates.tcl $(scripts)/sram_channels.tcl $(scripts)/clock_tree_repair.tcl $(scripts)/clock_leaves.tcl $(scripts)/partition_clock.tcl $(scripts)/sram_clock_buffers.tcl $(scripts)/cts_top.tcl))
 $(eval $(call stamp_rule,top_grt,$(scripts)/routing_layers.tcl $(scripts)/clock_trunk.tcl $(scripts)/channel_ports.tcl $(scripts)/north_edge.tcl))
 $(eval $(call stamp_rule,top_final,$(scripts)/final_report_top.tcl))
-$(eval $(call stamp_rule,fill,$(scripts)/fill.tcl))
+$(eval $(call stamp_rule,fill,$(scripts)/fill.tcl $(scripts)/extract_routed.tcl $(scripts)/eco_vt.tcl))
 
 .PHONY: FORCE all synth-part floorplan-part place-part cts-part grt-part route-part final-part views-part synth-top floorplan-top place-top cts-top grt-top route-top final-top \
   early early-part early-top check-floorplan check-floorplan-part check-floorplan-top \
@@ -129,9 +129,20 @@ route-part: $(part_results)/5_route.odb
 $(part_results)/5_2_route.odb: $(part_results)/5_1_grt.odb
 	$(part_route_flow) do-5_2_route
 
-# Row fill, which sets its own cells in a hook
+# Row fill, which sets its own cells in a hook, then the engineering change on the routed wires:
+# extraction in a session of its own, and setup repair by threshold-voltage swaps alone, which
+# moves no cell and changes no wire (eco_vt.tcl). Both levels end their routing so.
+define fill_and_eco
+	$(1) PRE_FILLCELL_TCL=$(CURDIR)/$(scripts)/fill.tcl do-5_3_fillcell
+	$(1) run RUN_SCRIPT=$(CURDIR)/$(scripts)/extract_routed.tcl RUN_LOG_NAME_STEM=5_4_extract \
+	  EXTRACT_SOURCE=5_3_fillcell
+	$(1) run RUN_SCRIPT=$(CURDIR)/$(scripts)/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(2)/5_4_eco.odb $(2)/5_route.odb
+	$(1) do-5_route.sdc
+endef
+
 $(part_results)/5_route.odb: $(part_results)/5_2_route.odb $(call stamp,fill)
-	$(part_route_flow) PRE_FILLCELL_TCL=$(CURDIR)/$(scripts)/fill.tcl do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call fill_and_eco,$(part_route_flow),$(part_results))
 
 # Partition fill, final report and GDS. The GDS's via cells (VIA_*) get the partition's name as a
 # prefix, since the top's own GDS holds via cells of the same names with other shapes and its merge
@@ -224,7 +235,7 @@ $(top_results)/5_2_route.odb: $(top_results)/5_1_grt.odb
 	$(top_route_flow) do-5_2_route
 
 $(top_results)/5_route.odb: $(top_results)/5_2_route.odb $(call stamp,fill)
-	$(top_route_flow) PRE_FILLCELL_TCL=$(CURDIR)/$(scripts)/fill.tcl do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call fill_and_eco,$(top_route_flow),$(top_results))
 
 # Top fill, final report and GDS with the partition's layout merged
 final-top: $(top_results)/6_final.gds

@@ -1,0 +1,99 @@
+# Engineering change on the routed and filled database: setup repair by threshold-voltage swaps
+# alone (openroad, through the flow's run target, after extract_routed.tcl with
+# EXTRACT_SOURCE=5_3_fillcell). A cell takes its faster twin of the same footprint and pins, so
+# no cell moves and no wire changes; the stage stops if any other change is made.
+# It reads 5_3_fillcell.odb with its extracted wires (5_3_fillcell.spef) and writes 5_4_eco.odb.
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables route
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell.spef
+}
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc report_eco {label} {
+  puts "eco_vt: $label"
+  report_worst_slack -max -digits 2
+  report_tns -digits 2
+  report_worst_slack -min -digits 2
+  report_tns -min -digits 2
+}
+
+# A master's footprint: its size and each pin's shapes
+proc footprint {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc connections {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $nets
+}
+
+report_eco "before the change, on the extracted wires"
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getMaster] [connections $inst] [$inst getLocation]]
+}
+
+# The resizer tells the global router of every cell it swaps, so the router needs its grid.
+global_route -start_incremental
+if {![env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
+  set ::env(ECO_SETUP_MARGIN) 3
+}
+repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprint \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+report_eco "after the swaps"
+
+# Every change must be a swap to a master of the same footprint, on the same nets and place.
+set swapped 0
+set problems {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend problems "new instance $name"
+    continue
+  }
+  lassign [dict get $before $name] master nets location
+  if {[connections $inst] ne $nets} {
+    lappend problems "$name changed its connections"
+  }
+  if {[$inst getLocation] ne $location} {
+    lappend problems "$name moved"
+  }
+  if {[$inst getMaster] ne $master} {
+    if {[footprint [$inst getMaster]] ne [footprint $master]} {
+      lappend problems "$name: [$master getName] to [[$inst getMaster] getName], another footprint"
+    }
+    incr swapped
+    puts "eco_vt: $name [$master getName] -> [[$inst getMaster] getName]"
+  }
+}
+if {[llength [$block getInsts]] != [dict size $before]} {
+  lappend problems "[expr {[dict size $before] - [llength [$block getInsts]]}] instances removed or added"
+}
+if {[llength $problems]} {
+  puts "eco_vt: [llength $problems] changes that are not swaps of one footprint:"
+  foreach problem [lrange $problems 0 19] {
+    puts "  $problem"
+  }
+  error "eco_vt: the change is not a threshold-voltage swap alone"
+}
+puts "eco_vt: $swapped cells swapped to a faster twin of the same footprint"
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

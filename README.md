@@ -89,8 +89,11 @@ Open (each sign-off failure also stands in `signoff/pending`):
   comes from the staging SRAMs' clock pins on the registers' leaf nets; the tree stage now gives
   each SRAM a clock buffer (commit `1f1f453`; at the tree stage the worst clock pin slew at SS fell
   from 80 to 47 ps and setup after repair rose to +0.1 ps, run 30). An ECO stage on the routed
-  database (`flow/scripts/eco_part.tcl`) reached +5.1 ps setup in repair on run 25, but its
-  routing did not finish in the trial, so it is not part of `make` yet.
+  database that swaps cells to their faster threshold-voltage twins of the same footprint, so
+  that no cell moves and no wire changes (`flow/scripts/eco_vt.tcl`), took run 31's partition from
+  -18.82 to +3.51 ps with 62 swaps, hold unchanged at +6.26 ps, on the flow's own extraction,
+  which matched sign-off's slack to the hundredth of a picosecond (run 35); it is part of
+  `make` at both levels, but has not yet run in a full `make signoff`.
 - Rule report, both levels: clock trunk shapes run below the planned layers (partition 246 on
   30 nets off M5-M6, top 355 on 31 nets off M6-M7, run 25 and run 29). The flow sets no layer
   range for the trunk nets in detailed routing.
