@@ -376,3 +376,58 @@ coloured by unit).
      - 0 router violations after 5 iterations; sign-off: M7.S.2 (112), V7.M7.EN.1 (229), V1.S.2 (2); LVS passes
      - 63,181 with partitions and SRAMs (67%)
      - :doc:`r15_clean_signoff`
+   * - 33
+     - a401125
+     - partition
+     - ``make -j2 signoff`` from a clean checkout at twelve threads, with the tree, hold margin and grid changes of run 30 and the renamed via cells in the partition's own GDS; reached GDS, then the machine was shut down during the partition's sign-off and views
+     - -27.5 in the final report (tree +0.03 after repair, global routing -11.6)
+     - -1,613 in the final report
+     - +8.9 after the tree's repair; routed figure lost
+     - 0
+     - router violations 3,352, 94, 13, 9, 9, 0; sign-off not finished
+     - lost
+     - :doc:`r18_clean_signoff_eco`
+   * - 34
+     - a401125
+     - top
+     - the top of the same ``make``; stopped by the shutdown before its GDS, no figure kept
+     - lost
+     - lost
+     - lost
+     - lost
+     - lost
+     - lost
+     - :doc:`r18_clean_signoff_eco`
+   * - 35
+     - 14b834f
+     - both
+     - threshold-voltage ECO stage on copies of runs 31 and 32 (routed, row-filled)
+     - partition -18.82 to +3.51 in 62 swaps; top -85.9 unchanged in 29 swaps
+     - partition -70.7 to 0; top -714.1 to -445.6
+     - partition +6.26 unchanged
+     - not run
+     - no cell moved, no wire changed
+     - unchanged
+     - :doc:`r17_vt_eco`
+   * - 36
+     - 14b834f
+     - partition
+     - the ECO stage on a copy of run 33's routed partition; lost with the machine before a figure was kept
+     - lost
+     - lost
+     - lost
+     - not run
+     - not run
+     - lost
+     - :doc:`r18_clean_signoff_eco`
+   * - 37, 38
+     - fe697df
+     - both
+     - ``make -j2 signoff`` from a clean checkout at twelve threads; the machine was shut down about an hour in, and its log went with it
+     - lost
+     - lost
+     - lost
+     - lost
+     - lost
+     - lost
+     - :doc:`r18_clean_signoff_eco`
