@@ -22,8 +22,8 @@ The partition reached GDS in about two hours at twelve threads. Its figures, sta
 - ``6_final.gds`` held the 14 renamed via cells ``qdp_part_VIA_*``.
 
 Against run 31 (-18.82 ps, TNS -70.8 ps) the worst setup path lost 8.7 ps and the total grew
-twenty-fold: the 40 ps hold margin at the partition's inputs, which the repair meets with delay
-cells at the input flops, costs setup on the paths that leave those flops. The router converged
+twenty-fold. Its paths were not read before the machine went; one cause to look for is the
+40 ps hold margin at the partition's inputs, which the repair meets with delay cells. The router converged
 faster (3,352 violations after the first iteration against 20,728 in run 31).
 
 The machine was shut down while the partition's sign-off and views ran and before the top's
