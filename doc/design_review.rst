@@ -7,8 +7,7 @@ only faults that a case could show were kept. Each finding below changed the pla
 R1 to R13 keep their numbers in the other documents. R14 to R17 were found in a second pass over
 the plan after the design was built, and the design already covered R15 and R17. None of the four
 changed the RTL. D1 to D4 are the changes found while designing. Testbench runs are named by their
-``+test`` argument. Entries marked "to be run" belong to flow runs that have not happened yet
-(clock tree, routing and sign-off).
+``+test`` argument. Flow entries name the run in the run table that tested them.
 
 .. list-table::
    :header-rows: 1
@@ -88,14 +87,19 @@ changed the RTL. D1 to D4 are the changes found while designing. Testbench runs 
      - serious
      - M6 trunk 0.16 um wide with 0.072 um spacing. M7 taps and straps at minimum width on free
        tracks.
-     - Top routing, DRC and rule report of the first full run (to be run)
+     - Top routing, DRC and rule report of runs 29 and 32 (run table): routed with no router
+       violation, but the rule report finds 355 trunk shapes off M6-M7 on 31 nets, and sign-off
+       DRC finds M7.S.2 and V7.M7.EN.1 markers where the core grid's M7 straps met the
+       partitions' straps; both open in the pending list
    * - R11
      - Nothing delays the top's registers to match the partitions' insertion, so link and
        configuration paths see 150 to 220 ps of skew against the 100 ps cap.
      - serious
      - Partition insertion mean given to the top tree at each partition clock pin, with budgets
        of 60 ps, 330 ps and 40 ps.
-     - Flat timing script (to be run)
+     - Flat timing script (``make flat-timing``) on runs 31 and 32: core_clk insertion 629.3 ps
+       and skew 234.9 ps at SS, over the 600 ps and 100 ps limits; the spread lies among the
+       top's own registers; open in the pending list
    * - R12
      - The partition outline of 88 x 105 um leaves out the 15% for buffers and reaches about 60%
        utilization instead of 54%.
@@ -103,13 +107,14 @@ changed the RTL. D1 to D4 are the changes found while designing. Testbench runs 
      - About 93 x 111 um, top about 478 x 159 um, recomputed from the first synthesis.
      - Floorplan check in CI (``scripts/check_floorplan.py``: outline, aspect and planned
        utilization of the placed databases), first synthesis record (run 1). Utilization after
-       the tree and routing is to be run
+       the tree and routing: 49.9% of cells and taps over the free core, 52.4% in the
+       floorplan's form (run 25, ``make figures-part``)
    * - R13
      - Over the egress SRAMs only M6 runs east to west, and about 300 wires must cross each SRAM
        row against about 265 usable tracks.
      - serious
      - 5 um horizontal channels between the SRAM rows.
-     - Top global route overflow (to be run)
+     - Top global route overflow: none in run 29, with the gap above the partitions blocked
    * - R14
      - A core reset cuts a coarse warp after its descriptor and three of its eight operand beats.
        A sender that is not reset holds beat 4 and then sends beats 4 to 8, which become the first
