@@ -53,7 +53,8 @@ changed the RTL. D1 to D4 are the changes found while designing. Testbench runs 
      - minor
      - Own SRAM models with the LEF pins. No row is read in its write cycle.
      - SRAM model assertion in every run of ``tests/bench_assert.sh`` (CI, assertions enabled),
-       bench on both netlists at sign-off (to be run)
+       bench on the synthesis and final netlists at sign-off (the gatesim check of ``signoff
+       run``, passed on runs 31 and 32)
    * - R6
      - A core reset alone clears the register acknowledge while the request is high. The access
        is replayed and every later acknowledge answers the previous request.
