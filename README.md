@@ -147,7 +147,11 @@ Open (each sign-off failure also stands in `signoff/pending`):
   amending the specification and changing the RTL is open.
 - The flow changes after the clean run (commits `972b470`, `1f1f453`, `68e83e8`) have not yet
   run end to end, and the clean run's own checks stopped before flat timing at FF and the
-  negative tests (`test-scan-shift`, `test-reset-x`, `test-checks`).
+  negative tests (`test-scan-shift`, `test-reset-x`, `test-checks`). With them, the partition
+  reached GDS once from a clean checkout (run 33 at commit `a401125`: final report -27.5 ps, TNS
+  -1,613 ps, against -18.8 and -70.8 ps in run 31) before its machine was shut down; that run's
+  sign-off, its top (run 34) and two later full runs were lost with their machines
+  ([record](runs/r18_clean_signoff_eco.rst)).
 - The bench's design check allows twelve runs, and both levels use all twelve.
 
 ## RTL freeze
