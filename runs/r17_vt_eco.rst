@@ -9,8 +9,11 @@ change session reads that SPEF for both corners and lets the resizer make one ki
 a swap to the cell's faster twin of the same footprint (``repair_timing -sequence vt_swap
 -match_cell_footprint`` with every other move switched off). The stage then compares every
 instance with its state before: a new, removed or moved cell, a changed connection or a master
-of another footprint stops it. No cell moves and no wire changes, so the routing stays as the
-router left it.
+of another footprint stops it. No cell moves. The stage compared cells and connections only,
+not wires: in run 39 the database it wrote had lost the wires of every net on a swapped cell
+(753 nets for 314 swaps), which sign-off found as opens. Run 35's figures below rest on the
+extracted wires read before the swaps, and its databases were not judged by sign-off. The stage
+is mended in record :doc:`r18_clean_signoff_eco`.
 
 Partition
 =========

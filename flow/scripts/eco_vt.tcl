@@ -1,8 +1,11 @@
 # Engineering change on the routed and filled database: setup repair by threshold-voltage swaps
 # alone (openroad, through the flow's run target, after extract_routed.tcl with
 # EXTRACT_SOURCE=5_3_fillcell). A cell takes its faster twin of the same footprint and pins, so
-# no cell moves and no wire changes; the stage stops if any other change is made.
-# It reads 5_3_fillcell.odb with its extracted wires (5_3_fillcell.spef) and writes 5_4_eco.odb.
+# no cell moves; the stage stops if any other change is made.
+# It reads 5_3_fillcell.odb with its extracted wires (5_3_fillcell.spef) and writes the swaps it
+# chose to 5_4_eco_swaps.txt, not a database: the resizer drops the wires of every net on a
+# swapped cell (753 nets for 314 swaps in run 39), so eco_apply.tcl makes the same swaps on the
+# routed database in a session of its own, where the wires stay.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -14,27 +17,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-proc report_eco {label} {
-  puts "eco_vt: $label"
-  report_worst_slack -max -digits 2
-  report_tns -digits 2
-  report_worst_slack -min -digits 2
-  report_tns -min -digits 2
-}
-
-# A master's footprint: its size and each pin's shapes
-proc footprint {master} {
-  set shapes [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [$mterm getName] [[$box getTechLayer] getName] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      }
-    }
-  }
-  return $shapes
-}
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 proc connections {inst} {
   set nets {}
@@ -63,6 +46,7 @@ report_eco "after the swaps"
 
 # Every change must be a swap to a master of the same footprint, on the same nets and place.
 set swapped 0
+set swaps {}
 set problems {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -82,6 +66,7 @@ foreach inst [$block getInsts] {
       lappend problems "$name: [$master getName] to [[$inst getMaster] getName], another footprint"
     }
     incr swapped
+    lappend swaps $name [$master getName] [[$inst getMaster] getName]
     puts "eco_vt: $name [$master getName] -> [[$inst getMaster] getName]"
   }
 }
@@ -96,4 +81,8 @@ if {[llength $problems]} {
   error "eco_vt: the change is not a threshold-voltage swap alone"
 }
 puts "eco_vt: $swapped cells swapped to a faster twin of the same footprint"
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+set out [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+foreach {name from to} $swaps {
+  puts $out "$name $from $to"
+}
+close $out

@@ -1,0 +1,47 @@
+# Procedures of the engineering change stage (eco_vt.tcl and eco_apply.tcl)
+
+proc report_eco {label} {
+  puts "eco_vt: $label"
+  report_worst_slack -max -digits 2
+  report_tns -digits 2
+  report_worst_slack -min -digits 2
+  report_tns -min -digits 2
+}
+
+# A master's footprint: its size and each pin's shapes
+proc footprint {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  return $shapes
+}
+
+# A routed net's wire, as its length and its count of entries; none for a net without wires
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return none
+  }
+  return [list [$wire length] [$wire count]]
+}
+
+# The signal nets of the block with two pins or more, each with its wire's signature
+proc wire_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    dict set signatures [$net getName] [wire_signature $net]
+  }
+  return $signatures
+}
