@@ -40,3 +40,84 @@ Runs 37 and 38: commit ``fe697df``
 
 The full ``make signoff`` was started again on the next machine; that machine was shut down about
 an hour later, and its log was lost with it. No figure exists.
+
+Runs 39 and 40: commit ``fe697df``
+==================================
+
+``make -j2 signoff PART_CORES=12 TOP_CORES=12`` in a fresh clone of ``fe697df`` with an empty
+build folder, started at 15:19. With ``-j2`` the partition's sign-off (twelve threads) ran beside
+the top's flow (twelve threads), 24 threads on 15 cores; each tool's thread count is pinned, so
+the results do not depend on it, only the times.
+
+Run 39: partition
+-----------------
+
+Synthesis to GDS took 1 h 45 min. The stages came out as in run 33: setup -11.6 ps after global
+routing, detailed routing in 48 min with violations 20,600, 4,252, 3,352, 94, 13, 9, 9 and 0.
+The ECO stage then swapped 314 cells::
+
+    eco_vt: before the change, on the extracted wires
+    worst slack max -27.49
+    tns max -1613.15
+    [INFO RSZ-0051] Resized 314 instances: 0 up, 0 up match, 0 down, 314 VT
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    eco_vt: after the swaps
+    worst slack max -27.49
+    tns max -68.58
+
+The worst path is the output path to ``scan_out[0]``: the chain's last flop
+``u_link.link_data[0]`` (``SDFHx1``) drives its functional load and the port buffer, 18.6 fF
+with a 242 ps slew. Scan flops are on the flow's dont-use list (``SDF*``), so neither a swap nor
+a sizing reaches them.
+
+The sign-off run gave SIGNOFF FAIL::
+
+    SIGNOFF FAIL qdp_part (not signed off): 21 passed; failed: routing, drc, lvs, parasitics, clocks; open: slack
+    routing opens 753 of 41754 signal nets open: scan_out_1 (scan_out_buffer_1/Y on M1 at 56.197 2.736 um does not reach port scan_out[1]), ...
+    parasitics SS 753 of 41746 loaded nets have no or partial parasitics (unrouted or open?)
+    clocks pending/* nothing fails under the pending row qdp_part:clocks: remove the row
+    drc pending/* nothing fails under the pending row qdp_part:drc: remove the row
+
+The clocks now pass (slew 31.6 ps at TT against 60, port skew 42.7 ps at SS against 45.45), with
+the SRAM clock buffers of commit ``1f1f453``, and the deck's 36 windows of this draw held no
+V1.S.2 marker; both pending rows had to go. The opens are the ECO stage's: counted in the
+databases, every signal net has wires in ``5_3_fillcell.odb`` and 753 have none in
+``5_4_eco.odb``, all on the 314 swapped cells. The same swap made by ``dbInst swapMaster`` in a
+plain session keeps the wires, so it is the resizer's session (with the global router's
+incremental mode) that drops them. Run 35 had not been judged by sign-off, and its check
+compared cells and connections, not wires. The timing of this run rests on those missing
+wires and is not kept.
+
+Run 41: the mended ECO stage on run 39
+--------------------------------------
+
+Commit ``680a53f`` splits the stage in two sessions: ``eco_vt.tcl`` chooses the swaps and writes
+their list, ``eco_apply.tcl`` makes them on ``5_3_fillcell.odb`` by the database alone and stops
+if any signal net's wires (length and entry count) differ. On a copy of run 39, at three
+threads::
+
+    eco_vt: 314 cells swapped to a faster twin of the same footprint
+    eco_apply: 314 cells swapped, the wires of 41746 signal nets unchanged
+    worst slack max -27.49
+    tns max -68.58
+
+Both guards stop on a bad input: a list with a swap to another footprint (``place7668`` from
+``BUFx2_ASAP7_75t_L`` to ``BUFx3_ASAP7_75t_SL``) and a copy of the script that destroys one
+wire after its first swap::
+
+    eco_apply: 1 problems:
+      place7668: BUFx2_ASAP7_75t_L to BUFx3_ASAP7_75t_SL, another footprint
+    eco_apply: 1 problems:
+      _19139_: wire 377 175 became none
+
+The final report and GDS were made from that database as ``make final-part`` does, and
+``signoff run --only routing,lvs,parasitics,slack,clocks,electrical,drc`` judged them (its own
+output folder, three threads)::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    OPEN  slack        34 of 36 items passed
+        fail output_setup/func/SS: -0.023931 ns (at least 0), u_link.link_data[0]$_SDFF_PN0_/QN to scan_out[0]; 2 of 330 endpoints miss, by 0.02909 ns in all
+        fail setup/func/SS: -0.014576 ns (at least 0), u_scheduler.beat_has_groups$_SDFFE_PN0P_/QN to u_deriv.lanes[0].subtractor.stage1_second[2]$_DFFE_PP_/D; 9 of 12015 endpoints miss, by 0.03238 ns in all
+    PASS  routing      6 of 6 items passed
