@@ -431,3 +431,25 @@ coloured by unit).
      - lost
      - lost
      - :doc:`r18_clean_signoff_eco`
+   * - 39
+     - fe697df
+     - partition
+     - ``make -j2 signoff`` from a clean checkout at twelve threads: synthesis to GDS with the ECO stage, views and sign-off (SIGNOFF FAIL: the ECO stage left 753 nets without wires; two pending rows no longer failed)
+     - -27.5 before the ECO stage; sign-off figures rest on the missing wires and are not kept
+     - -1,613 before the ECO stage, -68.6 after it
+     - +3.2 in the ECO stage's report (SS)
+     - 0
+     - router violations 20,600 to 0 in eight iterations; sign-off: 753 opens, no DRC marker in 36 windows
+     - 6,959 (53%)
+     - :doc:`r18_clean_signoff_eco`
+   * - 41
+     - 680a53f
+     - partition
+     - the mended ECO stage on run 39's routed partition, its final report and GDS, sign-off of routing, LVS, parasitics, timing, clocks, electrical and DRC
+     - -14.6 (sign-off, extracted); -23.9 at ``scan_out[0]``
+     - -32.4 (sign-off)
+     - +3.3 (sign-off, FF)
+     - 0
+     - routing and LVS pass (no open); no DRC marker in 36 windows
+     - 6,959 (53%)
+     - :doc:`r18_clean_signoff_eco`
