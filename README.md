@@ -9,38 +9,33 @@ SRAMs. The top merges the four partition links in issue order through a sixteen-
 buffer onto a 1,024-bit credit-controlled sampler port, and holds a small register file behind
 a request/acknowledge port. The target is ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C).
 
-![Routed top level, run 29](runs/pictures/qdp_top_route.png)
+![Routed top level, run 42](runs/pictures/qdp_top_route.png)
 
-![Routed partition, run 25](runs/pictures/qdp_part_route.png)
+![Routed partition, run 41](runs/pictures/qdp_part_route.png)
 
-The design is **not signed off**. `make signoff` has run from a clean checkout with an empty
-build folder (commit `3e015c9`, its pending list at `2fe9c0c`; runs 31 and 32, [record](runs/r15_clean_signoff.rst))
-through both flows and both `signoff run`s in 5 h 18 min at twelve threads; of its own checks,
-scan shift, reset, figures, rules and flat timing at SS ran, and flat timing at FF and the
-negative tests had not run when the session ended. It rebuilt both levels exactly as runs 25 and 29 had (the same
-router violations iteration by iteration, the partition's abstract and timing views identical byte
-for byte), so the
-figures of those runs below are also those of the clean run. The partition's `signoff run` gives
-SIGNOFF OPEN with three misses, all in `signoff/pending`: setup -18.8 ps at SS on 21 endpoints,
-clock slew 74.3 ps at TT on 7 register pins (limit 60), and one DRC marker (V1.S.2). The top's
-gives SIGNOFF OPEN: 24 checks pass, and drc, slack, clocks, electrical and levels miss, all in
-`signoff/pending`. Its LVS now passes, since the partition's own via cells get names of their own
-before the merge. The largest top misses are hold at the channel inputs (-46.0 ps at FF) and the
-spread of the top's clock tree (port skew 128.7 ps at SS against 45.45, flat skew 234.9 ps
-against 100). Commits after the clean run change the flow for these misses (the clock trees of
-both levels, the partition's input hold margin, the top's M7 straps); they were judged at the
-stage they change (run 30) and have not yet run to GDS. The RTL is frozen (see "RTL freeze").
+The design is **not signed off**. `make -j2 signoff PART_CORES=12 TOP_CORES=12` ran end to end
+from a clean checkout with an empty build folder at commit `fe697df` (runs 39 and 40,
+[record](runs/r18_clean_signoff_eco.rst)): both flows to GDS, the partition's views, `signoff
+run` on `qdp_part` and then `qdp_top`, and the project's own checks. Both verdicts are SIGNOFF
+FAIL. The threshold-voltage ECO stage of that commit left the nets of every swapped cell without
+wires (753 nets in the partition, 53 at the top), which sign-off reports as opens and as missing
+parasitics; two partition pending rows no longer failed (clock slew and the V1.S.2 marker). The
+stage is mended at commit `680a53f`: the swaps are chosen in one session and made on the routed
+database in another, which stops if any wire differs. Runs 41 and 42 ran the mended stage, the
+final report and GDS on runs 39's and 40's routing and judged them with `signoff run --only
+routing,lvs,parasitics,slack,clocks,electrical,drc`: no open at either level, LVS passes at both.
+The mended flow has not yet run in one `make signoff`. The figures below come from runs 41 and 42
+where a row names them, else from runs 39 and 40.
 
 ## Targets and results
 
-Figures come from the runs named: partition run 25 (routing of commit `fd60d01`, fill of
-`95daf11`, sign-off runs at `95daf11` and `09e5d57`) and run 31 (the clean run of commit
-`3e015c9`, the same layout), top run 29 (commit `621926c` with the north edge of `575e4af`,
-sign-off at `09e5d57`) and run 32 (the clean run, the same layout, merged with the renamed
-partition cells), and older runs where a row says so. Run table: `runs/table.rst`. Timing is
-setup at SS (0.63 V, 100 C) with 5% derates, 27 ps uncertainty, scan flops and clock gates; hold
-is at FF. Top figures rest on the partition's abstract and the typical-only SRAM views, and
-partition paths through its SRAMs on their typical-only views, so those are estimates.
+Figures come from the runs named (run table: `runs/table.rst`): runs 39 and 40 are the clean
+`make signoff` of commit `fe697df`; runs 41 and 42 are the mended ECO stage of commit `680a53f`
+on their routing, with the final report, the GDS and sign-off of routing, LVS, parasitics,
+timing, clocks, electrical and DRC. Timing is setup at SS (0.63 V, 100 C) with 5% derates,
+27 ps uncertainty, scan flops and clock gates; hold is at FF. Top figures rest on the
+partition's abstract and the typical-only SRAM views, and partition paths through its SRAMs on
+their typical-only views, so those are estimates.
 
 | target | goal | result | source |
 |---|---|---|---|
@@ -48,24 +43,24 @@ partition paths through its SRAMs on their typical-only views, so those are esti
 | fine sample | at most 16 cycles | 16 | bench `fine` |
 | last operand beat to first `smp_valid` | at most 18 cycles | 18 | bench `latency` |
 | other kinds: coarse+array, fine+array, explicit, explicit+array | 16, 20, 24, 28 cycles | 16, 20, 24, 28 | bench `random` |
-| partition cells (estimate / ceiling) | 25,000 / 50,000 | 36,302 (synthesis) | runs 20 and 25 |
-| top own cells (estimate / ceiling) | 15,000 / 30,000 | 24,319 (synthesis) | run 13 |
-| partition setup | WNS 0 at sign-off | -18.8 ps at SS, 21 of 12,015 endpoints, TNS -70.8 ps (paths through the SRAMs are estimates) | run 25 sign-off |
-| partition hold at FF | 0 or more | +6.3 ps | run 25 sign-off |
-| top setup and hold | WNS 0 at sign-off | setup -31.5 ps at SS (4 endpoints), output setup -71.1 ps; hold -46.0 ps at FF on 501 endpoints at the channel inputs (estimates: partition abstract, typical-only SRAM views) | [run 29](runs/r13_top_routed_views.rst) sign-off |
-| partition outline | 54% utilization, 1:1.2 | 106.70 x 127.98 um; 49.9% cells and taps over the free core (52.4% in the floorplan's form), aspect 1.199 | run 25, `make figures-part` |
-| top outline | about 3:1 | 546.48 x 176.04 um, 3.104:1 | run 29, `make figures-top` |
-| channels between partitions | at most 12 um | 10.368 um | run 29, `make figures-top` |
-| SLVT share | at most 35% of cells | partition 14.0%, top 4.4% (routed) | runs 25 and 29, `make figures` |
-| global route overflow | none | partition 0 (run 25); top 0 (run 29, with the gap above the partitions blocked) | [run 29](runs/r13_top_routed_views.rst) |
-| partition mean clock insertion | at most 220 ps at SS | 139.2 ps (81.9 at FF), extracted | run 25 views |
-| partition IR drop, power | within limit | passes, 2.6 mV (0.37%, static, ideal supplies); 59.4 mW | run 25 sign-off |
-| partition DRC, LVS | clean | no router violation; sign-off DRC 1 marker (V1.S.2), LVS clean once fill left out the decap cells | [run 25](runs/r11_partition_pin_grid.rst) |
-| partition rule report | clean | clock trunk shapes off M5-M6 on 30 nets (246 shapes) | run 25, `make rules-part` |
-| RTL line / branch coverage | at least 90% | partition 100% / 99.6%; passes at both levels | run 25 and 29 sign-off, `make ci` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | partition 29 / 18, top 28 / 18 | `make ci` |
-| flat insertion delay (600 ps), skew (100 ps) | as specified | 629.3 ps and 234.9 ps at SS, 423.7 ps and 157.8 ps at FF; the flat parasitics check fails (estimates) | `make flat-timing` on runs 25 and 29 |
-| top DRC, LVS, IR | as specified | IR and LVS pass; DRC: M7.S.2 (112), V7.M7.EN.1 (229) and V1.S.2 (2) in the windows drawn | run 32 sign-off |
+| partition cells (estimate / ceiling) | 25,000 / 50,000 | 36,298 (synthesis) | run 39 sign-off |
+| top own cells (estimate / ceiling) | 15,000 / 30,000 | 24,299 (synthesis) | run 32 sign-off |
+| partition setup | WNS 0 at sign-off | -14.6 ps at SS on 9 of 12,015 endpoints, TNS -32.4 ps; output setup -23.9 ps at `scan_out[0]` (paths through the SRAMs are estimates) | run 41 sign-off |
+| partition hold at FF | 0 or more | +3.3 ps | run 41 sign-off |
+| top setup and hold | WNS 0 at sign-off | register setup passes at SS; output setup -14.0 ps at `scan_out[38]` (6 endpoints); hold -14.5 ps at FF on 190 endpoints, worst a scan shift path in `u_link_rx2` (estimates) | run 42 sign-off |
+| partition outline | 54% utilization, 1:1.2 | 106.70 x 127.98 um; 53% in the flow's measure (6,959 um2 of cells), aspect 1.199 | run 39, `make figures-part` |
+| top outline | about 3:1 | 546.48 x 176.04 um, 3.104:1 | run 40, `make figures-top` |
+| channels between partitions | at most 12 um | 10.368 um | run 40, `make figures-top` |
+| SLVT share | at most 35% of cells | partition 14.4%, top 2.4% (routed) | runs 39 and 40, `make figures` |
+| global route overflow | none | 0 at both levels | runs 39 and 40 |
+| partition clocks | slew 60 ps, port skew 45.45 ps | slew 31.6 ps at TT, port skew 42.6 ps at SS; insertion 138.8 ps at SS | run 41 sign-off, run 39 views |
+| top clocks | slew 60 ps, port skew 45.45 ps | clock slew 149.5 ps at TT on 36 pins; sampler port skew 80.3 ps at SS on 441 of 1,133 registers | run 40 sign-off |
+| partition DRC, LVS | clean | no marker in the 36 windows drawn; LVS passes | run 41 sign-off |
+| top DRC, LVS, IR | as specified | LVS passes (run 42); IR drop on VSS 8.8% (61.4 mV at 409.0, 44.8 um) against 2% (run 40) | runs 40 and 42 sign-off |
+| rule report | clean | trunk shapes off their layers: partition 119 on 25 nets (M5-M6), top 621 on 31 nets (M6-M7); reserved M7 tracks and padding pass | runs 39 and 40, `make rules` |
+| RTL line / branch coverage | at least 90% | partition 100% / 99.6%; passes at both levels | runs 39 and 40 sign-off, `make ci` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | partition 29 / 18, top passes | runs 39 and 40 sign-off |
+| flat insertion delay (600 ps), skew (100 ps) | as specified | core_clk 585.5 ps and skew 188.9 ps at SS, 380.1 ps and 137.2 ps at FF; parasitics incomplete where the ECO stage dropped wires | `make flat-timing` on runs 39 and 40 |
 
 ## What is closed and what is open
 
@@ -76,51 +71,42 @@ the full RTL of both levels at its real size with all 32 SRAMs, now frozen; the 
 testbench, whose twelve runs pass and meet the three locked goals; lock, design, bench, coverage
 and mutants of `signoff` on both levels, in CI; the constraints of both levels and modes; the
 crossing entries of the top; synthesis, floorplan, scan, power grid, placement, clock tree,
-global and detailed routing, fill and GDS of both levels (partition run 25, top run 29), and the
-partition's views; `make signoff` from a clean checkout (runs 31 and 32); the top's LVS. In the partition's full sign-off run (SIGNOFF OPEN at commit `09e5d57`) every
-check passes but slack, clocks and drc. The own checks of the routed partition pass but the rule
-report: scan shift through its 8 chains, four-state reset simulation, physical figures. Of the
-routed top: scan shift through its 40 chains, four-state reset simulation (12 control outputs
-known), SLVT share, aspect and channel widths, reserved M7 tracks and padding.
+global and detailed routing with no violation left, fill and GDS of both levels; the partition's
+views; `make signoff` end to end from a clean checkout (runs 39 and 40). In runs 39 to 42 these
+sign-off checks pass at both levels: design, bench, coverage, mutants, gatesim, equiv, rtl,
+structure, crossings, placement, macros, grid, corners, sdc, constrained, exceptions, power;
+routing, LVS and parasitics pass with the mended ECO stage (runs 41 and 42). The partition's
+clocks (slew and port skew) and electrical checks pass. Own checks of runs 39 and 40: scan shift
+through the partition's 8 chains and the top's 40, four-state reset simulation (6 and 12 control
+outputs known), SLVT share, outlines, aspect and channel widths, reserved M7 tracks and padding,
+and the negative tests of the own checks.
 
-Open (each sign-off failure also stands in `signoff/pending`):
-- Partition timing and one DRC marker: setup -18.8 ps at SS on 21 endpoints into the SRAM
-  write-data registers, clock slew 74.3 ps at TT on 7 register pins, one V1.S.2 marker. The slew
-  comes from the staging SRAMs' clock pins on the registers' leaf nets; the tree stage now gives
-  each SRAM a clock buffer (commit `1f1f453`; at the tree stage the worst clock pin slew at SS fell
-  from 80 to 47 ps and setup after repair rose to +0.1 ps, run 30). An ECO stage on the routed
-  database that swaps cells to their faster threshold-voltage twins of the same footprint, so
-  that no cell moves and no wire changes (`flow/scripts/eco_vt.tcl`), took run 31's partition from
-  -18.82 to +3.51 ps with 62 swaps, hold unchanged at +6.26 ps, on the flow's own extraction,
-  which matched sign-off's slack to the hundredth of a picosecond (run 35); it is part of
-  `make` at both levels, but has not yet run in a full `make signoff`.
-- Rule report, both levels: clock trunk shapes run below the planned layers (partition 246 on
-  30 nets off M5-M6, top 355 on 31 nets off M6-M7, run 25 and run 29). The flow sets no layer
-  range for the trunk nets in detailed routing.
-- Top timing (run 29 and 32 sign-off): setup -31.5 ps at SS on 4 endpoints, output setup
-  -71.1 ps at `scan_out[38]`, and hold -46.0 ps at FF on 501 endpoints at the channel inputs.
-  The channel inputs are wired straight to the partition pins and kept from repair, so their
-  hold rests on the partition's own margin, which its constraints now set at 40 ps (commit
-  `68e83e8`, not yet run). The top's tree spreads the registers over 396 to 661 ps at SS
-  (routed), and the sampler port registers miss the port skew limit (128.7 ps against 45.45).
-  Tree-stage trials (run 30) traced that to the clock gates' 5.75 fF clock pins, weak SRAM clock
-  buffers, uneven clock gate clones and a clock wire estimate on the wrong layer; with those
-  mended (commit `1f1f453`) the tree stage spreads the registers over 408 to 570 ps instead of 400
-  to 627, and the rest lies in the tree's long leaf wires to the east strip. Clock slew reaches
-  87.5 ps at TT on 42 pins, signal slew exceeds 0.32 ns on 29 pins, and the 1,296 channel ports
-  have no buffer of their own.
-- Flat timing (`make flat-timing`) runs on both routed levels but fails its own parasitics check:
-  the nets that cross into a partition get their parasitics from two SPEFs that sta does not
-  join. With that caveat, core_clk insertion reaches 629.3 ps at SS (limit 600) and skew
-  234.9 ps (limit 100), 157.8 ps at FF; the spread lies among the top's own registers.
-- Top DRC (run 32): M7.S.2 (112) and V7.M7.EN.1 (229) at the partitions' south edge, and two
-  V1.S.2 corner spacings whose cause has not been read. The M7 markers lay where the core grid's M7 straps ended 32 nm from the
-  partition grid's straps at the partitions' south edge; the grid now keeps them 1.08 um apart
-  (commit `972b470`, checked on the power grid stage only).
-- Top level check (run 32): the top merges the partition's layout view with its via cells
-  renamed, a GDS that no partition sign-off run has judged; the partition's own final GDS should
-  carry the renamed cells, so that both runs judge one file. The partition's own sign-off is also
-  still open.
+Open (each sign-off failure stands in `signoff/pending`):
+- The mended ECO stage (commit `680a53f`) has run only on the routing of runs 39 and 40 (runs 41
+  and 42), not yet inside one `make signoff`; the verdicts of runs 39 and 40 are SIGNOFF FAIL
+  for the opens that the old stage left.
+- Partition timing (run 41): setup -14.6 ps at SS on 9 endpoints, and output setup -23.9 ps at
+  `scan_out[0]`, whose chain-end scan flop drives its functional load and the port buffer at a
+  242 ps slew; scan flops are on the flow's dont-use list, so the ECO stage cannot swap or size
+  them. The V1.S.2 corner spacing of runs 25 and 31 (router cuts beside the V1 inside ICGx8DC
+  clock gates, a rule the technology LEF lacks) fell in none of the 36 windows drawn in runs 39
+  and 41, so it may still be in the layout.
+- Top timing (run 42): output setup -14.0 ps at `scan_out[38]` on 6 endpoints, hold -14.5 ps at FF
+  on 190 endpoints (a scan shift path in `u_link_rx2`, then registers of the link receivers, the
+  sampler port and the register port); no hold repair runs after detailed routing.
+  Signal slew reaches 0.50 ns against 0.32 on 99 scan-enable pins of `u_link_rx1`, and the 1,296
+  channel ports have no buffer of their own.
+- Top clocks (run 40): sampler port skew 80.3 ps at SS against 45.45 on 441 of 1,133 registers,
+  clock slew 149.5 ps at TT on 36 pins. In flat timing core_clk insertion is within its limit
+  (585.5 ps at SS) but the skew is 188.9 ps at SS and 137.2 ps at FF against 100.
+- Top IR drop (run 40): VSS 8.8% (61.4 mV) against 2% at (409.0, 44.8 um), just south of the
+  partitions, where the core grid's M7 straps now stop 1.08 um short of the partition straps
+  (commit `972b470`); run 32, before that change, passed. The cause has not been read further.
+- Rule report, both levels: clock trunk shapes run below the planned layers (partition 119 on 25
+  nets off M5-M6, top 621 on 31 nets off M6-M7, runs 39 and 40). The flow sets no layer range
+  for the trunk nets in detailed routing.
+- Flat timing (runs 39 and 40) fails its parasitics check where the old ECO stage dropped wires;
+  SS setup -158.1 ps on a scan input path into a partition.
 - Surviving mutants, the same in a bench run of both levels at commit `621926c`. Partition
   draw: 18 (all), 102 and 103 (control). Top draw: 18, 24 (all), 95 and 102 (control). No test
   from the specification catches them, and none has been added:
@@ -145,13 +131,6 @@ Open (each sign-off failure also stands in `signoff/pending`):
   an older message's groups go ahead of the lanes of a beat that carries no derivative group.
   The bench passes with it and meets the locked goals. The RTL is frozen, so the choice between
   amending the specification and changing the RTL is open.
-- The flow changes after the clean run (commits `972b470`, `1f1f453`, `68e83e8`) have not yet
-  run end to end, and the clean run's own checks stopped before flat timing at FF and the
-  negative tests (`test-scan-shift`, `test-reset-x`, `test-checks`). With them, the partition
-  reached GDS once from a clean checkout (run 33 at commit `a401125`: final report -27.5 ps, TNS
-  -1,613 ps, against -18.8 and -70.8 ps in run 31) before its machine was shut down; that run's
-  sign-off, its top (run 34) and two later full runs were lost with their machines
-  ([record](runs/r18_clean_signoff_eco.rst)).
 - The bench's design check allows twelve runs, and both levels use all twelve.
 
 ## RTL freeze
