@@ -60,7 +60,7 @@ their typical-only views, so those are estimates.
 | rule report | clean | trunk shapes off their layers: partition 119 on 25 nets (M5-M6), top 621 on 31 nets (M6-M7); reserved M7 tracks and padding pass | runs 39 and 40, `make rules` |
 | RTL line / branch coverage | at least 90% | partition 100% / 99.6%; passes at both levels | runs 39 and 40 sign-off, `make ci` |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | partition 29 / 18, top passes | runs 39 and 40 sign-off |
-| flat insertion delay (600 ps), skew (100 ps) | as specified | core_clk 585.5 ps and skew 188.9 ps at SS, 380.1 ps and 137.2 ps at FF; parasitics incomplete where the ECO stage dropped wires | `make flat-timing` on runs 39 and 40 |
+| flat insertion delay (600 ps), skew (100 ps) | as specified | core_clk 585.6 ps and skew 188.9 ps at SS, 380.1 ps and 137.2 ps at FF; every crossing net annotated; setup -157.8 ps at SS on a scan input path, hold -14.5 ps at FF | `make flat-timing` on runs 41 and 42 |
 
 ## What is closed and what is open
 
@@ -105,8 +105,9 @@ Open (each sign-off failure stands in `signoff/pending`):
 - Rule report, both levels: clock trunk shapes run below the planned layers (partition 119 on 25
   nets off M5-M6, top 621 on 31 nets off M6-M7, runs 39 and 40). The flow sets no layer range
   for the trunk nets in detailed routing.
-- Flat timing (runs 39 and 40) fails its parasitics check where the old ECO stage dropped wires;
-  SS setup -158.1 ps on a scan input path into a partition.
+- Flat timing (runs 41 and 42, every crossing net annotated): setup -157.8 ps at SS on a scan
+  input path into a partition, hold -14.5 ps at FF, and the core_clk skew above. On runs 39 and
+  40 the check also failed its parasitics item where the old ECO stage dropped wires.
 - Surviving mutants, the same in a bench run of both levels at commit `621926c`. Partition
   draw: 18 (all), 102 and 103 (control). Top draw: 18, 24 (all), 95 and 102 (control). No test
   from the specification catches them, and none has been added:
@@ -143,8 +144,8 @@ outlines as built:
 
 | level | die (um) | core (um) | utilization |
 |---|---|---|---|
-| partition | 106.704 x 127.980 (runs 16 to 25) | 1.080 1.080 105.624 126.900 | 53.6% planned (cells with 15% growth and SRAMs over the core); routed (run 25): 52.4% in that form, 49.9% of cells and taps over the free core; 6,958 um2 of cells (53% in the flow's measure) |
-| top | 546.480 x 176.040 (from commit `e2c8488`, runs 21 to 29) | 1.080 1.080 545.400 174.960 | partitions and SRAMs as macros; routed (run 29): 66.5% of cells and macros over the core, 14.6% of cells and taps over the free core; 67% in the flow's measure |
+| partition | 106.704 x 127.980 (runs 16 to 41) | 1.080 1.080 105.624 126.900 | 53.6% planned (cells with 15% growth and SRAMs over the core); routed (run 39): 52.4% in that form, 49.9% of cells and taps over the free core; 6,959 um2 with fill (53% in the flow's measure) |
+| top | 546.480 x 176.040 (from commit `e2c8488`, runs 21 to 42) | 1.080 1.080 545.400 174.960 | partitions and SRAMs as macros; routed (run 40): 66.2% of cells and macros over the core, 13.6% of cells and taps over the free core; 66% in the flow's measure |
 
 ## Building and testing
 
@@ -157,8 +158,9 @@ its two deliberate failures, `signoff run --only lock,design,bench,coverage,muta
 levels, the partition flow through global placement with its checks, `signoff run --early` on
 both levels, and the floorplan and scan target check.
 
-The sign-off of both levels, from a clean checkout to GDS (5 h 18 min to the top's verdict at twelve threads in runs
-31 and 32, with the partition's sign-off beside the top's flow):
+The sign-off of both levels, from a clean checkout to GDS (4 h 33 min to the top's verdict at
+twelve threads in runs 39 and 40, with the partition's sign-off beside the top's flow, 24 threads
+on 15 cores; each tool's thread count is pinned, so only the times depend on it):
 
     make -j2 signoff PART_CORES=12 TOP_CORES=12
 
