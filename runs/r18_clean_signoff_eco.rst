@@ -121,3 +121,72 @@ output folder, three threads)::
         fail output_setup/func/SS: -0.023931 ns (at least 0), u_link.link_data[0]$_SDFF_PN0_/QN to scan_out[0]; 2 of 330 endpoints miss, by 0.02909 ns in all
         fail setup/func/SS: -0.014576 ns (at least 0), u_scheduler.beat_has_groups$_SDFFE_PN0P_/QN to u_deriv.lanes[0].subtractor.stage1_second[2]$_DFFE_PP_/D; 9 of 12015 endpoints miss, by 0.03238 ns in all
     PASS  routing      6 of 6 items passed
+
+Run 40: top
+-----------
+
+From the partition's views the top took 2 h (placement 17:29, tree 17:34, global routing with
+repair 38 min, detailed routing 30 min with violations 14,465, 2,331, 1,044, 13, 8, 7, 7 and 0,
+GDS at 19:03). Its ECO stage took setup from -14.45 ps (TNS -62.9 ps) to +1.49 ps in 20 swaps,
+and hold in the flow's view stayed at -14.47 ps. The sign-off run gave SIGNOFF FAIL in 49
+minutes; the top's verdict came 4 h 33 min after the start::
+
+    SIGNOFF FAIL qdp_top (not signed off): 20 passed; failed: routing, ir, lvs, parasitics; open: drc, slack, clocks, electrical, levels
+    routing opens 53 of 34306 signal nets open: _04681_ (_33039_/B on M1 at 300.267 37.107 um does not reach _31290_/A), ...
+    ir drop/VSS 8.771 % (at most 2), 61.4 mV at wire18559 (408.996, 44.82)
+    drc rule/V7.M7.EN.1 480 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (458.13, 43.86) ...
+    drc rule/V1.S.2 1 of 'Min. corner-to-corner spacing between two V1 instances ...' at (16.37, 60.11)
+    levels qdp_part build/signoff/qdp_part/report.json says FAIL
+
+The 53 opens are the ECO stage's, as in run 39. The grid change of commit ``972b470`` removed the
+M7.S.2 markers of run 32, but V7.M7.EN.1 grew from 229 to 480 at the same edge, and the VSS drop
+beside it, which passed in run 32, is now 8.8%: the shortened M7 straps end with V7 cuts that lack
+their M7 end enclosure and leave that strip fed from further away. That reading rests on the
+marker and drop locations; the grid has not been changed since.
+
+The own checks ran beside the top's sign-off: scan shift PASS at both levels (8 chains, longest
+708; 40 chains, longest 742), reset PASS (6 and 12 control outputs known), figures PASS (SLVT
+14.4% and 2.4%, aspect 1.199 and 3.104, channels 10.368 um), rules FAIL at both levels (trunk
+shapes off their layers: 119 on 25 nets, 621 on 31 nets; reserved M7 tracks and padding pass),
+flat timing FAIL (parasitics partial on the ECO's opens; core_clk insertion 585.5 ps, skew
+188.9 ps at SS).
+
+Run 42: the mended ECO stage on run 40
+--------------------------------------
+
+Run 40's detailed routing went through row fill, extraction and the stage of ``680a53f`` at three
+threads, on run 41's partition views (the Liberty and abstract views came out identical to run
+39's, only the GDS differs), then the final report and GDS::
+
+    eco_vt: 20 cells swapped to a faster twin of the same footprint
+    eco_apply: 20 cells swapped, the wires of 34284 signal nets unchanged
+
+``signoff run --only routing,lvs,parasitics,slack,clocks,electrical,drc`` (own output folder,
+three threads)::
+
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   6 of 13 items passed
+        fail slew/func/SS: 99 pins over; worst u_link_rx1.data_stage1[247]$_DFF_P_/SE 0.4977 ns (at most 0.32)
+        fail port_buffers: 1296 ports meet logic with no buffer or pad between
+    OPEN  slack        29 of 36 items passed
+        fail output_setup/func/SS: -0.014017 ns (at least 0), u_port_tx.smp_data[75]$_SDFF_PN0_/QN to scan_out[38]; 6 of 1202 endpoints miss
+        fail hold/func/FF: -0.014466 ns (at least 0), u_link_rx2.issue_stage1$_SDFF_PN0_/QN to u_link_rx2.issue$_SDFF_PN0_/SI; 190 of 13304 endpoints miss
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    OPEN  clocks       11 of 16 items passed
+        fail port_skew/func/SS/core_clk: 0.080439 ns (at most 0.04545), u_port_tx.smp_data[956]$_SDFF_PN0_/CLK at 0.5279, mean 0.4474; 445 of 1133 port registers over
+        fail slew/func/TT: 149.61 ps (at most 60), u_port_tx.message_header[60]$_DFF_P_/CLK; 36 of 5229 pins over
+
+Register setup passes at every corner. ``make flat-timing`` on runs 41 and 42 annotates every
+crossing net (0 drivers with partial parasitics); at SS setup -157.8 ps on a scan input path and
+hold -6.1 ps, core_clk insertion 585.6 ps and skew 188.9 ps; at FF insertion 380.1 ps, skew
+137.2 ps, hold -14.5 ps.
+
+Decision
+========
+
+The mended ECO stage stays in ``make`` at both levels. What runs 39 to 42 leave open is in the
+pending list: the scan-chain end flops that drive far ports, hold after routing at the top, the
+top's clock spread at the sampler port, the M7 strap ends at the partitions' south edge (DRC and
+IR drop), the trunk layers, and the scan-enable slew of the link receivers. The next full run is
+one ``make signoff`` of the mended flow.

@@ -453,3 +453,25 @@ coloured by unit).
      - routing and LVS pass (no open); no DRC marker in 36 windows
      - 6,959 (53%)
      - :doc:`r18_clean_signoff_eco`
+   * - 40
+     - fe697df
+     - top
+     - the top of the same ``make``: placement to GDS on run 39's views, with the ECO stage; sign-off FAIL (53 opens from the ECO stage, VSS drop, partition level); own checks of both levels
+     - +1.5 in the flow after 20 swaps; sign-off figures rest on the missing wires
+     - 0 in the flow
+     - -14.5 in the flow (SS)
+     - 0
+     - router violations 14,465 to 0 in eight iterations; sign-off: V7.M7.EN.1 (480), V1.S.2 (1), 53 opens
+     - 62,849 with partitions and SRAMs (66%)
+     - :doc:`r18_clean_signoff_eco`
+   * - 42
+     - 680a53f
+     - top
+     - the mended ECO stage on run 40's routing, with run 41's partition GDS, final report and GDS; sign-off of routing, LVS, parasitics, timing, clocks, electrical and DRC
+     - register setup met; -14.0 at ``scan_out[38]`` (sign-off, extracted)
+     - -55.4 at the outputs (sign-off)
+     - -14.5 (sign-off, FF, 190 endpoints)
+     - 0
+     - routing and LVS pass (no open)
+     - 62,849 with partitions and SRAMs (66%)
+     - :doc:`r18_clean_signoff_eco`
