@@ -149,7 +149,14 @@ The own checks ran beside the top's sign-off: scan shift PASS at both levels (8 
 14.4% and 2.4%, aspect 1.199 and 3.104, channels 10.368 um), rules FAIL at both levels (trunk
 shapes off their layers: 119 on 25 nets, 621 on 31 nets; reserved M7 tracks and padding pass),
 flat timing FAIL (parasitics partial on the ECO's opens; core_clk insertion 585.5 ps, skew
-188.9 ps at SS).
+188.9 ps at SS), and the negative tests of scan shift, reset and the other own checks all
+failed on their bad inputs as they must. ``make signoff`` ended at 20:00, 4 h 41 min after the
+start, with the status of each step::
+
+    make signoff: exit status of each step
+      signoff-part: 1
+      signoff-top: 1
+      own-checks: 2
 
 Run 42: the mended ECO stage on run 40
 --------------------------------------

@@ -16,8 +16,9 @@ a request/acknowledge port. The target is ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V
 The design is **not signed off**. `make -j2 signoff PART_CORES=12 TOP_CORES=12` ran end to end
 from a clean checkout with an empty build folder at commit `fe697df` (runs 39 and 40,
 [record](runs/r18_clean_signoff_eco.rst)): both flows to GDS, the partition's views, `signoff
-run` on `qdp_part` and then `qdp_top`, and the project's own checks. Both verdicts are SIGNOFF
-FAIL. The threshold-voltage ECO stage of that commit left the nets of every swapped cell without
+run` on `qdp_part` and then `qdp_top`, and the project's own checks, in 4 h 41 min (exit status
+2: both sign-off runs and the rule report and flat timing failed; scan shift, reset, figures and
+the negative tests passed). Both verdicts are SIGNOFF FAIL. The threshold-voltage ECO stage of that commit left the nets of every swapped cell without
 wires (753 nets in the partition, 53 at the top), which sign-off reports as opens and as missing
 parasitics; two partition pending rows no longer failed (clock slew and the V1.S.2 marker). The
 stage is mended at commit `680a53f`: the swaps are chosen in one session and made on the routed
