@@ -88,18 +88,18 @@ changed the RTL. D1 to D4 are the changes found while designing. Testbench runs 
      - serious
      - M6 trunk 0.16 um wide with 0.072 um spacing. M7 taps and straps at minimum width on free
        tracks.
-     - Top routing, DRC and rule report of runs 29 and 32 (run table): routed with no router
-       violation, but the rule report finds 355 trunk shapes off M6-M7 on 31 nets, and sign-off
-       DRC finds M7.S.2 and V7.M7.EN.1 markers where the core grid's M7 straps met the
-       partitions' straps; both open in the pending list
+     - Top routing, DRC and rule report of runs 29, 32 and 40 (run table): routed with no
+       router violation, but the rule report finds trunk shapes off M6-M7 (621 on 31 nets in
+       run 40), and sign-off DRC finds V7.M7.EN.1 markers (480 in run 40) where the core grid's
+       M7 straps end beside the partitions' straps; both open in the pending list
    * - R11
      - Nothing delays the top's registers to match the partitions' insertion, so link and
        configuration paths see 150 to 220 ps of skew against the 100 ps cap.
      - serious
      - Partition insertion mean given to the top tree at each partition clock pin, with budgets
        of 60 ps, 330 ps and 40 ps.
-     - Flat timing script (``make flat-timing``) on runs 31 and 32: core_clk insertion 629.3 ps
-       and skew 234.9 ps at SS, over the 600 ps and 100 ps limits; the spread lies among the
+     - Flat timing script (``make flat-timing``) on runs 41 and 42: core_clk insertion 585.6 ps
+       at SS, within 600 ps, and skew 188.9 ps, over the 100 ps limit; the spread lies among the
        top's own registers; open in the pending list
    * - R12
      - The partition outline of 88 x 105 um leaves out the 15% for buffers and reaches about 60%
