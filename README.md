@@ -23,7 +23,7 @@ wires (753 nets in the partition, 53 at the top), which sign-off reports as open
 parasitics; two partition pending rows no longer failed (clock slew and the V1.S.2 marker). The
 stage is mended at commit `680a53f`: the swaps are chosen in one session and made on the routed
 database in another, which stops if any wire differs. Runs 41 and 42 ran the mended stage, the
-final report and GDS on runs 39's and 40's routing and judged them with `signoff run --only
+final report and GDS on the routing of runs 39 and 40 and judged them with `signoff run --only
 routing,lvs,parasitics,slack,clocks,electrical,drc`: no open at either level, LVS passes at both.
 The mended flow has not yet run in one `make signoff`. The figures below come from runs 41 and 42
 where a row names them, else from runs 39 and 40.
