@@ -184,7 +184,8 @@ three threads)::
         fail port_skew/func/SS/core_clk: 0.080439 ns (at most 0.04545), u_port_tx.smp_data[956]$_SDFF_PN0_/CLK at 0.5279, mean 0.4474; 445 of 1133 port registers over
         fail slew/func/TT: 149.61 ps (at most 60), u_port_tx.message_header[60]$_DFF_P_/CLK; 36 of 5229 pins over
 
-Register setup passes at every corner. ``make flat-timing`` on runs 41 and 42 annotates every
+Its DRC item, on the deck's windows at three threads, had not finished when this record was
+written, so the top's DRC figures are run 40's. Register setup passes at every corner. ``make flat-timing`` on runs 41 and 42 annotates every
 crossing net (0 drivers with partial parasitics); at SS setup -157.8 ps on a scan input path and
 hold -6.1 ps, core_clk insertion 585.6 ps and skew 188.9 ps; at FF insertion 380.1 ps, skew
 137.2 ps, hold -14.5 ps.
