@@ -1,7 +1,7 @@
 # Engineering change, second session (openroad, through the flow's run target): the
 # threshold-voltage swaps that eco_vt.tcl chose (5_4_eco_swaps.txt), made on 5_3_fillcell.odb by
 # the database alone, so that every wire stays as the router left it. The stage stops on a swap
-# to another footprint and on any net whose wires differ from before. It reports timing on the
+# to another footprint and on any signal net whose wire length or entry count differs from before. It reports timing on the
 # extracted wires (5_3_fillcell.spef, still those of the routed database) and writes 5_4_eco.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
@@ -45,13 +45,8 @@ dict for {net signature} [wire_signatures $block] {
     lappend problems "$net: wire [dict get $wires_before $net] became $signature"
   }
 }
-if {[llength $problems]} {
-  puts "eco_apply: [llength $problems] problems:"
-  foreach problem [lrange $problems 0 19] {
-    puts "  $problem"
-  }
-  error "eco_apply: the swaps were not made on the routed wires alone"
-}
+stop_on_problems $problems "eco_apply: [llength $problems] problems:" \
+  "eco_apply: the swaps were not made on the routed wires alone"
 puts "eco_apply: $swapped cells swapped, the wires of [dict size $wires_before] signal nets unchanged"
 report_eco "on the routed database after the swaps"
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

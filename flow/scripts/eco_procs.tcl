@@ -45,3 +45,15 @@ proc wire_signatures {block} {
   }
   return $signatures
 }
+
+# Stops the stage when PROBLEMS is not empty, with HEADING, the first twenty problems and MESSAGE
+proc stop_on_problems {problems heading message} {
+  if {![llength $problems]} {
+    return
+  }
+  puts "$heading"
+  foreach problem [lrange $problems 0 19] {
+    puts "  $problem"
+  }
+  error $message
+}

@@ -73,13 +73,8 @@ foreach inst [$block getInsts] {
 if {[llength [$block getInsts]] != [dict size $before]} {
   lappend problems "[expr {[dict size $before] - [llength [$block getInsts]]}] instances removed or added"
 }
-if {[llength $problems]} {
-  puts "eco_vt: [llength $problems] changes that are not swaps of one footprint:"
-  foreach problem [lrange $problems 0 19] {
-    puts "  $problem"
-  }
-  error "eco_vt: the change is not a threshold-voltage swap alone"
-}
+stop_on_problems $problems "eco_vt: [llength $problems] changes that are not swaps of one footprint:" \
+  "eco_vt: the change is not a threshold-voltage swap alone"
 puts "eco_vt: $swapped cells swapped to a faster twin of the same footprint"
 set out [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
 foreach {name from to} $swaps {
