@@ -42,6 +42,7 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PRE_PDN_TCL = $(flow_scripts)/reserve_tracks.tcl
 export PDN_TCL = $(flow_scripts)/pdn_top.tcl
+export POST_PDN_TCL = $(flow_scripts)/pdn_top_ends.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M1

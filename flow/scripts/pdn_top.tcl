@@ -51,8 +51,11 @@ foreach inst [$block getInsts] {
   # The halo reaches the core's north edge, so the 1.08 um strip above the partition is not left
   # as a channel that the core grid cannot cross (PDN-0179). To the south it keeps the core grid's
   # M7 straps clear of the partition's own on the same tracks: without it they ended 32 nm apart at
-  # the partition's edge, and the deck's end-to-end spacing and via end enclosure failed there
-  # (M7.S.2 and V7.M7.EN.1 in the sign-off of run 29).
+  # the partition's edge (M7.S.2 in the sign-off of run 29). It also keeps the core grid's M5 and
+  # M6 straps out of the strip under the partition, which leaves the VSS rail of the row below it
+  # without a strap (VSS dropped 8.8% there in the sign-off of run 40); with no south halo, the
+  # core's two M6 straps along that strip made global routing overflow 394 times (run 45). The M7
+  # strap ends at the partition's edge are mended after pdngen (pdn_top_ends.tcl).
   define_pdn_grid -name $name -macro -instances [list $pattern] -voltage_domains CORE -grid_over_boundary \
     -halo {0 1.08 0 1.2}
   add_pdn_stripe -grid $name -layer M7 -width $m7_width -spacing [expr {$m7_group - $m7_width}] -pitch [expr {2 * $m7_group}] \
