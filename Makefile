@@ -66,7 +66,7 @@ $(eval $(call stamp_rule,top_pdn,$(scripts)/pdn_top.tcl $(scripts)/pdn_top_ends.
 $(eval $(call stamp_rule,top_cts,flow/qdp_top/route.mk $(scripts)/clock_tree.tcl $(scripts)/clock_gates.tcl $(scripts)/sram_channels.tcl $(scripts)/clock_tree_repair.tcl $(scripts)/clock_leaves.tcl $(scripts)/partition_clock.tcl $(scripts)/sram_clock_buffers.tcl $(scripts)/cts_top.tcl))
 $(eval $(call stamp_rule,top_grt,$(scripts)/routing_layers.tcl $(scripts)/clock_trunk.tcl $(scripts)/channel_ports.tcl $(scripts)/north_edge.tcl))
 $(eval $(call stamp_rule,top_final,$(scripts)/final_report_top.tcl))
-$(eval $(call stamp_rule,fill,$(scripts)/fill.tcl $(scripts)/extract_routed.tcl $(scripts)/eco_vt.tcl $(scripts)/eco_procs.tcl $(scripts)/eco_apply.tcl))
+$(eval $(call stamp_rule,fill,$(scripts)/fill.tcl $(scripts)/extract_routed.tcl $(scripts)/eco_route.tcl $(scripts)/eco_vt.tcl $(scripts)/eco_procs.tcl $(scripts)/eco_apply.tcl))
 
 .PHONY: FORCE all synth-part floorplan-part place-part cts-part grt-part route-part final-part views-part synth-top floorplan-top place-top cts-top grt-top route-top final-top \
   early early-part early-top check-floorplan check-floorplan-part check-floorplan-top \
@@ -129,12 +129,17 @@ route-part: $(part_results)/5_route.odb
 $(part_results)/5_2_route.odb: $(part_results)/5_1_grt.odb
 	$(part_route_flow) do-5_2_route
 
-# Row fill, which sets its own cells in a hook, then the engineering change on the routed wires:
-# extraction in a session of its own, setup repair by threshold-voltage swaps alone, which
-# moves no cell (eco_vt.tcl), and the same swaps made again on the routed database in a session
-# of their own, where no wire changes (eco_apply.tcl). Both levels end their routing so.
+# The engineering change on the routed wires, in sessions of their own, since extraction in a
+# session that then routes leaves the router with many violations: extraction, repair with
+# buffers of slew, capacitance and hold, and routing of the touched nets (eco_route.tcl); row
+# fill (fill.tcl); extraction again, setup repair by threshold-voltage swaps alone, which moves no
+# cell (eco_vt.tcl), and the same swaps made again on the routed database in a session of their
+# own, where no wire changes (eco_apply.tcl). Both levels end their routing so.
 define fill_and_eco
-	$(1) PRE_FILLCELL_TCL=$(CURDIR)/$(scripts)/fill.tcl do-5_3_fillcell
+	$(1) run RUN_SCRIPT=$(CURDIR)/$(scripts)/extract_routed.tcl RUN_LOG_NAME_STEM=5_2_extract \
+	  EXTRACT_SOURCE=5_2_route
+	$(1) run RUN_SCRIPT=$(CURDIR)/$(scripts)/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(1) run RUN_SCRIPT=$(CURDIR)/$(scripts)/fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell
 	$(1) run RUN_SCRIPT=$(CURDIR)/$(scripts)/extract_routed.tcl RUN_LOG_NAME_STEM=5_4_extract \
 	  EXTRACT_SOURCE=5_3_fillcell
 	$(1) run RUN_SCRIPT=$(CURDIR)/$(scripts)/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco

@@ -39,6 +39,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(flow_scripts)/clock_trunk.tcl
 export DETAILED_ROUTE_END_ITERATION = 24
 # Repair after global routing aims 20% under the slew limit, since routed wires come out slower.
 export SLEW_MARGIN = 20
+# The engineering change after routing lays every wire again: routing only the nets it touched
+# stopped on a pin without an access point (DRT-1231, run 43).
+export ECO_REROUTE_ALL = 1
 # Repair works on the worst fifth of the violating endpoints (in the partition's run 20, all of
 # them took 41 minutes after global routing for 21 ps).
 export TNS_END_PERCENT = 20

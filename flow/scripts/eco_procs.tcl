@@ -1,7 +1,7 @@
-# Procedures of the engineering change stage (eco_vt.tcl and eco_apply.tcl)
+# Procedures of the engineering change stage (eco_route.tcl, eco_vt.tcl and eco_apply.tcl)
 
 proc report_eco {label} {
-  puts "eco_vt: $label"
+  puts "eco: $label"
   report_worst_slack -max -digits 2
   report_tns -digits 2
   report_worst_slack -min -digits 2

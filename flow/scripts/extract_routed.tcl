@@ -1,7 +1,7 @@
 # Extraction of a routed database in a session of its own (openroad, through the flow's run
 # target): EXTRACT_SOURCE.odb in the results folder to EXTRACT_SOURCE.spef, which the change
-# stage (eco_vt.tcl) reads. Extraction in a session that then routed again left the router with
-# over 580,000 violations in its first iteration (trial on run 25); without it, 7.
+# stages (eco_route.tcl and eco_vt.tcl) read. Extraction in a session that then routed again left
+# the router with over 580,000 violations in its first iteration (trial on run 25); without it, 7.
 # The cut resistances (ohms) are those of the platform's RC settings.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route

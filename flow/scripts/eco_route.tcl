@@ -1,0 +1,206 @@
+# Engineering change with buffers on the routed database, ahead of fill (openroad, through the
+# flow's run target, after extract_routed.tcl with EXTRACT_SOURCE=5_2_route): slew and capacitance
+# repair, hold repair, and a buffer for each output port that misses setup behind a shared net, on
+# the extracted wires of 5_2_route.spef. Only the new and resized cells are legalized; every other
+# cell is locked. The wires of each net whose pins changed are taken out, and the router lays them
+# again. Writes 5_2_eco.odb, which fill reads.
+# Without it, the flow left slew over the limit on long routed nets (a BUFx12f driving 109
+# scan-enable pins at 0.50 ns at SS, run 42) and hold misses that no repair after routing had seen
+# (-14.5 ps at FF on 190 endpoints, run 42). Setup is left to the threshold-voltage swaps that
+# follow: sizing here, and routing the nets of the sized cells again, left the partition's setup
+# to registers at -20.1 ps after the swaps against -14.4 ps without it, on the flow's extraction
+# (runs 46 and 45).
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables route
+load_design 5_2_route.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
+}
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+source [file join [file dirname [info script]] eco_procs.tcl]
+
+# Each signal net's pins, so that the nets the repair changes are found
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set block [ord::get_db_block]
+report_eco "before the change, on the extracted wires"
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [$inst getMaster] [$inst getPlacementStatus]]
+}
+set wires_before [wire_signatures $block]
+
+# Repair
+if {![env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
+  set ::env(ECO_HOLD_MARGIN) 5
+}
+if {![env_var_exists_and_non_empty ECO_PORT_BUFFER]} {
+  set ::env(ECO_PORT_BUFFER) BUFx4f_ASAP7_75t_SL
+}
+global_route -start_incremental
+repair_design -slew_margin 0 -cap_margin 0 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# An output port that misses setup behind a driver with other loads gets a buffer beside that
+# driver, in front of its port buffer: a chain-end scan flop 50 um from its port drove the wire
+# and its functional load at a 242 ps slew (scan_out[0], -24.0 ps at SS in the sign-off of run
+# 45); scan flops are kept from sizing.
+set port_buffers 0
+foreach port [get_ports -filter "direction == output"] {
+  set slack [get_property $port slack_max]
+  if {$slack eq "" || $slack >= 0} {
+    continue
+  }
+  set port_net [[$block findBTerm [get_full_name $port]] getNet]
+  set port_buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if {$port_buffer eq "" || ![[$port_buffer getMaster] isCore] || [$port_buffer findITerm A] eq "NULL"} {
+    continue
+  }
+  set input_net [[$port_buffer findITerm A] getNet]
+  set source ""
+  set loads 0
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$source eq "" || $loads < 2} {
+    continue
+  }
+  lassign [$source getLocation] x y
+  incr port_buffers
+  insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -load_pins [get_pins [$port_buffer getName]/A] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+  puts "eco_route: [get_full_name $port] ([format %.1f $slack] ps): a buffer beside [$source getName]"
+}
+report_eco "after the repair, new nets estimated"
+
+# Legalization of the new and resized cells alone
+set changed_cells 0
+set new_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr new_cells
+    continue
+  }
+  lassign [dict get $cells_before $name] master status
+  if {$status ni {PLACED}} {
+    continue
+  }
+  if {[$inst getMaster] ne $master} {
+    incr changed_cells
+  } else {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "eco_route: $new_cells new cells, $changed_cells resized cells to legalize"
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]} {
+    $inst setPlacementStatus [lindex [dict get $cells_before $name] 1]
+  }
+}
+check_placement
+
+# The wires of the nets whose pins changed or whose cells moved go; new nets have none.
+set destroyed 0
+set touched {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [net_pins $net] ne [dict get $pins_before $name]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set before [dict get $cells_before [$inst getName]]
+      if {[$inst getMaster] ne [lindex $before 0]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {!$changed} {
+    continue
+  }
+  lappend touched $name
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco_route: [llength $touched] nets touched, $destroyed wires taken out"
+
+# The resizer's incremental global routing takes out the wires of the nets it touched, also of
+# cells sized and sized back; the router lays every net without a wire, and the stage stops below
+# if one is left.
+set unwired 0
+dict for {net signature} [wire_signatures $block] {
+  if {$signature eq "none" && [dict exists $wires_before $net] && [dict get $wires_before $net] ne "none"} {
+    incr unwired
+  }
+}
+puts "eco_route: $unwired nets lost their wires and are routed again"
+
+# With ECO_REROUTE_ALL, every signal wire goes and the router lays the whole block again on its
+# global routes. At the top, routing the touched nets alone stopped in the router's third pass on
+# a pin of an untouched net that had no access point (DRT-1231, run 43).
+if {[env_var_equals ECO_REROUTE_ALL 1]} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "eco_route: every signal wire taken out ($cleared nets), routed again on the global routes"
+}
+
+global_route -end_incremental
+
+# Detailed routing of the touched nets, with the flow's settings
+set arguments ""
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt {*}$arguments -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
+if {![design_is_routed]} {
+  error "eco_route: nets left unrouted"
+}
+report_eco "after routing, new nets estimated"
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
