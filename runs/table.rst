@@ -475,3 +475,69 @@ coloured by unit).
      - routing and LVS pass (no open)
      - 62,849 with partitions and SRAMs (66%)
      - :doc:`r18_clean_signoff_eco`
+   * - 43
+     - work tree on 2462785
+     - top
+     - buffer ECO on run 40's routing, routing the touched nets alone; the router stopped in its third pass on DRT-1231
+     - -14.45 before the ECO (flow, extracted)
+     - -62.9 (flow)
+     - -14.47 before, +5.03 after the repair (flow, new nets estimated)
+     - 0
+     - router 1,371 and 338, then stopped
+     - 
+     - :doc:`r19_eco_route_pdn_ends`
+   * - 44
+     - work tree on 2462785
+     - partition
+     - setup repair after routing on run 39's routing: with buffering RSZ-0074; sizing alone stopped by the wire guard
+     - -27.49 before, -23.22 after sizing (flow, new nets estimated)
+     - -1,613 before, -345 after sizing (flow)
+     - +3.17 (flow)
+     - 0
+     - 
+     - 
+     - :doc:`r19_eco_route_pdn_ends`
+   * - 45
+     - work tree on 2462785
+     - partition and top
+     - partition: ECO (slew, hold) on run 39's routing, final, views, sign-off OPEN on slack alone; top: synthesis to global routing with no south halo, GRT-0116
+     - partition -14.4 at SS on 9 endpoints, ``scan_out[0]`` -24.0 (sign-off)
+     - partition -31.2 (sign-off)
+     - partition +5.4 (sign-off, FF)
+     - partition 0; top 394 (342 on M6)
+     - partition: DRC passes
+     - partition 6,959
+     - :doc:`r19_eco_route_pdn_ends`
+   * - 46
+     - work tree on 2462785
+     - partition
+     - ECO with sizing and port buffers on run 39's routing, to the swaps; stopped before the final report
+     - -20.07 to registers, outputs met (flow, extracted)
+     - -83.7 (flow)
+     - +5.4 (flow)
+     - 0
+     - router 2,090 to 0 in five passes
+     - 
+     - :doc:`r19_eco_route_pdn_ends`
+   * - 47
+     - 520bc2c
+     - top
+     - ECO with every wire routed again on run 40's routing, swaps, final report and GDS with run 48's views; sign-off of routing, LVS, parasitics, timing, clocks, electrical, equiv, placement, power, grid, DRC and IR
+     - register setup met; -48.5 at ``scan_out[24]`` on 9 outputs (sign-off)
+     - -116.7 at the outputs (sign-off)
+     - -3.1 (sign-off, FF, 2 endpoints)
+     - 0
+     - router 14,507 to 0 in seven passes; DRC: V7.M7.EN.1 (470, run 40's power grid), V1.S.2 (1)
+     - 62,898 with partitions and SRAMs (66%)
+     - :doc:`r19_eco_route_pdn_ends`
+   * - 48
+     - 520bc2c
+     - partition
+     - ECO (4 hold buffers, 2 port buffers, 431 swaps) on run 39's routing, final report, views, sign-off OPEN on slack alone
+     - -14.4 at SS on 8 of 12,015 endpoints; outputs met (sign-off)
+     - -33.1 (sign-off)
+     - +5.4 (sign-off, FF)
+     - 0
+     - router 66 to 0 in four passes; DRC passes
+     - 6,960 (53%)
+     - :doc:`r19_eco_route_pdn_ends`

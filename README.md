@@ -9,31 +9,32 @@ SRAMs. The top merges the four partition links in issue order through a sixteen-
 buffer onto a 1,024-bit credit-controlled sampler port, and holds a small register file behind
 a request/acknowledge port. The target is ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C).
 
-![Routed top level, run 42](runs/pictures/qdp_top_route.png)
+![Routed top level, run 47](runs/pictures/qdp_top_route.png)
 
-![Routed partition, run 41](runs/pictures/qdp_part_route.png)
+![Routed partition, run 48](runs/pictures/qdp_part_route.png)
 
 The design is **not signed off**. `make -j2 signoff PART_CORES=12 TOP_CORES=12` ran end to end
 from a clean checkout with an empty build folder at commit `fe697df` (runs 39 and 40,
 [record](runs/r18_clean_signoff_eco.rst)): both flows to GDS, the partition's views, `signoff
-run` on `qdp_part` and then `qdp_top`, and the project's own checks, in 4 h 41 min (exit status
-2: both sign-off runs and the rule report and flat timing failed; scan shift, reset, figures and
-the negative tests passed). Both verdicts are SIGNOFF FAIL. The threshold-voltage ECO stage of that commit left the nets of every swapped cell without
-wires (753 nets in the partition, 53 at the top), which sign-off reports as opens and as missing
-parasitics; two partition pending rows no longer failed (clock slew and the V1.S.2 marker). The
-stage is mended at commit `680a53f`: the swaps are chosen in one session and made on the routed
-database in another, which stops if any wire differs. Runs 41 and 42 ran the mended stage, the
-final report and GDS on the routing of runs 39 and 40 and judged them with `signoff run --only
-routing,lvs,parasitics,slack,clocks,electrical,drc`: no open at either level, LVS passes at both.
-The mended flow has not yet run in one `make signoff`. The figures below come from runs 41 and 42
-where a row names them, else from runs 39 and 40.
+run` on `qdp_part` and then `qdp_top`, and the project's own checks, in 4 h 41 min. Its ECO stage
+left wires missing, and has since been mended (commit `680a53f`) and extended by a repair with
+buffers after routing (commit `520bc2c`: slew, hold, and a buffer for late output ports; the top
+routes every wire again). Runs 47 and 48 ran that stage of `520bc2c` on the routing of runs 39 and
+40 in scratch clones, with the final report, GDS and views
+([record](runs/r19_eco_route_pdn_ends.rst)). The partition's sign-off of run 48 passes 26 checks
+and is open on one: setup -14.4 ps on 8 endpoints of one path. The top (run 47, sign-off of the
+layout items) is open on output setup, 2 hold endpoints at -3.1 ps, clocks, the channel port
+buffers, DRC, IR and levels. The flow of `520bc2c` and the power grid change of `de924b4` have
+not yet run in one `make signoff`; the top of run 47 still has run 40's power grid and clock tree.
+The figures below come from runs 47 and 48 where a row names them, else from the runs named.
 
 ## Targets and results
 
 Figures come from the runs named (run table: `runs/table.rst`): runs 39 and 40 are the clean
-`make signoff` of commit `fe697df`; runs 41 and 42 are the mended ECO stage of commit `680a53f`
-on their routing, with the final report, the GDS and sign-off of routing, LVS, parasitics,
-timing, clocks, electrical and DRC. Timing is setup at SS (0.63 V, 100 C) with 5% derates,
+`make signoff` of commit `fe697df`; runs 47 and 48 are the ECO stage of commit `520bc2c` on their
+routing, with the final report and GDS; run 48 is the partition's whole `signoff run`, run 47 the
+top's layout items (routing, LVS, parasitics, slack, clocks, electrical, equiv, placement, power,
+grid, DRC, IR). Timing is setup at SS (0.63 V, 100 C) with 5% derates,
 27 ps uncertainty, scan flops and clock gates; hold is at FF. Top figures rest on the
 partition's abstract and the typical-only SRAM views, and partition paths through its SRAMs on
 their typical-only views, so those are estimates.
@@ -46,18 +47,18 @@ their typical-only views, so those are estimates.
 | other kinds: coarse+array, fine+array, explicit, explicit+array | 16, 20, 24, 28 cycles | 16, 20, 24, 28 | bench `random` |
 | partition cells (estimate / ceiling) | 25,000 / 50,000 | 36,298 (synthesis) | run 39 sign-off |
 | top own cells (estimate / ceiling) | 15,000 / 30,000 | 24,299 (synthesis) | run 32 sign-off |
-| partition setup | WNS 0 at sign-off | -14.6 ps at SS on 9 of 12,015 endpoints, TNS -32.4 ps; output setup -23.9 ps at `scan_out[0]` (paths through the SRAMs are estimates) | run 41 sign-off |
-| partition hold at FF | 0 or more | +3.3 ps | run 41 sign-off |
-| top setup and hold | WNS 0 at sign-off | register setup passes at SS; output setup -14.0 ps at `scan_out[38]` (6 endpoints); hold -14.5 ps at FF on 190 endpoints, worst a scan shift path in `u_link_rx2` (estimates) | run 42 sign-off |
+| partition setup | WNS 0 at sign-off | -14.4 ps at SS on 8 of 12,015 endpoints, TNS -33.1 ps, one path; outputs pass (paths through the SRAMs are estimates) | run 48 sign-off |
+| partition hold at FF | 0 or more | +5.4 ps | run 48 sign-off |
+| top setup and hold | WNS 0 at sign-off | register setup passes at SS; output setup -48.5 ps at `scan_out[24]` (9 endpoints, from `u_part3`'s `scan_out[0]`); hold -3.1 ps at FF on 2 endpoints, top scan inputs wired to partition pins (estimates) | run 47 sign-off |
 | partition outline | 54% utilization, 1:1.2 | 106.70 x 127.98 um; 53% in the flow's measure (6,959 um2 of cells), aspect 1.199 | run 39, `make figures-part` |
 | top outline | about 3:1 | 546.48 x 176.04 um, 3.104:1 | run 40, `make figures-top` |
 | channels between partitions | at most 12 um | 10.368 um | run 40, `make figures-top` |
 | SLVT share | at most 35% of cells | partition 14.4%, top 2.4% (routed) | runs 39 and 40, `make figures` |
 | global route overflow | none | 0 at both levels | runs 39 and 40 |
-| partition clocks | slew 60 ps, port skew 45.45 ps | slew 31.6 ps at TT, port skew 42.6 ps at SS; insertion 138.8 ps at SS | run 41 sign-off, run 39 views |
-| top clocks | slew 60 ps, port skew 45.45 ps | clock slew 149.5 ps at TT on 36 pins; sampler port skew 80.3 ps at SS on 441 of 1,133 registers | run 40 sign-off |
-| partition DRC, LVS | clean | no marker in the 36 windows drawn; LVS passes | run 41 sign-off |
-| top DRC, LVS, IR | as specified | LVS passes (run 42); IR drop on VSS 8.8% (61.4 mV at 409.0, 44.8 um) against 2% (run 40) | runs 40 and 42 sign-off |
+| partition clocks | slew 60 ps, port skew 45.45 ps | pass; insertion 138.8 ps at SS | run 48 sign-off, run 39 views |
+| top clocks | slew 60 ps, port skew 45.45 ps | clock slew 149.6 ps at TT on 36 pins; sampler port skew 81.2 ps at SS on 459 of 1,133 registers | run 47 sign-off (run 40's tree) |
+| partition DRC, LVS, IR | clean | DRC, LVS and IR pass | run 48 sign-off |
+| top DRC, LVS, IR | as specified | LVS passes; DRC: V7.M7.EN.1 470 and V1.S.2 1 in 198 of 990 windows; IR drop on VSS 9.0% (63.2 mV at 409.0, 44.8 um) against 2% | run 47 sign-off (run 40's power grid) |
 | rule report | clean | trunk shapes off their layers: partition 119 on 25 nets (M5-M6), top 621 on 31 nets (M6-M7); reserved M7 tracks and padding pass | runs 39 and 40, `make rules` |
 | RTL line / branch coverage | at least 90% | partition 100% / 99.6%; passes at both levels | runs 39 and 40 sign-off, `make ci` |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | partition 29 / 18, top passes | runs 39 and 40 sign-off |
@@ -76,39 +77,47 @@ global and detailed routing with no violation left, fill and GDS of both levels;
 views; `make signoff` end to end from a clean checkout (runs 39 and 40). In runs 39 to 42 these
 sign-off checks pass at both levels: design, bench, coverage, mutants, gatesim, equiv, rtl,
 structure, crossings, placement, macros, grid, corners, sdc, constrained, exceptions, power;
-routing, LVS and parasitics pass with the mended ECO stage (runs 41 and 42). The partition's
-clocks (slew and port skew) and electrical checks pass. Own checks of runs 39 and 40: scan shift
+routing, LVS and parasitics pass with the mended ECO stage (runs 41, 42, 47 and 48). The
+partition of run 48 passes every sign-off check but slack (DRC, IR, clocks and electrical among
+them); the top's scan-enable slew and its hold misses of run 42 were repaired by the ECO stage of
+`520bc2c` (run 47). Own checks of runs 39 and 40: scan shift
 through the partition's 8 chains and the top's 40, four-state reset simulation (6 and 12 control
 outputs known), SLVT share, outlines, aspect and channel widths, reserved M7 tracks and padding,
 and the negative tests of the own checks.
 
 Open (each sign-off failure stands in `signoff/pending`):
-- The mended ECO stage (commit `680a53f`) has run only on the routing of runs 39 and 40 (runs 41
-  and 42), not yet inside one `make signoff`; the verdicts of runs 39 and 40 are SIGNOFF FAIL
-  for the opens that the old stage left.
-- Partition timing (run 41): setup -14.6 ps at SS on 9 endpoints, and output setup -23.9 ps at
-  `scan_out[0]`, whose chain-end scan flop drives its functional load and the port buffer at a
-  242 ps slew; scan flops are on the flow's dont-use list, so the ECO stage cannot swap or size
-  them. The V1.S.2 corner spacing of runs 25 and 31 (router cuts beside the V1 inside ICGx8DC
-  clock gates, a rule the technology LEF lacks) fell in none of the 36 windows drawn in runs 39
-  and 41, so it may still be in the layout.
-- Top timing (run 42): output setup -14.0 ps at `scan_out[38]` on 6 endpoints, hold -14.5 ps at FF
-  on 190 endpoints (a scan shift path in `u_link_rx2`, then registers of the link receivers, the
-  sampler port and the register port); no hold repair runs after detailed routing.
-  Signal slew reaches 0.50 ns against 0.32 on 99 scan-enable pins of `u_link_rx1`, and the 1,296
-  channel ports have no buffer of their own.
-- Top clocks (run 40): sampler port skew 80.3 ps at SS against 45.45 on 441 of 1,133 registers,
-  clock slew 149.5 ps at TT on 36 pins. In flat timing core_clk insertion is within its limit
-  (585.5 ps at SS) but the skew is 188.9 ps at SS and 137.2 ps at FF against 100.
-- Top IR drop (run 40): VSS 8.8% (61.4 mV) against 2% at (409.0, 44.8 um), just south of the
-  partitions, where the core grid's M7 straps now stop 1.08 um short of the partition straps
-  (commit `972b470`); run 32, before that change, passed. The cause has not been read further.
+- The ECO stage of commit `520bc2c` and the top's strap-end change of `de924b4` have run only on
+  the routing of runs 39 and 40 (runs 47 and 48) and, for the strap ends, on the floorplan's power
+  grid stage; not yet inside one `make signoff`.
+- Partition setup (run 48): -14.4 ps at SS on 8 endpoints of one path, from
+  `u_scheduler.beat_has_groups` through 18 logic levels, behind a 62-load buffer tree whose wire
+  to the far load costs about 100 ps. Swaps cannot reach it and sizing after routing made it
+  worse (run 46); splitting that register's fanout before placement is the next step, which is an
+  RTL or synthesis change. The V1.S.2 corner spacing of runs 25 and 31 (router cuts beside the V1
+  inside ICGx8DC clock gates, a rule the technology LEF lacks) fell in no window drawn at the
+  partition; the top shows one.
+- Top timing (run 47): output setup -48.5 ps at `scan_out[24]` on 9 endpoints, the worst from
+  `u_part3`'s `scan_out[0]`, whose `BUFx2` port buffer drives 23.9 fF of top wire, the others chain
+  ends far from their ports; hold -3.1 ps at FF on 2 top scan inputs wired straight to partition
+  pins. The 1,296 channel ports have no buffer of their own.
+- Top clocks (run 47, run 40's tree): sampler port skew 81.2 ps at SS against 45.45 on 459 of
+  1,133 registers, clock slew 149.6 ps at TT on 36 pins. In flat timing (runs 41 and 42) core_clk
+  insertion is within its limit (585.6 ps at SS) but the skew is 188.9 ps at SS and 137.2 ps at
+  FF against 100.
+- Top DRC (run 47, run 40's power grid): V7.M7.EN.1 470 at the M7 strap ends by the partitions'
+  south edge, which `pdn_top_ends.tcl` (commit `de924b4`) now extends after pdngen, not yet under
+  a routed top; V1.S.2 1 at (16.37, 60.11 um), the LEF's missing corner rule.
+- Top IR drop (run 47): VSS 9.0% (63.2 mV) against 2% at (409.0, 44.8 um). The VSS rail of the last
+  row under each partition lies in the partition grid's south halo, which keeps the core's M5
+  straps 0.5 um short of it; removing the halo put two M6 straps in that strip and global routing
+  overflowed 394 times (run 45), so the halo stays and the drop is open.
 - Rule report, both levels: clock trunk shapes run below the planned layers (partition 119 on 25
   nets off M5-M6, top 621 on 31 nets off M6-M7, runs 39 and 40). The flow sets no layer range
   for the trunk nets in detailed routing.
-- Flat timing (runs 41 and 42, every crossing net annotated): setup -157.8 ps at SS on a scan
-  input path into a partition, hold -14.5 ps at FF, and the core_clk skew above. On runs 39 and
-  40 the check also failed its parasitics item where the old ECO stage dropped wires.
+- Flat timing (runs 41 and 42, every crossing net annotated; not run on runs 47 and 48): setup
+  -157.8 ps at SS on a scan input path into a partition, hold -14.5 ps at FF, and the core_clk skew
+  above. On runs 39 and 40 the check also failed its parasitics item where the old ECO stage
+  dropped wires.
 - Surviving mutants, the same in a bench run of both levels at commit `621926c`. Partition
   draw: 18 (all), 102 and 103 (control). Top draw: 18, 24 (all), 95 and 102 (control). No test
   from the specification catches them, and none has been added:
