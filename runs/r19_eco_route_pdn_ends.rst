@@ -1,6 +1,6 @@
 ==============================================================
 Repair after routing, and the top's M7 strap ends
-==============================================================
+=================================================
 
 Runs 43 to 46 take up the misses that runs 39 to 42 left after detailed routing: hold at the top,
 the scan-enable slew of ``u_link_rx1``, partition setup and the two chain-end output ports, and
@@ -66,7 +66,7 @@ On run 39's routed partition (setup -27.49 ps, TNS -1,613 ps on the flow's extra
 The router's run on that trial was stopped for run 46, which repeats it with the port buffers.
 
 Run 45: run 39's partition and a new top (partition 6, top 8 threads)
-======================================================================
+=====================================================================
 
 ``make -j2 signoff PART_CORES=6 TOP_CORES=8`` in a clone with run 39 and 40's build folder and
 the flow changes of this record as they stood then: the partition's ECO had ``repair_design`` and
@@ -151,7 +151,7 @@ estimated them on, so sizing left the stage; the outputs met (worst ``scan_out[1
 The run was stopped before the final report.
 
 Run 47: the ECO on run 40's top with every wire routed again (8 threads, commit ``520bc2c``)
-========================================================================================
+============================================================================================
 
 ``eco_route.tcl`` as committed, with ``ECO_REROUTE_ALL``, on run 40's routing, then fill, the
 swaps, the final report and the GDS with run 48's partition views (00:37 to about 01:49). The
