@@ -1,4 +1,4 @@
-==============================================================
+=================================================
 Repair after routing, and the top's M7 strap ends
 =================================================
 
