@@ -170,7 +170,9 @@ both levels, and the floorplan and scan target check.
 
 The sign-off of both levels, from a clean checkout to GDS (4 h 33 min to the top's verdict at
 twelve threads in runs 39 and 40, with the partition's sign-off beside the top's flow, 24 threads
-on 15 cores; each tool's thread count is pinned, so only the times depend on it):
+on 15 cores; each tool's thread count is pinned, so only the times depend on it). The ECO stage
+of commit `520bc2c` adds about 30 minutes at the partition and, since the top routes every wire
+again, about 50 at the top, measured at six and eight threads in runs 48 and 47:
 
     make -j2 signoff PART_CORES=12 TOP_CORES=12
 
