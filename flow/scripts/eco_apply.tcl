@@ -5,12 +5,8 @@
 # extracted wires (5_3_fillcell.spef, still those of the routed database) and writes 5_4_eco.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
-load_design 5_3_fillcell.odb 5_1_grt.sdc
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell.spef
-}
 source [file join [file dirname [info script]] eco_procs.tcl]
+load_routed 5_3_fillcell.odb 5_3_fillcell.spef
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -1,5 +1,15 @@
 # Procedures of the engineering change stage (eco_route.tcl, eco_vt.tcl and eco_apply.tcl)
 
+# Loads DATABASE from the results folder with the global-route constraints and propagated clocks,
+# and the extracted wires of SPEF for each corner
+proc load_routed {database spef} {
+  load_design $database 5_1_grt.sdc
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$spef
+  }
+}
+
 proc report_eco {label} {
   puts "eco: $label"
   report_worst_slack -max -digits 2

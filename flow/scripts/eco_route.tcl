@@ -12,15 +12,11 @@
 # (runs 46 and 45).
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
-load_design 5_2_route.odb 5_1_grt.sdc
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
-}
+source [file join [file dirname [info script]] eco_procs.tcl]
+load_routed 5_2_route.odb 5_2_route.spef
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-source [file join [file dirname [info script]] eco_procs.tcl]
 
 # Each signal net's pins, so that the nets the repair changes are found
 proc net_pins {net} {

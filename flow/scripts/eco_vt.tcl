@@ -8,16 +8,11 @@
 # routed database in a session of its own, where the wires stay.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
-load_design 5_3_fillcell.odb 5_1_grt.sdc
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell.spef
-}
+source [file join [file dirname [info script]] eco_procs.tcl]
+load_routed 5_3_fillcell.odb 5_3_fillcell.spef
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-
-source [file join [file dirname [info script]] eco_procs.tcl]
 
 proc connections {inst} {
   set nets {}
