@@ -24,6 +24,9 @@ UTILIZATION = 0.54
 BUFFER_GROWTH = 0.15
 PARTITION_ASPECT = 1.2
 
+# Partition core at RTL freeze (die 106.704 x 127.980 um)
+FROZEN_CORE = (104.544, 125.820)
+
 # Partition
 CORE_MARGIN = 1.08
 # Gap between the backs of the two SRAMs of a pair, which leaves no row between them
@@ -125,9 +128,12 @@ def partition(args):
         sys.exit(f"floorplan.py: expected four fakeregfile_128x64, found {macros}")
     macro_area = 4 * sram_width * sram_height
 
+    # The outline derived from the netlist of the RTL freeze is kept, so that later netlists
+    # do not move the partition pins and sites that the top is built on.
     core_area = (standard * (1 + BUFFER_GROWTH) + macro_area) / UTILIZATION
-    core_width = snap_up(math.sqrt(core_area / PARTITION_ASPECT), X_GRID)
-    core_height = snap_up(core_width * PARTITION_ASPECT, 2 * ROW_HEIGHT)
+    derived_width = snap_up(math.sqrt(core_area / PARTITION_ASPECT), X_GRID)
+    core_width = FROZEN_CORE[0]
+    core_height = FROZEN_CORE[1]
     die_width = core_width + 2 * CORE_MARGIN
     die_height = core_height + 2 * CORE_MARGIN
 
@@ -159,6 +165,7 @@ def partition(args):
     cells = sum(counts.values())
     lines = [
         f"cells {cells}, standard cell area with scan flops {standard:.0f} um2, SRAMs {macro_area:.0f} um2",
+        f"derived core width {fmt(derived_width)} um, frozen outline kept",
         f"core {fmt(core_width)} x {fmt(core_height)} um ({core_width * core_height:.0f} um2, 1:{core_height / core_width:.2f}), die {fmt(die_width)} x {fmt(die_height)} um",
         f"planned utilization {(standard * (1 + BUFFER_GROWTH) + macro_area) / (core_width * core_height):.3f}, place density {density:.2f}",
         f"SRAM row at y {fmt(sram_y)}, SRAM x {settings['STAGING_SRAM_X']}",

@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_128x64 = 4.0
+
+# Outline at RTL freeze: 106.704 x 127.980 um, the partition utilization of 54%
+[[goal]]
+figure = "die_area_um2"
+max = 13660

@@ -72,3 +72,9 @@ max = 16
 [[goal]]
 figure = "bench_latency_cycles"
 max = 18
+
+# Outline at RTL freeze: 546.480 x 176.040 um, with room for one row of port buffers along the
+# north edge (at most 3.24 um more height)
+[[goal]]
+figure = "die_area_um2"
+max = 98000

@@ -396,6 +396,38 @@ module bank_scheduler #(
     end
   end
 
+  // Copies of beat_has_groups, one for each operand lane and one for each subtractor's selects.
+  // The single register reached the lane muxes through a buffer tree whose far wire cost 100 ps
+  // at the slow corner. The keep attribute stops synthesis from merging the copies again.
+  logic [7:0]             lane_has_groups;
+  logic [SUBTRACTORS-1:0] select_has_groups;
+
+  for (genvar i = 0; i < 8 + SUBTRACTORS; i++) begin : g_has_groups
+    logic copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        copy <= 1'b0;
+      end else if (beat_load) begin
+        copy <= plan_groups != {2'b00, incoming_issue};
+      end else if (beat_issue) begin
+        copy <= beat_left != 3'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (copy == beat_has_groups);
+      end
+    end
+
+    if (i < 8) begin : g_lane
+      assign lane_has_groups[i] = copy;
+    end else begin : g_select
+      assign select_has_groups[i - 8] = copy;
+    end
+  end
+
   // lane selects of the next group in the beat register
   // The selects of the group at beat_pointer are registered, so that the issue mux in front of the
   // subtractors is steered by flops.
@@ -471,8 +503,10 @@ module bank_scheduler #(
       word_bank = plan_word_bank[s % 8];
       word_half = plan_word_half[s % 8];
       word_row = plan_word_row[s % 8];
-      lanes = opnd_data;
-      if (beat_has_groups) begin
+      for (int i = 0; i < 8; i++) begin
+        lanes[i] = lane_has_groups[i] ? beat_lane[i] : opnd_data[i];
+      end
+      if (select_has_groups[s]) begin
         word_valid = 1'b0;
         word_bank = '0;
         word_half = 1'b0;
@@ -487,7 +521,6 @@ module bank_scheduler #(
             word_row = beat_word_row[(g * SUBTRACTORS + s) % 8];
           end
         end
-        lanes = beat_lane;
       end
 
       issue_minuend[s] = '0;
