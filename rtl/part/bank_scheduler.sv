@@ -373,14 +373,12 @@ module bank_scheduler #(
       beat_full <= 1'b0;
       beat_pending <= 4'b0000;
       beat_left <= 3'd0;
-      beat_has_groups <= 1'b0;
       beat_pointer <= 3'd0;
       load_seq <= '0;
     end else if (beat_load) begin
       beat_full <= 1'b1;
       beat_pending <= plan_pair_live;
       beat_left <= plan_groups - {2'b00, incoming_issue};
-      beat_has_groups <= plan_groups != {2'b00, incoming_issue};
       beat_pointer <= {2'b00, incoming_issue};
       load_seq <= load_seq + 1'b1;
     end else begin
@@ -390,15 +388,25 @@ module bank_scheduler #(
       end
       if (beat_issue) begin
         beat_left <= beat_left - 3'd1;
-        beat_has_groups <= beat_left != 3'd1;
         beat_pointer <= beat_pointer + 3'd1;
       end
     end
   end
 
+  // groups left in the beat register
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_has_groups <= 1'b0;
+    end else if (beat_load) begin
+      beat_has_groups <= plan_groups != {2'b00, incoming_issue};
+    end else if (beat_issue) begin
+      beat_has_groups <= beat_left != 3'd1;
+    end
+  end
+
   // Copies of beat_has_groups, one for each operand lane and one for each subtractor's selects.
   // The single register reached the lane muxes through a buffer tree whose far wire cost 100 ps
-  // at the slow corner. The keep attribute stops synthesis from merging the copies again.
+  // at the slow corner. The keep attribute stops synthesis from merging the copies with it.
   logic [7:0]             lane_has_groups;
   logic [SUBTRACTORS-1:0] select_has_groups;
 
