@@ -46,3 +46,23 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Removed $rows row segments and $cells tap and end cells from [llength $channels] channels"
+
+# Last row under each partition
+# The VSS rail along the top of that row lies on the edge of the partition grid's 1.08 um south
+# halo (pdn_top.tcl), which stops the core's M5 straps short of it, so it reaches a strap only
+# along M1 and M2 (VSS dropped 9.0% there, run 47). A placement blockage keeps cells off the row
+# under each partition and one M5 pitch beyond its sides; the row keeps its tap and end cells.
+set halo [ord::microns_to_dbu 1.08]
+set pitch [ord::microns_to_dbu 2.16]
+set blockages 0
+foreach inst $partitions {
+  set box [$inst getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] > [$box yMin] - $halo || [$row_box yMax] <= [$box yMin] - $halo - [$row_box dy]} continue
+    set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $pitch}] [$row_box yMin] \
+      [expr {[$box xMax] + $pitch}] [$row_box yMax]]
+    incr blockages
+  }
+}
+puts "Blocked placement on $blockages rows under the partitions"

@@ -29,3 +29,6 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "Clock trunk rule on $trunks nets"
+
+# V1 keep-outs of the clock gates
+source [file join [file dirname [info script]] gate_vias.tcl]

@@ -6,3 +6,6 @@ source [file join [file dirname [info script]] padding.tcl]
 # SRAM pairs once their pin channels had been cleared of cells. The placement was made with 0.25,
 # and only global routing takes 0.15.
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.15
+
+# V1 keep-outs of the clock gates
+source [file join [file dirname [info script]] gate_vias.tcl]

@@ -1,0 +1,39 @@
+# V1 keep-out around the clock gates' own cuts
+# The deck asks 23 nm corner to corner between two V1 cuts with M2 end caps (V1.S.2), while the
+# technology LEF gives the router only the 18 nm edge spacing. A router cut then stood 18 to 19 nm
+# from a V1 inside an ICGx8DC gate (the partition's sign-off of runs 25, 31 and 40). Each V1 among
+# a gate's obstructions gets an obstruction 5 nm larger on every side, so the router keeps its own
+# cuts 23 nm from the gate's.
+set block [ord::get_db_block]
+set v1 [[ord::get_db_tech] findLayer V1]
+set grow [ord::microns_to_dbu 0.005]
+set gates 0
+set keepouts 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} continue
+  set cell [$inst getBBox]
+  set orient [$inst getOrient]
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne $v1} continue
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    if {$orient in {MY R180}} {
+      lassign [list [expr {[$cell xMax] - $x1}] [expr {[$cell xMax] - $x0}]] x0 x1
+    } else {
+      lassign [list [expr {[$cell xMin] + $x0}] [expr {[$cell xMin] + $x1}]] x0 x1
+    }
+    if {$orient in {MX R180}} {
+      lassign [list [expr {[$cell yMax] - $y1}] [expr {[$cell yMax] - $y0}]] y0 y1
+    } else {
+      lassign [list [expr {[$cell yMin] + $y0}] [expr {[$cell yMin] + $y1}]] y0 y1
+    }
+    odb::dbObstruction_create $block $v1 [expr {$x0 - $grow}] [expr {$y0 - $grow}] \
+      [expr {$x1 + $grow}] [expr {$y1 + $grow}]
+    incr keepouts
+  }
+  incr gates
+}
+puts "V1 keep-outs: $keepouts around the cuts of $gates clock gates"
