@@ -70,7 +70,7 @@ $(eval $(call stamp_rule,fill,$(scripts)/fill.tcl $(scripts)/extract_routed.tcl 
 
 .PHONY: FORCE all synth-part floorplan-part place-part cts-part grt-part route-part final-part views-part synth-top floorplan-top place-top cts-top grt-top route-top final-top \
   early early-part early-top check-floorplan check-floorplan-part check-floorplan-top \
-  ci-flow ci ci-signoff test-model test-unit test-assert model signoff signoff-part signoff-top own-checks own-checks-all
+  ci-flow ci ci-signoff test-model test-unit test-assert model signoff signoff-part signoff-top own-checks own-checks-all flat-timing-all
 
 all: final-part views-part final-top
 
@@ -264,18 +264,23 @@ ci-flow: $(part_results)/3_3_place_gp.odb
 # fails if any of them failed. A flow stage that fails stops the run.
 signoff_status := build/signoff/status
 
-signoff: signoff-part signoff-top own-checks-all
+signoff: signoff-part signoff-top own-checks-all flat-timing-all
 	@echo "make signoff: exit status of each step"; failed=0; \
-	for step in signoff-part signoff-top own-checks; do \
+	for step in signoff-part signoff-top own-checks flat-timing; do \
 	  code=$$(cat $(signoff_status)/$$step 2>/dev/null || echo missing); echo "  $$step: $$code"; \
 	  [ "$$code" = 0 ] || failed=1; \
 	done; exit $$failed
 
-own-checks: scan-shift reset-x figures rules flat-timing test-scan-shift test-reset-x test-checks
+own-checks: scan-shift reset-x figures rules test-scan-shift test-reset-x test-checks
 
 own-checks-all: $(top_results)/6_final.gds signoff-part
 	@mkdir -p $(signoff_status)
 	$(MAKE) -j1 -k own-checks; echo $$? > $(signoff_status)/own-checks
+
+# Flat timing reads the constraints that the top's sign-off wrote for each mode.
+flat-timing-all: signoff-top
+	@mkdir -p $(signoff_status)
+	$(MAKE) -j1 flat-timing; echo $$? > $(signoff_status)/flat-timing
 
 signoff-part: $(part_results)/6_final.gds
 	@mkdir -p $(signoff_status)
@@ -396,6 +401,9 @@ rules-top:
 # FLAT_SPEF=0 times without parasitics, an estimate that never passes.
 FLAT_SPEF ?= 1
 FLAT_CORNERS ?= ss ff
+FLAT_MODES ?= func shift
+# Sign-off's constraints of the top, as its timing run wrote them for each mode and corner
+FLAT_SDC_DIR ?= build/signoff/qdp_top/timing
 flat := $(checks)/flat
 flat_part := $(flat)/part_$(basename $(notdir $(PART_ODB)))
 flat_top := $(flat)/top_$(basename $(notdir $(TOP_ODB)))
@@ -428,18 +436,18 @@ flat-spef:
 	python3 scripts/merge_spef.py $(flat_top)/qdp_top.spef $(flat_part)/qdp_part.spef qdp_part $(flat_top)/flat.spef
 
 flat-timing: flat-netlists $(if $(flat_spef),flat-spef) $(flat)/libraries.txt
-	@status=0; for corner in $(FLAT_CORNERS); do \
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  if [ $$corner = ss ]; then kind=WC; else kind=BC; fi; \
 	  libs="$$(sed -n "s/^$${kind}_NLDM_LIB_FILES: //p" $(flat)/libraries.txt) $(flat_macro_libs)"; \
-	  log=$(flat_top)/flat_$$corner.log; \
-	  echo "flat timing at $$corner, log $$log"; \
-	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_PARTITION=qdp_part \
+	  sdc=$(FLAT_SDC_DIR)/$$mode/$$(echo $$corner | tr a-z A-Z)/effective.sdc; \
+	  log=$(flat_top)/flat_$${mode}_$$corner.log; \
+	  echo "flat timing of $$mode at $$corner, log $$log"; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_PARTITION=qdp_part \
 	  FLAT_TOP_NETLIST=$(flat_top)/qdp_top.v FLAT_PART_NETLIST=$(flat_part)/qdp_part.v \
-	  FLAT_SPEF_FILE=$(flat_spef) \
-	  FLAT_SDC="flow/sdc/qdp_top.func.sdc flow/sdc/qdp_top.func_held.sdc" FLAT_JSON=$(flat_top)/flat_$$corner.json \
+	  FLAT_SPEF_FILE=$(flat_spef) FLAT_SDC=$$sdc FLAT_JSON=$(flat_top)/flat_$${mode}_$$corner.json \
 	  sta -threads 2 -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|NOTE|Error|partition copies|flat_timing:|ss |ff |  insertion|  skew|[0-9]+ failed|flat timing)' $$log; \
-	done; exit $$status
+	done; done; exit $$status
 
 # Negative tests of the own checks, on bad inputs made under build/work_checks/cases
 test-checks:

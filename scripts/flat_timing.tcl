@@ -88,12 +88,19 @@ if {$estimate} {
 }
 
 # Constraints
-# The SDC references port delays to the mean register arrival once the tree is built.
-set ::clock_tree_built 1
+# Sign-off's constraints of one mode, as its timing run wrote them out (in ns), with the port
+# budgets referenced to register clock pins and the mode's case analysis.
+set mode [need FLAT_MODE]
+set_cmd_units -time ns -capacitance fF
 foreach sdc $constraints {
   read_sdc $sdc
 }
+set_cmd_units -time ps -capacitance fF
 set_propagated_clock [all_clocks]
+if {$mode eq "func" && [llength [get_ports -quiet scan_en]] && [sta::pin_sim_logic_value [sta::get_port_pin [get_ports scan_en]]] ne "0"} {
+  puts "flat_timing: scan_en is not held at 0 in the functional mode"
+  exit 1
+}
 
 # A driver without parasitics that has loads means a SPEF that did not match the netlist.
 set unannotated {}
@@ -131,6 +138,7 @@ foreach {side label} {max setup min hold} {
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
   dict set slack $label [dict create worst_ps $worst total_negative_ps $total]
   puts "$corner $label: worst slack [format_ps $worst] ps, total negative slack [format_ps $total] ps"
+  check [expr {$worst >= 0.0}] "$mode $corner $label slack [format_ps $worst] ps (at least 0)"
 }
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 1
@@ -215,7 +223,7 @@ dict for {clock values} $clocks {
   }
   lappend clock_json $clock [json_object $fields]
 }
-set figures [json_object [list corner [json_string $corner] estimate [expr {$estimate ? "true" : "false"}] \
+set figures [json_object [list mode [json_string $mode] corner [json_string $corner] estimate [expr {$estimate ? "true" : "false"}] \
   spef [json_string $spef] slack [json_object $slack_json] \
   clocks [json_object $clock_json] unannotated_drivers [llength $unannotated] \
   failures "\[[join [lmap failure $failures {json_string $failure}] {, }]\]"]]

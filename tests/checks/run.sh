@@ -107,10 +107,9 @@ run make_spef env CHECK_DATABASE=$gcd CHECK_SPEF=$cases/gcd.spef CHECK_RCX_RULES
 expect make_spef pass
 
 flat_run() {
-  local name=$1 spef=$2
-  run $name env FLAT_CORNER=ss FLAT_LIBS="$libs" FLAT_PARTITION=qdp_part FLAT_TOP_NETLIST=$top_netlist \
-    FLAT_PART_NETLIST=$part_netlist FLAT_SPEF_FILE=$spef \
-    FLAT_SDC="flow/sdc/qdp_top.func.sdc flow/sdc/qdp_top.func_held.sdc" FLAT_JSON=$cases/$name.json \
+  local name=$1 spef=$2 sdc=${3:-tests/cases/flat_func.sdc}
+  run $name env FLAT_MODE=func FLAT_CORNER=ss FLAT_LIBS="$libs" FLAT_PARTITION=qdp_part FLAT_TOP_NETLIST=$top_netlist \
+    FLAT_PART_NETLIST=$part_netlist FLAT_SPEF_FILE=$spef FLAT_SDC=$sdc FLAT_JSON=$cases/$name.json \
     sta -threads 2 -no_splash -exit scripts/flat_timing.tcl
 }
 flat_run flat_missing $cases/none.spef
@@ -121,6 +120,10 @@ expect flat_missing fail "flat_timing: .*none.spef is missing"
 flat_run flat_mismatch $cases/gcd.spef
 expect flat_mismatch fail "^FAIL drivers with loads and no or partial parasitics: [1-9]" \
   "^FAIL ss core_clk insertion delay [0-9.]+ ps \(at most 600\)"
+
+# A functional mode whose constraints leave scan_en free would time shift paths at the core period.
+flat_run flat_unheld $cases/gcd.spef tests/cases/flat_unheld.sdc
+expect flat_unheld fail "^flat_timing: scan_en is not held at 0 in the functional mode"
 
 # The SPEF merge: a top without partition pins, a partition net that joins two ports, a SPEF line
 # it cannot read, and a small top of two copies whose merged SPEF must equal
