@@ -50,8 +50,9 @@ puts "Removed $rows row segments and $cells tap and end cells from [llength $cha
 # Last row under each partition
 # The VSS rail along the top of that row lies on the edge of the partition grid's 1.08 um south
 # halo (pdn_top.tcl), which stops the core's M5 straps short of it, so it reaches a strap only
-# along M1 and M2 (VSS dropped 9.0% there, run 47). A placement blockage keeps cells off the row
-# under each partition and one M5 pitch beyond its sides; the row keeps its tap and end cells.
+# along M1 and M2 (VSS dropped 9.0% there, run 47). Placement blockages keep cells off the row
+# under each partition and one M5 pitch beyond its sides. They leave out the row's tap cells,
+# which the legalizer's check would otherwise count as cells in a blockage (DPL-0033, run 51).
 set halo [ord::microns_to_dbu 1.08]
 set pitch [ord::microns_to_dbu 2.16]
 set blockages 0
@@ -60,9 +61,27 @@ foreach inst $partitions {
   foreach row [$block getRows] {
     set row_box [$row getBBox]
     if {[$row_box yMax] > [$box yMin] - $halo || [$row_box yMax] <= [$box yMin] - $halo - [$row_box dy]} continue
-    set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $pitch}] [$row_box yMin] \
-      [expr {[$box xMax] + $pitch}] [$row_box yMax]]
-    incr blockages
+    set west [expr {[$box xMin] - $pitch}]
+    set east [expr {[$box xMax] + $pitch}]
+    set taps {}
+    foreach cell [$block getInsts] {
+      set cell_box [$cell getBBox]
+      if {[$cell_box yMin] == [$row_box yMin] && [$cell_box xMax] > $west && [$cell_box xMin] < $east} {
+        lappend taps [list [$cell_box xMin] [$cell_box xMax]]
+      }
+    }
+    foreach tap [lsort -integer -index 0 $taps] {
+      lassign $tap left right
+      if {$left > $west} {
+        odb::dbBlockage_create $block $west [$row_box yMin] $left [$row_box yMax]
+        incr blockages
+      }
+      set west [expr {max($west, $right)}]
+    }
+    if {$west < $east} {
+      odb::dbBlockage_create $block $west [$row_box yMin] $east [$row_box yMax]
+      incr blockages
+    }
   }
 }
-puts "Blocked placement on $blockages rows under the partitions"
+puts "Blocked placement on the row under each partition with $blockages blockages around its tap cells"
