@@ -404,6 +404,9 @@ FLAT_CORNERS ?= ss ff
 FLAT_MODES ?= func shift
 # Sign-off's constraints of the top, as its timing run wrote them for each mode and corner
 FLAT_SDC_DIR ?= build/signoff/qdp_top/timing
+# OpenSTA passes no rising edge through a clock gate whose SE or ENA is held at 1, which leaves
+# the registers behind the gates untimed in the shift mode; the kit's sequential Liberty is read
+# with the condition of the gates' clock arc taken out.
 flat := $(checks)/flat
 flat_part := $(flat)/part_$(basename $(notdir $(PART_ODB)))
 flat_top := $(flat)/top_$(basename $(notdir $(TOP_ODB)))
@@ -438,7 +441,13 @@ flat-spef:
 flat-timing: flat-netlists $(if $(flat_spef),flat-spef) $(flat)/libraries.txt
 	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  if [ $$corner = ss ]; then kind=WC; else kind=BC; fi; \
-	  libs="$$(sed -n "s/^$${kind}_NLDM_LIB_FILES: //p" $(flat)/libraries.txt) $(flat_macro_libs)"; \
+	  libs=""; for lib in $$(sed -n "s/^$${kind}_NLDM_LIB_FILES: //p" $(flat)/libraries.txt); do \
+	    case $$lib in *_SEQ_*) \
+	      gated=$(flat)/liberty/$$(basename $$lib); mkdir -p $(flat)/liberty; \
+	      sed '/when : "(ENA) + (!ENA \* SE)";/d' $$lib > $$gated; \
+	      cmp -s $$lib $$gated && { echo "flat-timing: no clock gate condition in $$lib"; exit 1; }; \
+	      lib=$$gated;; \
+	    esac; libs="$$libs $$lib"; done; libs="$$libs $(flat_macro_libs)"; \
 	  sdc=$(FLAT_SDC_DIR)/$$mode/$$(echo $$corner | tr a-z A-Z)/effective.sdc; \
 	  log=$(flat_top)/flat_$${mode}_$$corner.log; \
 	  echo "flat timing of $$mode at $$corner, log $$log"; \

@@ -162,7 +162,7 @@ foreach clock {core_clk reg_clk} {
     } else {
       set arrival [get_property $pin arrival_max_rise]
     }
-    if {$arrival eq "" || ![string is double $arrival]} {
+    if {$arrival eq "" || ![string is double $arrival] || abs($arrival) > 1e9} {
       check 0 "$clock has no arrival at [get_full_name $pin]"
       continue
     }
