@@ -115,6 +115,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco_route: $new_cells new cells, $changed_cells resized cells to legalize"
+# The padding of the placement stages holds here too: without it, new hold buffers were legalized
+# against padded flops (59 pairs in the rule report of run 47).
+source [file join [file dirname [info script]] padding.tcl]
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]

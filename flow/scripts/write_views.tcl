@@ -21,6 +21,12 @@ set_propagated_clock [all_clocks]
 # Parasitics of the routed wires
 source $::env(PLATFORM_DIR)/setRC.tcl
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The timer reads extracted wires only from a SPEF: without this, 42,005 drivers had no
+# parasitics and the views of run 48 gave a mean insertion of 138.8 ps against 194.6 ps with the
+# routed wires.
+set spef $::env(RESULTS_DIR)/views_$corner.spef
+write_spef $spef
+read_spef $spef
 
 # Mean register insertion, which the top's tree gives each partition clock pin
 set total 0.0
