@@ -444,3 +444,51 @@ flat-timing: flat-netlists $(if $(flat_spef),flat-spef) $(flat)/libraries.txt
 # Negative tests of the own checks, on bad inputs made under build/work_checks/cases
 test-checks:
 	bash tests/checks/run.sh
+
+# Hand-off views of both routed levels for the shader core, under build/handoff/LEVEL: GDS,
+# abstract LEF and netlist, Liberty, SPEF and clock insertion at each corner, and one SDC for each
+# sign-off mode. Each corner and each mode gets a session of its own, since with several corners
+# loaded the fast model takes the slow clock to output. The top's sessions read the partition's
+# views from build/qdp_part/views. The routed databases are not prerequisites, so that no flow
+# stage starts from here: build them first (make final-part views-part final-top, or make signoff).
+handoff := build/handoff
+HANDOFF_CORNERS ?= slow fast typical
+handoff_modes = $(shell python3 -c 'import tomllib, sys; print(" ".join(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' $(1))
+handoff_mode_sdc = $(shell python3 -c 'import tomllib, sys; print(" ".join(sys.argv[3] + "/" + file for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] if mode["name"] == sys.argv[2] for file in mode["sdc"]))' $(1) $(2) $(CURDIR))
+
+# handoff_level FLOW,LEVEL,RESULTS
+define handoff_level
+	@test -f $(3)/6_final.odb -a -f $(3)/6_final.gds || { echo "handoff: $(3) holds no routed $(2)"; exit 1; }
+	rm -rf $(handoff)/$(2)
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/$(scripts)/write_handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+	    HANDOFF_CORNER=$$corner HANDOFF_SOURCE=6_final HANDOFF_DIR=$(CURDIR)/$(handoff)/$(2) || exit 1; \
+	done
+	$(foreach mode,$(call handoff_modes,signoff/$(2).toml),\
+	  $(1) run RUN_SCRIPT=$(CURDIR)/$(scripts)/write_handoff.tcl RUN_LOG_NAME_STEM=handoff_$(mode) \
+	    HANDOFF_CORNER=slow HANDOFF_SOURCE=6_final HANDOFF_DIR=$(CURDIR)/$(handoff)/$(2) \
+	    HANDOFF_MODE=$(mode) HANDOFF_MODE_SDC='$(call handoff_mode_sdc,signoff/$(2).toml,$(mode))'$(newline))
+	cp $(3)/6_final.gds $(handoff)/$(2)/$(2).gds
+	python3 $(scripts)/check_handoff.py $(handoff)/$(2) $(2) --corners $(HANDOFF_CORNERS) \
+	  --modes $(call handoff_modes,signoff/$(2).toml)
+	cd $(handoff)/$(2) && sha256sum $(2)* > SHA256SUMS
+endef
+
+define newline
+
+
+endef
+
+.PHONY: handoff handoff-part handoff-top test-handoff
+
+handoff: handoff-part handoff-top
+
+handoff-part:
+	$(call handoff_level,$(part_route_flow),qdp_part,$(part_results))
+
+handoff-top:
+	$(call handoff_level,$(top_route_flow),qdp_top,$(top_results))
+
+# Bad hand-off folders that the completeness check must reject
+test-handoff:
+	bash tests/handoff_cases.sh $(handoff)

@@ -1,0 +1,83 @@
+# Hand-off views of a routed level, one session a corner or a mode
+set design $::env(DESIGN_NAME)
+set views $::env(HANDOFF_DIR)
+set corner $::env(HANDOFF_CORNER)
+file mkdir $views
+
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/$::env(HANDOFF_SOURCE).odb
+set ::clock_tree_built 1
+
+# Constraints of one mode, written out whole
+# The committed files source the sign-off tool's port budget helper, which fixes each port delay
+# to the register clock pin nearest the mean arrival of the routed tree. write_sdc keeps that pin,
+# so the written file stands alone.
+if {[info exists ::env(HANDOFF_MODE)]} {
+  foreach sdc $::env(HANDOFF_MODE_SDC) {
+    read_sdc $sdc
+  }
+  write_sdc -no_timestamp $views/${design}_$::env(HANDOFF_MODE).sdc
+  exit
+}
+
+# Flow constraints with the built tree
+# write_timing_model counts a port's driving cell into every arc, so the drivers of the SDC are
+# left out here.
+rename ::set_driving_cell ""
+proc ::set_driving_cell {args} {}
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Parasitics
+# The kit has one set of extraction rules, so every corner gets the same wires. The SPEF is read
+# back because extraction alone leaves the timer's nets without parasitics.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $views/${design}_$corner.spef
+read_spef $views/${design}_$corner.spef
+
+# Clock insertion at the registers and the macro clock pins
+set report [open $views/${design}_clocks_$corner.txt w]
+puts $report "# late clock arrival with the SDC's derates, ps"
+puts $report [format "%-10s %-9s %7s %8s %8s %8s %8s" clock sinks count min mean max spread]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set arrivals [dict create register {} macro {}]
+  foreach pin [all_registers -clock_pins -clock $name] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    set kind [expr {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] ? "macro" : "register"}]
+    dict lappend arrivals $kind $arrival
+  }
+  dict for {kind values} $arrivals {
+    if {[llength $values] == 0} continue
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts $report [format "%-10s %-9s %7d %8.1f %8.1f %8.1f %8.1f" $name $kind [llength $values] \
+      $low $mean $high [expr {$high - $low}]]
+  }
+}
+close $report
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+# Abstract and netlist, once
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $views/$design.v
+}
