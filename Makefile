@@ -456,7 +456,10 @@ HANDOFF_CORNERS ?= slow fast typical
 handoff_modes = $(shell python3 -c 'import tomllib, sys; print(" ".join(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' $(1))
 handoff_mode_sdc = $(shell python3 -c 'import tomllib, sys; print(" ".join(sys.argv[3] + "/" + file for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] if mode["name"] == sys.argv[2] for file in mode["sdc"]))' $(1) $(2) $(CURDIR))
 
-# handoff_level FLOW,LEVEL,RESULTS
+# Every fourth M7 track from the die grid's first one stays open over the top (reserve_tracks.tcl)
+handoff_top_tracks := --open-tracks M7 0.016 0.256
+
+# handoff_level FLOW,LEVEL,RESULTS,CHECK_OPTIONS
 define handoff_level
 	@test -f $(3)/6_final.odb -a -f $(3)/6_final.gds || { echo "handoff: $(3) holds no routed $(2)"; exit 1; }
 	rm -rf $(handoff)/$(2)
@@ -470,7 +473,7 @@ define handoff_level
 	    HANDOFF_MODE=$(mode) HANDOFF_MODE_SDC='$(call handoff_mode_sdc,signoff/$(2).toml,$(mode))'$(newline))
 	cp $(3)/6_final.gds $(handoff)/$(2)/$(2).gds
 	python3 $(scripts)/check_handoff.py $(handoff)/$(2) $(2) --corners $(HANDOFF_CORNERS) \
-	  --modes $(call handoff_modes,signoff/$(2).toml)
+	  --modes $(call handoff_modes,signoff/$(2).toml) $(4)
 	cd $(handoff)/$(2) && sha256sum $(2)* > SHA256SUMS
 endef
 
@@ -487,7 +490,7 @@ handoff-part:
 	$(call handoff_level,$(part_route_flow),qdp_part,$(part_results))
 
 handoff-top:
-	$(call handoff_level,$(top_route_flow),qdp_top,$(top_results))
+	$(call handoff_level,$(top_route_flow),qdp_top,$(top_results),$(handoff_top_tracks))
 
 # Bad hand-off folders that the completeness check must reject
 test-handoff:

@@ -10,10 +10,13 @@ check="python3 flow/scripts/check_handoff.py"
 options="--corners slow fast typical --modes func shift"
 failed=0
 
-if ! [ -f $good/SHA256SUMS ]; then
-  echo "test-handoff: $good holds no finished hand-off (make handoff-part)"
-  exit 1
-fi
+top=$handoff/qdp_top
+for folder in $good $top; do
+  if ! [ -f $folder/SHA256SUMS ]; then
+    echo "test-handoff: $folder holds no finished hand-off (make handoff)"
+    exit 1
+  fi
+done
 rm -rf $cases
 mkdir -p $cases
 
@@ -24,10 +27,15 @@ make_case() {
   cp -l $good/qdp_part* $cases/$1/
 }
 
-# expect NAME fail|pass PATTERN: the status, and the pattern as a line of the output
+# expect NAME fail|pass PATTERN [FOLDER LEVEL OPTIONS...]: the status, and the pattern as a line of
+# the output
 expect() {
   local name=$1 outcome=$2 pattern=$3 status
-  $check $cases/$name qdp_part $options > $cases/$name.log 2>&1
+  if [ $# -gt 3 ]; then
+    $check "${@:4}" $options > $cases/$name.log 2>&1
+  else
+    $check $cases/$name qdp_part $options > $cases/$name.log 2>&1
+  fi
   status=$?
   local problems=""
   if [ $outcome = fail ] && [ $status -eq 0 ]; then problems="passed"; fi
@@ -43,6 +51,22 @@ expect() {
 
 make_case complete
 expect complete pass "^PASS hand-off of qdp_part"
+
+expect top pass "^PASS hand-off of qdp_top: .* 2135 reserved M7 tracks open" $top qdp_top --open-tracks M7 0.016 0.256
+
+# The top's abstract with one M7 obstruction over the whole block, as the bloated abstract writes it
+mkdir $cases/closed_tracks
+cp -l $top/qdp_top* $cases/closed_tracks/
+rm $cases/closed_tracks/qdp_top.lef
+python3 -c '
+import re, sys
+text = open(sys.argv[1]).read()
+size = re.search(r"^  SIZE ([\d.]+) BY ([\d.]+)", text, re.M)
+whole = f"     RECT  0 0 {size.group(1)} {size.group(2)} ;\n"
+print(re.sub(r"(^    LAYER M7 ;\n)(?:     RECT [^\n]*\n)+", lambda match: match.group(1) + whole, text, flags=re.M), end="")
+' $top/qdp_top.lef > $cases/closed_tracks/qdp_top.lef
+expect closed_tracks fail "^FAIL qdp_top.lef: 2135 of 2135 reserved M7 tracks closed" \
+  $cases/closed_tracks qdp_top --open-tracks M7 0.016 0.256
 
 make_case missing_lib
 rm $cases/missing_lib/qdp_part_fast.lib

@@ -36,6 +36,16 @@ def liberty_ports(text, level, library):
     return ports
 
 
+def obstructions(text, layer):
+    rectangles = []
+    for section in re.findall(r"^  OBS\n(.*?)^  END", text, re.M | re.S):
+        for name, body in re.findall(r"^    LAYER (\S+) ;\n((?:     RECT [^\n]*\n)*)", section, re.M):
+            if name == layer:
+                rectangles += [tuple(float(value) for value in line.split()[1:5])
+                               for line in body.splitlines()]
+    return rectangles
+
+
 def netlist_ports(text, level):
     module = re.search(rf"^module {re.escape(level)} ?\((.*?)^endmodule", text, re.M | re.S)
     if not module:
@@ -73,6 +83,8 @@ def main():
     parser.add_argument("level")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--open-tracks", nargs=3, metavar=("LAYER", "ORIGIN", "PITCH"),
+                        help="tracks that the abstract must leave open across the whole block")
     arguments = parser.parse_args()
     folder, level = arguments.folder, arguments.level
 
@@ -111,6 +123,17 @@ def main():
         return 1
     if not supplies:
         failures.append(f"{level}.lef: no supply pins")
+
+    if arguments.open_tracks:
+        layer, origin, pitch = arguments.open_tracks[0], float(arguments.open_tracks[1]), float(arguments.open_tracks[2])
+        width = float(re.search(r"^  SIZE ([\d.]+) BY", read(f"{level}.lef"), re.M).group(1))
+        rectangles = obstructions(read(f"{level}.lef"), layer)
+        tracks = [origin + step * pitch for step in range(int((width - origin) / pitch) + 1)]
+        closed = [x for x in tracks if any(x0 < x < x1 for x0, _, x1, _ in rectangles)]
+        if not rectangles:
+            failures.append(f"{level}.lef: no {layer} obstruction")
+        elif closed:
+            failures.append(f"{level}.lef: {len(closed)} of {len(tracks)} reserved {layer} tracks closed (first x {closed[0]:.3f})")
 
     try:
         problem = compare(f"{level}.v", netlist_ports(read(f"{level}.v"), level), reference)
@@ -153,8 +176,9 @@ def main():
         print(f"FAIL {failure}")
     if failures:
         return 1
+    opened = f", {len(tracks)} reserved {layer} tracks open" if arguments.open_tracks else ""
     print(f"PASS hand-off of {level}: {len(expected)} views, {len(reference)} signal ports alike in the abstract, "
-          f"the netlist and {len(arguments.corners)} timing models")
+          f"the netlist and {len(arguments.corners)} timing models{opened}")
     return 0
 
 

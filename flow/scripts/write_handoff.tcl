@@ -41,17 +41,17 @@ read_spef $views/${design}_$corner.spef
 # Clock insertion at the registers and the macro clock pins
 set report [open $views/${design}_clocks_$corner.txt w]
 puts $report "# late clock arrival with the SDC's derates, ps"
-puts $report [format "%-10s %-9s %7s %8s %8s %8s %8s" clock sinks count min mean max spread]
+puts $report [format "%-10s %-18s %6s %8s %8s %8s %8s" clock sinks count min mean max spread]
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set arrivals [dict create register {} macro {}]
+  set arrivals [dict create register {}]
   foreach pin [all_registers -clock_pins -clock $name] {
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
     if {[string match ICG* $master]} continue
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq ""} continue
-    set kind [expr {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] ? "macro" : "register"}]
+    set kind [expr {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] ? $master : "register"}]
     dict lappend arrivals $kind $arrival
   }
   dict for {kind values} $arrivals {
@@ -59,7 +59,7 @@ foreach clock [all_clocks] {
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    puts $report [format "%-10s %-9s %7d %8.1f %8.1f %8.1f %8.1f" $name $kind [llength $values] \
+    puts $report [format "%-10s %-18s %6d %8.1f %8.1f %8.1f %8.1f" $name $kind [llength $values] \
       $low $mean $high [expr {$high - $low}]]
   }
 }
@@ -70,6 +70,58 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views/${d
 # Abstract and netlist, once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+  # Reserved tracks open in the abstract
+  # The bloated abstract covers each layer that holds metal with one obstruction over the whole
+  # block, which would close the M7 tracks kept for the shader core's crossing buses. Where the
+  # database holds full-height track reservations on a layer, that layer's obstruction is written
+  # again as the strips between them, each one spacing clear of the reserved wire.
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set reserved [dict create]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$box getDX] != [$layer getWidth]} continue
+    if {[$box yMin] > [$die yMin] || [$box yMax] < [$die yMax]} continue
+    dict lappend reserved [$layer getName] [list [$box xMin] [$box xMax]]
+  }
+  set lef [open $views/$design.lef]
+  set text [read $lef]
+  close $lef
+  set obs_start [string first "\n  OBS\n" $text]
+  dict for {layer_name tracks} $reserved {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set spacing [$layer getSpacing]
+    set strips {}
+    set left [$die xMin]
+    foreach track [lsort -integer -index 0 $tracks] {
+      lassign $track track_left track_right
+      if {$track_left - $spacing > $left} {
+        lappend strips [list $left [expr {$track_left - $spacing}]]
+      }
+      set left [expr {$track_right + $spacing}]
+    }
+    if {$left < [$die xMax]} {
+      lappend strips [list $left [$die xMax]]
+    }
+    set y0 [format %.3f [ord::dbu_to_microns [$die yMin]]]
+    set y1 [format %.3f [ord::dbu_to_microns [$die yMax]]]
+    set rectangles ""
+    foreach strip $strips {
+      lassign $strip x0 x1
+      append rectangles [format "     RECT  %.3f %s %.3f %s ;\n" [ord::dbu_to_microns $x0] $y0 [ord::dbu_to_microns $x1] $y1]
+    }
+    set pattern "\n    LAYER $layer_name ;\n     RECT \[^\n\]*\n"
+    if {$obs_start < 0 || ![regexp -indices -start $obs_start $pattern $text span]} {
+      error "write_handoff: no $layer_name obstruction in the abstract to open [llength $tracks] reserved tracks in"
+    }
+    set text [string replace $text [lindex $span 0] [lindex $span 1] "\n    LAYER $layer_name ;\n$rectangles"]
+    puts "Abstract: [llength $tracks] reserved $layer_name tracks left open between [llength $strips] obstruction strips"
+  }
+  set lef [open $views/$design.lef w]
+  puts -nonewline $lef $text
+  close $lef
 
   set physical {}
   foreach library [[ord::get_db] getLibs] {
