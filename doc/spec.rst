@@ -496,136 +496,173 @@ them with the tests that cover them.
 Floorplan
 =========
 
-All sizes in this section are estimates from the cell areas of the architecture plan (scan flop
-``SDFHx1`` 0.365 um2, mean logic cell 0.095 um2). They are recomputed from the first synthesis
-run, and until that run is recorded in ``runs/`` no figure here is a measurement.
-
 Partition
 ---------
 
-The outline is derived by ``flow/floorplan.py`` from the synthesized netlist: the standard-cell
-area plus 15% for tree, repair and hold buffers, plus the four SRAMs, at 54% utilization and
-1:1.2. For the current RTL (32,926 cells) that gives a die of 103.68 x 124.20 um with a 1.08 um
-core margin (planned utilization 53.7%). The table below is the plan's first estimate, which the
-first synthesis replaced. Its derivation is kept because the same steps are used.
+The partition is 106.704 x 127.980 um (13,656 um2, 1:1.20), a core of 104.544 x 125.820 um inside
+a 1.08 um margin. ``flow/floorplan.py`` derived it from the synthesized netlist at RTL freeze and
+now keeps that core for every netlist, so that the partition pins and the macro sites on which
+the top is built stay where they are. It still prints the width that it would derive. The
+derivation, for the netlist of run 39 (also used by run 48):
 
-Partition outline (plan estimate):
+.. list-table:: Partition outline
+   :header-rows: 1
 
-=============================  ======================  ==========
-Item                           Basis                   Area (um2)
-=============================  ======================  ==========
-Flops                          5,500 x 0.365           2,010
-Other cells                    19,500 x 0.095          1,850
-Tree, repair and hold buffers  15% of the cells        580
-Standard cells                 sum of the above        4,440
-SRAMs                          4 x 8.36 x 33.6 um      1,124
-Outline at 54% utilization     (4,440 + 1,124) / 0.54  10,300
-=============================  ======================  ==========
+   * - Item
+     - Basis
+     - Area (um2)
+   * - Standard cells
+     - 36,298 cells, flops counted as ``SDFHx1``
+     - 5,153
+   * - Tree, repair and hold buffers
+     - 15% of the cells
+     - 773
+   * - SRAMs
+     - 4 x 8.36 x 33.6 um
+     - 1,124
+   * - Core at 54% utilization
+     - sum / 0.54
+     - 13,055
+   * - Core as built
+     - 104.544 x 125.820 um
+     - 13,154
 
-At 1:1.2 this gives about 93 x 111 um (10,323 um2, 53.9%). An earlier outline of 88 x 105 um left
-out the 15% for buffers and came to about 60% (review finding R12). Padding is not counted in
-utilization, but every scan flop, clock gate and wide cell (five or more signal pins) gets one
-site of 0.054 x 0.27 um on each side, about 0.03 um2 a cell or about 200 um2 in all. The
-placement density must leave room for it. The cell rows then hold 4,640 um2 of cells and padding
-in about 9,200 um2, about 50%.
+At 1:1.2 and on the 0.432 um grid the derived core is 104.544 um wide, which is the frozen
+width, and the core as built gives a planned utilization of 53.6%. The cells and their 15% take
+49% of the free core, and the placement density is set 5 points above that (0.55). Padding is not
+counted in utilization, but every scan flop, clock gate and wide cell (five or more signal pins)
+gets one site of 0.054 x 0.27 um on each side, which that margin allows for.
 
-The ingress registers sit along the north edge under their pins, the subtractors and layer
-converters in the middle, the crossbar just north of the SRAMs, and the four SRAMs in a row along
-the south edge in R0/MY pairs. The two SRAMs of a pair stand back to back, so that each column
-of pins (left edge in R0, M4) faces about 22 um of logic. Two columns of 212 pins facing each
-other across a 6 um channel could not be routed there. An SRAM's M4 pins lie on the horizontal
-M4 tracks only when its y is a multiple of the 0.048 um track pitch, so the SRAM row stands at
-y = 1.104 um; at 1.080 um every pin stood half a pitch between two tracks, and the routing
-violations stayed at the pin columns with the columns facing the logic. The egress SRAM rows of
-the top follow the same grid. ``link_tx`` sits between the SRAMs and
-the south pins. Signals use M1 to M6. Every north pin stands directly below its top port.
+The four staging SRAMs stand in one row on the core's south edge at y = 1.104 um, the first
+multiple of the 0.048 um M4 track pitch above the margin, so that their M4 pins lie on tracks (at
+1.080 um every pin stood half a pitch between two tracks and the router left violations at the
+pin columns). They form two pairs at x = 23.436, 34.128, 64.476 and 75.168 um. Banks 1 and 3 are
+mirrored, so the two SRAMs of a pair stand back to back with 2.16 um between them and each pin
+column faces about 22 um of logic. An R0 SRAM stands 0.108 um past the 0.432 um grid, the offset
+whose pins the router reached. A placement blockage keeps each pin channel free of cells from
+1.7 to 4.0 um off the pin edge.
+
+The north pins (the descriptor and operand channels, 324 pins on M5 at a 0.288 um pitch) stand
+directly below their top ports. The south pins carry the link, credits, reset and test ports on
+M5 on both sides of ``core_clk``, which stands in the middle of the edge. Signals route on M1 to
+M6, and the placer, which is timing driven, places all the logic.
 
 Top
 ---
 
-The four partitions stand against the north edge in sub-core order, 2 um from the die edge, with
-10 um channels between them (the limit is 12 um). The top can only cross a partition on vertical
-M7, so all its east-west wiring runs in a strip of about 46 um below them. The strip carries the
-four links east, the ``link_rx`` stages, ``issue_order``, and at its west end the register port
-and the reset synchronizers. At its east end it uses about 62% of the horizontal tracks.
+The four partitions stand R0 against the north edge in sub-core order, 2.16 um from the die
+edge and 10.368 um apart (the limit is 12 um), at x = 2.160, 119.232, 236.304 and 353.376 um.
+The top can cross a partition only on vertical M7, so all its east-west wiring runs in the strip
+of 45.9 um below them. The strip carries the four links east, the ``link_rx`` stages,
+``issue_order``, and at its west end the register port and the reset synchronizers. At its east
+end the links take about 62% of its horizontal tracks, which set the strip's height.
 
-The egress buffer stands in an east column of about 60 um beside partition 3 as a 4 x 4 array of
-SRAMs (8.36 x 28 um each, pins facing west toward the write data). Over an SRAM only M6 runs east
-to west, and about 300 read and write wires must cross each SRAM row against about 265 usable M6
-tracks. We therefore leave horizontal channels between the SRAM rows (review finding R13). At
-5 um each would open about 78 M6 and 104 M4 tracks, but global routing then overflowed where the
-links meet the array's southwest corner, so the rows spread over the height that the partitions
-and the strip set, with channels of about 19 um. The pin channels between the SRAM columns are
-8 um wide. ``port_tx`` stands against the east edge, where the 1,024 data pins spread over the
-whole edge on M4 and M6.
+The egress buffer is a 4 x 4 array of SRAMs (8.36 x 28 um each, R0, pins facing west) east of
+partition 3. Its columns start at x = 478.764 um with 8 um pin channels, and its rows spread
+over the die's height with channels of 19.17 um, at y = 3.264, 50.496, 97.776 and 145.008 um.
+Rows 5 um apart overflowed global routing where the links meet the array's southwest corner
+(review finding R13). ``port_tx`` stands in a column against the east edge, where the 1,124
+sampler port pins spread over the whole height on M4 and M6 in turn.
 
-For the current partition (106.704 x 127.980 um) the generator places the partitions at
-x = 2.160, 119.232, 236.304 and 353.376 um (10.37 um channels), the egress columns from
-x = 478.764 um, and gives a die of 546.480 x 176.040 um (3.10:1). It grew from the plan's figure
-below with the partition.
+.. list-table:: Top outline
+   :header-rows: 1
 
-Top outline (plan estimate):
+   * - Direction
+     - Basis
+     - um
+   * - Width
+     - 2.16 + 4 x 106.704 + 4 x 10.368 (channels, the last west of the egress array), then four
+       SRAM columns behind 8 um pin channels to x = 535.940, the ``port_tx`` column (8.208) and
+       2.16, on the 0.432 um grid
+     - 546.480
+   * - Height
+     - 2.16 + 127.980 (partitions) + 45.9 (strip), on a grid of two rows
+     - 176.040
 
-=========  =======================================================================  ===
-Direction  Basis                                                                    um
-=========  =======================================================================  ===
-Width      2 + 4 x 93 + 3 x 10 + 10 (channel) + 60 (egress column) + 4 (east edge)  478
-Height     2 + 111 (partitions) + 46 (strip)                                        159
-=========  =======================================================================  ===
-
-That is about 478 x 159 um, 3:1 as required. The outline becomes a goal on the die area at RTL
-freeze.
+That is 3.10:1 against the required 3:1, and 96,202 um2 against the die area goal of 98,000 um2.
+Routed (run 40), the cells and macros cover 66.2% of the core.
 
 Clock plan
 ==========
 
-``core_clk`` enters at the southwest corner. At the top a buffered trunk runs east along the
-strip on M6, with M7 taps north to each partition clock pin (middle of its south edge) and into
-the egress column. Inside a partition the tree above the leaf buffers stays on M5 and M6. SRAM
-clock pins hang on the register tree, not on a separate macro tree.
+``core_clk`` enters on the west edge at y = 2.028 um and ``reg_clk`` beside it at y = 2.988 um,
+both on M4. Each level builds its tree from ``BUFx12`` buffers with sink clustering, and only on
+its port clocks: before the tree, every clock gate is split into clones of at most 16 registers
+grouped by location (``ICGx8DC`` in the partition, ``ICGx5`` at the top), and each clone drives
+its registers with no tree of its own. A clone of 24 registers gave 90 ps of clock slew at TT
+(run 16), over the 60 ps limit. The SRAM clock pins leave the tree before it is built, and each
+SRAM then gets a ``BUFx12`` of its own at its clock pins, fed from the net above the nearest leaf
+buffer, so that it is clocked like a leaf. The tree's wire estimate takes the resistance of the
+level's trunk layer (M5 in the partition, M6 at the top), under half the platform's figure.
 
-The M6 trunk uses a 0.16 um wire with 0.072 um spacing. The ASAP7 width table allows 0.032 and
-0.16 um, so a double-width wire (0.064 um) would break the deck. No wider M7 wire fits between
-two reserved tracks 0.256 um apart, so the M7 taps use the default width on free tracks and are
-kept short (review finding R10).
+At the top, the partition clock pins come off the built tree onto a balanced tree of their own:
+a trunk of ``BUFx12`` stages at most 120 um apart from the port along the strip to the middle of
+the partition row, a branch for each half, and a tap buffer under each pin. The rest of the top's
+tree then waits behind a delay chain until its registers arrive at the partition pins' mean
+plus the partition's mean register insertion, which the top reads from the partition's views
+(138.8 ps at SS), within 8 ps. Where the rest comes later than that, the delay chain goes ahead
+of the partition trunk instead. Trunk nets get a rule of their own before global routing: 0.16 um
+wide with 0.072 um spacing on M6, since the width table of ASAP7 has no double-width wire, and
+the minimum width on M7, the only width that fits between the reserved tracks.
 
-Clock budgets at SS:
+.. list-table:: Clock budgets and results at SS
+   :header-rows: 1
 
-=================================================  =============================================
-Quantity                                           Budget
-=================================================  =============================================
-Top port to each partition clock pin               330 ps
-Partition clock pin to its registers (mean)        220 ps
-Spread of register arrivals inside a partition     60 ps
-Top registers from the port                        pin latency plus partition mean, within 40 ps
-Total insertion                                    550 ps (limit 600 ps)
-Skew across both levels, SRAM clock pins included  100 ps
-=================================================  =============================================
+   * - Quantity
+     - Budget
+     - Result
+   * - Top port to each partition clock pin
+     - 330 ps
+     - 339.1 to 351.5 ps (hand-off, run 47)
+   * - Partition clock pin to its registers (mean)
+     - 220 ps
+     - 194.6 ps (hand-off, run 48)
+   * - Spread of register arrivals inside a partition
+     - 60 ps
+     - 75.7 ps (hand-off, run 48)
+   * - Top registers from the port
+     - partition pin plus partition mean, within 40 ps
+     - mean 463.4 ps against about 540 ps, spread 147.9 ps (hand-off, run 47)
+   * - Total insertion
+     - 550 ps (limit 600 ps)
+     - 585.6 ps (flat timing, runs 41 and 42)
+   * - Skew across both levels, SRAM clock pins included
+     - 100 ps
+     - 188.9 ps (flat timing, runs 41 and 42)
 
 The partition tree delays its registers by its own insertion, and nothing would delay the top's
-registers to match. Link and configuration paths would then see 150 to 220 ps of skew (review
-finding R11). So the partition run measures its mean insertion and spread, and the top tree takes
-that mean as the insertion delay of each partition clock pin. A top register then arrives within
-40 ps of the partition mean and a partition register within 60 ps of it, so the worst pair is
-100 ps apart. The four partition clock pins are balanced as sinks of one tree, and their spread
-counts against the 40 ps. The insertion total leaves 50 ps for the corners. Insertion, skew and
-the SLVT share are measured by scripts of the project on flat timing across both levels.
+registers to match (review finding R11), which is why the top's tree waits for the partition's
+mean. The balance is open: the top took the mean from views without wire parasitics, which put
+the partition's registers about 76 ps after the top's own at SS in run 47, and the top's own
+registers spread over 147.9 ps.
 
 Power plan
 ==========
 
-In a partition M1 and M2 carry the follow-pins, M5 carries vertical straps over the rows and over
-each SRAM (whose supply pins are on M4), and M6 carries horizontal straps that are the block's
-supply pins. The top has the same grid in its own rows, plus M7 vertical straps at the minimum
-width (0.032 um, the only width that fits between reserved tracks) at a dense pitch on free
-tracks, and an M8 and M9 mesh. We assume feed points on the M9 straps every 40 um for each rail,
-standing in for the bump grid of the shader core.
+In a partition M1 and M2 carry the follow-pins (0.018 um). M5 carries vertical straps of 0.12 um
+at 0.072 um spacing, one pair every 2.16 um, over the rows and over each SRAM, whose supply pins
+are on M4. M6 carries horizontal straps of 0.288 um at 0.096 um spacing, one pair every 4.32 um,
+which are the partition's supply pins.
+
+The top has the same grid in its own rows. M7 straps of the minimum width (0.032 um) stand on
+track 2 of each group of four, the only track with no reserved neighbour, VDD and VSS in turn, a
+pair every 2.048 um over the core and every 0.512 um over each partition, where they reach down to
+its M6 pins. The M6 to M7 vias take a cut pitch of 0.34 by 0.08 um, since the deck wants V6 cuts
+45 nm apart. M8 (horizontal) and M9 (vertical) carry a mesh of 1.6 um straps at 1.6 um spacing,
+each rail every 10 um, joined by V8 at a cut pitch of 0.114 um, and the M9 straps are the top's
+supply pins. The partitions' grids keep a 1.08 um halo to the south, whose strip under each
+partition the core grid's M5 and M6 straps do not reach. After pdngen, each M7 strap end at a V7
+array is extended 16 nm past the array, and straps of one net less than 0.2 um apart on one track
+are joined (commit ``de924b4``, not yet under a routed top).
 
 The 3% static IR limit is shared out because the drops of the two levels add. The partition gets
-1.0%, measured from its M6 pins, and the top gets 2.0%, from the M9 feed points down to the
-partition pins. The top takes the larger share because its grid carries all four partitions'
-current and its own 48 mW of SRAM. For the analysis each 128x64 SRAM counts 4 mW and each 64x64
-SRAM 3 mW, and the logic takes the activity of the sustained workload run of the testbench.
+1.0%, measured from its M6 pins, and the top gets 2.0%, from its M9 straps down to the partition
+pins. Sign-off feeds the top over every M9 strap, standing in for the shader core's bumps. The
+top takes the larger share because its grid carries all four partitions' current and its own
+SRAMs. For the analysis each 128x64 SRAM counts 4 mW and each 64x64 SRAM 3 mW, and the logic
+takes the activity of the sustained workload run of the testbench. Run 48's partition drops
+0.37%. Run 47's top drops 9.0% on VSS, at the last row under a partition, whose rail lies in the
+partition grid's south halo and reaches a strap only along M1 and M2.
 
 Manufacturability rules
 =======================

@@ -1,0 +1,347 @@
+======================
+Tyrone-QDP integration
+======================
+
+The shader core places ``qdp_top`` as one hard block. The four partitions (``qdp_part``) stand
+inside it and their layout is already merged into its GDS, so the core needs only the top's
+views. The partition's own views serve the top's build and timing across both levels. This note
+gives what the core's floorplan, clock tree, power grid and test plan must allow for.
+
+Every figure names the run that made it. Run 47 is the routed top (the engineering change stage
+of commit ``520bc2c`` on run 40's routing) and run 48 the routed partition (the same stage on run
+39's routing). Figures marked "hand-off" were measured by ``make handoff`` on those two databases.
+Neither level is signed off (section Open items), so every figure of runs 47 and 48 is to be
+replaced by the release run's.
+
+Outline and layers
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Area (um2)
+     - Core (um)
+     - Placed
+   * - ``qdp_top``
+     - 546.480 x 176.040 (3.10:1)
+     - 96,202
+     - 1.080 1.080 545.400 174.960
+     - in the shader core
+   * - ``qdp_part``
+     - 106.704 x 127.980 (1:1.20)
+     - 13,656
+     - 1.080 1.080 105.624 126.900
+     - four copies, R0, at x = 2.160, 119.232, 236.304 and 353.376 um, y = 45.900 um of the top
+
+The top routes signals on M1 to M7 and its power grid reaches M9. Its abstract is a ``CLASS
+BLOCK`` macro with no symmetry, and obstructs M1 to M9 over the whole block except the reserved
+M7 tracks (section Reserved M7 tracks). The core may cross the block only on those tracks.
+
+Pins
+====
+
+Pins stand on all four edges, each on the die boundary. The table was read from the pin script
+of the flow and checked against the pins of run 47's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer and size
+     - Position
+   * - North
+     - ``sc{k}_desc_*`` and ``sc{k}_opnd_*``, 324 a sub-core, 1,296 in all
+     - M5, 0.024 x 0.192 um
+     - above partition k at a 0.288 um pitch, each straight above its partition pin, x = 8.988
+       to 453.228 um
+   * - East
+     - ``smp_credit``, ``smp_valid``, ``smp_first``, ``smp_last``, ``smp_header``,
+       ``smp_data``, 1,124 in all
+     - M4 and M6 in turn, 0.192 um deep
+     - over the whole height, 562 pins a layer, y = 2.172 to 174.032 um, 0.153 um apart
+   * - West
+     - ``core_clk``, then ``core_rst_n``, ``reg_clk``, ``reg_rst_n`` and the register port,
+       77 in all
+     - M4, 0.192 x 0.024 um
+     - ``core_clk`` at y = 2.028 um, the rest at a 0.48 um pitch up to y = 38.508 um
+   * - South, west half
+     - ``scan_en``, ``test_mode``, ``scan_in[39:0]``, ``scan_out[39:0]``, 82 in all
+     - M5, 0.024 x 0.192 um
+     - x = 2.796 to 41.676 um at a 0.48 um pitch
+   * - Supplies
+     - ``VDD``, ``VSS``
+     - M9, 1.6 um straps over the full height
+     - 54 VDD straps from x = 6.28 um and 55 VSS straps from x = 3.08 um (centres), each every
+       10 um
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Position
+     - Function
+     - Shift
+     - Domain
+   * - ``core_clk``
+     - west edge, M4, y = 2.028 um
+     - 909 ps
+     - 10 ns
+     - everything but the register port front end, partitions included
+   * - ``reg_clk``
+     - west edge, M4, y = 2.988 um
+     - 5.0 ns
+     - 10 ns
+     - register port front end, asynchronous to ``core_clk``
+
+Each port drives the top's own tree, so the core delivers one clock net to each pin. The top's
+tree brings the partition clock pins in on a balanced trunk of their own and delays its other
+branches so that the top's registers meet the partitions' registers on average. The core's
+registers that talk to the block should see the clock about as late as the block's mean, since
+every port budget counts from the mean register arrival inside the block (section Port
+budgets).
+
+The insertion delays below are late arrivals from the clock port with the 5% derate of the
+constraints (hand-off, run 47 top and run 48 partition). The arrivals at the top's macro pins
+rest on the pin loads of their Liberty views, the partition's without wire parasitics and the
+SRAMs' typical only, so they are estimates.
+
+.. list-table:: Clock arrival, ps, min / mean / max
+   :header-rows: 1
+
+   * - Sinks
+     - SS
+     - FF
+   * - ``core_clk``, 5,151 top registers
+     - 403.0 / 463.4 / 550.9
+     - 249.1 / 298.3 / 372.2
+   * - ``core_clk``, 16 egress SRAM clock pins
+     - 453.6 / 500.6 / 533.0
+     - 296.1 / 333.6 / 363.1
+   * - ``core_clk``, 4 partition clock pins
+     - 339.1 / 345.2 / 351.5
+     - 222.7 / 226.9 / 231.3
+   * - inside a partition, clock pin to its 5,659 registers
+     - 163.4 / 194.6 / 239.0
+     - 102.5 / 124.6 / 157.4
+   * - ``reg_clk``, 78 registers
+     - 71.3 / 91.3 / 97.4
+     - 44.0 / 55.0 / 58.5
+
+A partition register thus sees ``core_clk`` about 540 ps after the port at SS (350 ps at FF),
+against a mean of 463 ps (298 ps) for the top's own registers. Across both levels, flat timing
+of runs 41 and 42 gave a ``core_clk`` insertion of 585.6 ps at SS and 380.1 ps at FF, against the
+600 ps limit, and a skew of 188.9 ps at SS and 137.2 ps at FF, against 100 ps. The skew is open.
+
+Resets
+======
+
+Both resets are active low and asynchronous at the ports. Each passes a two-flop synchronizer in
+its own domain, and the logic behind it resets synchronously. In test mode the synchronizers and
+the partitions' reset register are bypassed, so the tester drives the resets directly in step
+with the shift clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Resets
+     - Minimum low time
+   * - ``core_rst_n``
+     - the core domain of both levels, registered once more at each partition's south edge
+     - 25 ns (five ``reg_clk`` periods, 28 ``core_clk`` cycles)
+   * - ``reg_rst_n``
+     - the register port front end in ``reg_clk``, and through a second synchronizer the
+       core-side handshake flops in ``core_clk``
+     - 30 ns (six ``reg_clk`` periods)
+
+The interface document (section Resets) derives the ``core_rst_n`` figure. It gives none for
+``reg_rst_n``. Its two synchronizers take two edges each to assert, and the front end resets on
+the edge after, so three ``reg_clk`` periods (15 ns) is the least that can work. The testbench
+holds ``reg_rst_n`` low for six periods, and that is the length we ask for. Release may come in
+any order. In the functional mode each reset path is bounded to 6 ns with no hold check.
+
+Port budgets
+============
+
+Budgets are input and output delays in the functional mode, counted from the mean clock arrival
+at the block's registers. Every input is assumed driven by ``BUFx4_ASAP7_75t_R`` and every output
+loaded with 4 fF, the sampler port with 8 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (max)
+     - Output (max)
+     - Load
+   * - ``sc{k}_desc_*``, ``sc{k}_opnd_*``
+     - ``core_clk``
+     - 410 ps
+     - 455 ps (the ready outputs)
+     - 4 fF
+   * - ``smp_*``
+     - ``core_clk``
+     - 410 ps (``smp_credit``)
+     - 455 ps
+     - 8 fF
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - 2.0 ns
+     - 2.0 ns
+     - 4 fF
+   * - ``scan_in[38:0]``, ``scan_out[38:0]``
+     - ``core_clk``
+     - 410 ps
+     - 455 ps
+     - 4 fF
+   * - ``scan_in[39]``, ``scan_out[39]``
+     - ``reg_clk``
+     - 2.0 ns
+     - 2.0 ns
+     - 4 fF
+   * - every port, shift mode
+     - both at 10 ns
+     - 4.0 ns
+     - 4.0 ns
+     - 4 fF (sampler 8 fF)
+
+Every minimum delay is 0. ``scan_en`` and ``test_mode`` are held at 0 in the functional mode and
+timed only in shift.
+
+Power
+=====
+
+The top's supply pins are its M9 straps. M8 and M9 carry a mesh of 1.6 um straps at 1.6 um
+spacing, each rail every 10 um, with M8 horizontal and M9 vertical. Below them the top has M7
+straps of minimum width on free tracks, its own M5 and M6 grid and M1 and M2 follow-pins. Each
+partition takes its supply from its own M6 straps, which the top's dense M7 straps over it reach.
+
+The static IR limit of 3% is shared between the levels, because their drops add. The partition
+gets 1.0% from its M6 pins and the top 2.0% from its M9 straps down to the partition pins. The
+core's grid must bring the supply to the M9 straps with its own drop on top of those. Sign-off
+feeds the top over every M9 strap, which stands in for the core's bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Static drop
+   * - ``qdp_part``
+     - 1.0%
+     - 0.37% (2.6 mV), run 48
+   * - ``qdp_top``
+     - 2.0%
+     - 9.0% on VSS (63.2 mV at 409.0, 44.8 um), run 47 on run 40's power grid, open
+
+Reserved M7 tracks
+==================
+
+Every fourth M7 track over the whole die is kept free for the shader core's crossing buses. Track
+0 is the first track of the die's M7 grid at x = 0.016 um, so the reserved tracks stand at
+x = 0.016 + 0.256 n um, 2,135 of them (run 47's database), each over the full height. The block
+holds no metal on them, and its abstract leaves each one open with 0.032 um of spacing on both
+sides, so a core wire of the default M7 width (0.032 um) fits on each, and no wider wire does.
+The rule report of run 47 (``make rules-top``) finds no shape of the block on them, and the
+hand-off check finds all 2,135 open in the abstract.
+
+Scan
+====
+
+The top has 40 chains with their own ports on the south edge, and shifts with ``scan_en`` and
+``test_mode`` at 1 and both clocks at 100 MHz. Flops are scan flops stitched by location after
+global placement through their inverting output, so every chain inverts. No chain mixes clock
+domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops a chain
+     - Contents
+   * - 0 to 31
+     - ``core_clk``
+     - 707 or 708
+     - chains 8k to 8k+7 are chains 0 to 7 of partition k
+   * - 32 to 38
+     - ``core_clk``
+     - 732 to 742
+     - the top's core flops
+   * - 39
+     - ``reg_clk``
+     - 78
+     - the register port front end
+
+Traced on run 47's netlist with run 48's partitions (``make scan-shift-top``), the chains hold
+27,865 flops, 22,636 of them in the partitions, and the longest is chain 32 with 742, so a full
+load takes 742 shift cycles.
+
+Hand-off views
+==============
+
+``make handoff`` writes each level's views under ``build/handoff/qdp_top`` and
+``build/handoff/qdp_part``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - Layout
+     - ``qdp_top.gds``
+   * - Abstract
+     - ``qdp_top.lef``
+   * - Netlist
+     - ``qdp_top.v``, without taps, fill and decap cells
+   * - Timing models at SS, FF and TT
+     - ``qdp_top_slow.lib``, ``qdp_top_fast.lib``, ``qdp_top_typical.lib``
+   * - Parasitics
+     - ``qdp_top_slow.spef``, ``qdp_top_fast.spef``, ``qdp_top_typical.spef``
+   * - Clock arrivals
+     - ``qdp_top_clocks_slow.txt`` and those of the other corners
+   * - Constraints
+     - ``qdp_top_func.sdc``, ``qdp_top_shift.sdc``
+
+Each timing model comes from a session of its own corner, from the flow's constraints without
+their input drivers, so that the driver the core puts on a port is not counted twice. The SRAMs
+have typical views only, so every model's paths through them, and every top figure that rests on
+the partition's models, are estimates. The kit has one set of extraction rules, so the three SPEF
+files hold the same wires. The top's SPEF leaves out the partitions' wires, which their own SPEF
+holds. The constraint files stand alone: the port budgets are fixed to the register clock pin
+that the routed tree puts nearest the mean arrival at SS.
+
+Open items
+==========
+
+These items fail or have not run, each with the run that showed it.
+
+- Partition setup: -14.4 ps at SS on 8 endpoints of one path, from
+  ``u_scheduler.beat_has_groups`` through 18 logic levels (run 48). Outputs and hold pass.
+- Top timing: output setup -48.5 ps at SS on 9 endpoints, the worst from ``u_part3``'s
+  ``scan_out[0]`` to ``scan_out[24]``, and hold -3.1 ps at FF on 2 endpoints, top scan inputs
+  wired straight to partition pins (run 47).
+- Top clocks: sampler port skew 81.2 ps at SS against 45.45 ps on 459 of 1,133 registers, clock
+  slew 149.6 ps at TT on 36 pins (run 47, on run 40's tree).
+- Flat timing across both levels: setup -157.8 ps at SS on a scan input path, hold -14.5 ps at
+  FF and the ``core_clk`` skew above (runs 41 and 42, not run on runs 47 and 48).
+- The channel ports have no buffer of their own: the 1,296 sub-core ports are wired straight to
+  their partition pins, which buffer them inside (run 47).
+- Top DRC: V7.M7.EN.1 470 at the partitions' south edge and V1.S.2 1 (run 47, on run 40's power
+  grid; the strap-end repair of commit ``de924b4`` has not run under a routed top).
+- Top IR drop: 9.0% on VSS against 2% (run 47, table above).
+- Clock trunk wires below their planned layers: 119 shapes on 25 nets in the partition (run 39)
+  and 633 on 31 nets at the top (run 47). The top's rule report of run 47 also finds 59 pairs of
+  row neighbours closer than their padding, each beside a hold buffer of the engineering change
+  stage.
+- The top's levels check fails until the partition passes a whole sign-off run.
+- The partition's Liberty views (``build/qdp_part/views``), which the top's tree and timing read,
+  carry no wire parasitics: their mean insertion at SS is 138.8 ps, against 194.6 ps with the
+  routed wires (hand-off, run 48). The top's tree of run 47 was balanced to the lower figure.

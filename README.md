@@ -200,6 +200,33 @@ Tools the project needs: `signoff` (the sign-off command; only its SIGNOFF PASS 
 off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout, Python 3 with numpy and pytest, and rumur for `make model`.
 
+## Hand-off views
+
+`make handoff` writes the views of both routed levels for the shader core's integration under
+`build/handoff/qdp_part` and `build/handoff/qdp_top`, one OpenROAD session for each corner and
+each mode, after `make final-part views-part final-top` (it starts no flow stage). On the routed
+databases of runs 48 and 47 at three threads it took 8 min for the partition and 10.5 min for the
+top. Its completeness check compares the ports of the abstract, the netlist and every Liberty
+file, and requires the top's reserved M7 tracks to be open in the abstract. `make test-handoff`
+feeds that check nine bad copies and the two good folders. The placement, pins, clocks and budgets are described in
+`doc/integration.rst`.
+
+| view | files | target | made by | rests on |
+|---|---|---|---|---|
+| layout | `LEVEL.gds` | `handoff-part`, `handoff-top` | the flow's final GDS, copied | routed database (the top's holds the partition's layout) |
+| abstract | `LEVEL.lef` | as above | `write_abstract_lef -bloat_occupied_layers`, with the top's M7 obstruction split to leave every reserved track open | routed database |
+| netlist | `LEVEL.v` | as above | `write_verilog` without taps, fill and decap cells | routed database |
+| timing models at SS, FF, TT | `LEVEL_slow.lib`, `_fast.lib`, `_typical.lib` | as above | `write_timing_model` from the flow SDC without its input drivers, with propagated clocks and the session's SPEF | **estimates**, since paths through the SRAMs use the typical-only `fakeregfile` views at every corner. The top's also rest on `build/qdp_part/views`, whose models carry no wire parasitics (see below) |
+| parasitics | `LEVEL_slow.spef`, `_fast.spef`, `_typical.spef` | as above | `extract_parasitics` with the kit's rules | routed wires only. The kit has one rule set, so the three files differ only in their date line. The top's leaves the partitions' wires to their own SPEF |
+| clock insertion | `LEVEL_clocks_CORNER.txt` | as above | late register and macro clock arrivals in each corner's session | as the timing models (**estimates** at the top) |
+| constraints | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | as above | `write_sdc` after reading the mode's files of `signoff/LEVEL.toml` | committed SDC, with the port budgets fixed to the reference pin that the routed tree gives at SS |
+| checksums | `SHA256SUMS` | as above | `sha256sum` | the files above |
+
+The partition views of `make views-part` (`flow/scripts/write_views.tcl`) are written after an
+extraction whose result is never read back into the timer, so they carry no wire parasitics. On
+run 48 the partition's mean register insertion at SS is 138.8 ps in those views and 194.6 ps in
+the hand-off models, which read the SPEF. The top's tree (run 47) was balanced to the lower figure.
+
 ## Where things are
 
 | folder | contents |
