@@ -257,8 +257,8 @@ Scan
 
 The top has 40 chains with their own ports on the south edge, and shifts with ``scan_en`` and
 ``test_mode`` at 1 and both clocks at 100 MHz. Flops are scan flops stitched by location after
-global placement through their inverting output, so every chain inverts. No chain mixes clock
-domains.
+global placement through their inverting output, so a chain of odd length inverts its data and
+one of even length does not. No chain mixes clock domains.
 
 .. list-table::
    :header-rows: 1
@@ -280,9 +280,10 @@ domains.
      - 78
      - the register port front end
 
-Traced on run 47's netlist with run 48's partitions (``make scan-shift-top``), the chains hold
-27,865 flops, 22,636 of them in the partitions, and the longest is chain 32 with 742, so a full
-load takes 742 shift cycles.
+Traced on run 47's netlist with run 48's partitions, the chains hold 27,865 flops, 22,636 of
+them in the partitions, and the longest is chain 32 with 742, so a full load takes 742 shift
+cycles. The scan shift simulation of that netlist (``make scan-shift-top``) passes on all 40
+chains, with the lengths above.
 
 Hand-off views
 ==============
@@ -330,6 +331,9 @@ These items fail or have not run, each with the run that showed it.
   wired straight to partition pins (run 47).
 - Top clocks: sampler port skew 81.2 ps at SS against 45.45 ps on 459 of 1,133 registers, clock
   slew 149.6 ps at TT on 36 pins (run 47, on run 40's tree).
+- Clock balance between the levels: the channel inputs are wired straight to the partition pins
+  and kept from repair, so their hold rests on the partition's input hold margin of 40 ps and on
+  the balance of the partition clock against the top's tree (run 40's tree, section Clocks).
 - Flat timing across both levels: setup -157.8 ps at SS on a scan input path, hold -14.5 ps at
   FF and the ``core_clk`` skew above (runs 41 and 42, not run on runs 47 and 48).
 - The channel ports have no buffer of their own: the 1,296 sub-core ports are wired straight to
@@ -343,5 +347,7 @@ These items fail or have not run, each with the run that showed it.
   stage.
 - The top's levels check fails until the partition passes a whole sign-off run.
 - The partition's Liberty views (``build/qdp_part/views``), which the top's tree and timing read,
-  carry no wire parasitics: their mean insertion at SS is 138.8 ps, against 194.6 ps with the
-  routed wires (hand-off, run 48). The top's tree of run 47 was balanced to the lower figure.
+  carry no wire parasitics. At SS their mean insertion is 138.8 ps against 194.6 ps with the
+  routed wires, and the clock to output of ``link_valid`` 249.4 ps against 327.2 ps (hand-off,
+  run 48). The top of run 47 was balanced and timed on the lower figures, so its timing at the
+  partition pins is optimistic.

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Completeness of a level's hand-off folder: every view present, named for the level, and the
-same ports with the same directions in the abstract, the netlist and every timing model."""
+"""Completeness of a level's hand-off views, and the same ports in each of them."""
 
 import argparse
 import re

@@ -13,8 +13,10 @@ set ::clock_tree_built 1
 # Constraints of one mode, written out whole
 # The committed files source the sign-off tool's port budget helper, which fixes each port delay
 # to the register clock pin nearest the mean arrival of the routed tree. write_sdc keeps that pin,
-# so the written file stands alone.
+# so the written file stands alone. The slow corner's SPEF is read first, so that the pin is
+# chosen on the routed wires.
 if {[info exists ::env(HANDOFF_MODE)]} {
+  read_spef $views/${design}_slow.spef
   foreach sdc $::env(HANDOFF_MODE_SDC) {
     read_sdc $sdc
   }

@@ -205,8 +205,8 @@ Verilator, Icarus Verilog, KLayout, Python 3 with numpy and pytest, and rumur fo
 `make handoff` writes the views of both routed levels for the shader core's integration under
 `build/handoff/qdp_part` and `build/handoff/qdp_top`, one OpenROAD session for each corner and
 each mode, after `make final-part views-part final-top` (it starts no flow stage). On the routed
-databases of runs 48 and 47 at three threads it took 8 min for the partition and 10.5 min for the
-top. Its completeness check compares the ports of the abstract, the netlist and every Liberty
+databases of runs 48 and 47 it took 7 to 8 min for the partition (two or three threads) and 9 to
+10.5 min for the top (three threads), about 2 and 2.5 min a corner. Its completeness check compares the ports of the abstract, the netlist and every Liberty
 file, and requires the top's reserved M7 tracks to be open in the abstract. `make test-handoff`
 feeds that check nine bad copies and the two good folders. The placement, pins, clocks and budgets are described in
 `doc/integration.rst`.
@@ -225,7 +225,9 @@ feeds that check nine bad copies and the two good folders. The placement, pins, 
 The partition views of `make views-part` (`flow/scripts/write_views.tcl`) are written after an
 extraction whose result is never read back into the timer, so they carry no wire parasitics. On
 run 48 the partition's mean register insertion at SS is 138.8 ps in those views and 194.6 ps in
-the hand-off models, which read the SPEF. The top's tree (run 47) was balanced to the lower figure.
+the hand-off models, which read the SPEF, and the clock to output of `link_valid` at the smallest
+load is 249.4 ps against 327.2 ps (`scan_out[0]` 250.3 against 360.1 ps). The top of run 47 was
+built and timed on the lower figures.
 
 ## Where things are
 
