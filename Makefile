@@ -446,7 +446,7 @@ test-checks:
 	bash tests/checks/run.sh
 
 # Hand-off views of both routed levels for the shader core, under build/handoff/LEVEL: GDS,
-# abstract LEF and netlist, Liberty, SPEF and clock insertion at each corner, and one SDC for each
+# abstract LEF and netlist, and at each corner Liberty, SPEF, clock insertion and one SDC for each
 # sign-off mode. Each corner and each mode gets a session of its own, since with several corners
 # loaded the fast model takes the slow clock to output. The top's sessions read the partition's
 # views from build/qdp_part/views. The routed databases are not prerequisites, so that no flow
@@ -468,9 +468,11 @@ define handoff_level
 	    HANDOFF_CORNER=$$corner HANDOFF_SOURCE=6_final HANDOFF_DIR=$(CURDIR)/$(handoff)/$(2) || exit 1; \
 	done
 	$(foreach mode,$(call handoff_modes,signoff/$(2).toml),\
-	  $(1) run RUN_SCRIPT=$(CURDIR)/$(scripts)/write_handoff.tcl RUN_LOG_NAME_STEM=handoff_$(mode) \
-	    HANDOFF_CORNER=slow HANDOFF_SOURCE=6_final HANDOFF_DIR=$(CURDIR)/$(handoff)/$(2) \
-	    HANDOFF_MODE=$(mode) HANDOFF_MODE_SDC='$(call handoff_mode_sdc,signoff/$(2).toml,$(mode))'$(newline))
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(1) run RUN_SCRIPT=$(CURDIR)/$(scripts)/write_handoff.tcl RUN_LOG_NAME_STEM=handoff_$(mode)_$$corner \
+	      HANDOFF_CORNER=$$corner HANDOFF_SOURCE=6_final HANDOFF_DIR=$(CURDIR)/$(handoff)/$(2) \
+	      HANDOFF_MODE=$(mode) HANDOFF_MODE_SDC='$(call handoff_mode_sdc,signoff/$(2).toml,$(mode))' || exit 1; \
+	  done$(newline))
 	cp $(3)/6_final.gds $(handoff)/$(2)/$(2).gds
 	python3 $(scripts)/check_handoff.py $(handoff)/$(2) $(2) --corners $(HANDOFF_CORNERS) \
 	  --modes $(call handoff_modes,signoff/$(2).toml) $(4)
@@ -482,7 +484,7 @@ define newline
 
 endef
 
-.PHONY: handoff handoff-part handoff-top test-handoff
+.PHONY: handoff handoff-part handoff-top handoff-timing test-handoff
 
 handoff: handoff-part handoff-top
 
@@ -495,3 +497,25 @@ handoff-top:
 # Bad hand-off folders that the completeness check must reject
 test-handoff:
 	bash tests/handoff_cases.sh $(handoff)
+
+# Timing of each level from its hand-off views alone, in sta at SS and FF in the functional mode.
+# The top takes the hand-off partition models, which carry the routed wires, unless
+# HANDOFF_PART_MODELS names another folder of qdp_part_CORNER.lib (build/qdp_part/views, which
+# the top's flow and sign-off read).
+HANDOFF_TIMING_THREADS ?= 2
+HANDOFF_PART_MODELS ?= $(handoff)/qdp_part
+
+handoff-timing: $(flat)/libraries.txt
+	@status=0; for pair in slow:WC fast:BC; do corner=$${pair%%:*}; kind=$${pair#*:}; \
+	  kit="$$(sed -n "s/^$${kind}_NLDM_LIB_FILES: //p" $(flat)/libraries.txt) $(flat_macro_libs)"; \
+	  for level in qdp_part qdp_top; do \
+	    libs="$$kit"; \
+	    if [ $$level = qdp_top ]; then libs="$$libs $(HANDOFF_PART_MODELS)/qdp_part_$$corner.lib"; fi; \
+	    log=$(handoff)/timing_$${level}_$$corner.log; \
+	    HANDOFF_LABEL="$$level $$corner" HANDOFF_LIBS="$$libs" HANDOFF_DESIGN=$$level \
+	    HANDOFF_NETLIST=$(handoff)/$$level/$$level.v HANDOFF_SPEF=$(handoff)/$$level/$${level}_$$corner.spef \
+	    HANDOFF_SDC=$(handoff)/$$level/$${level}_func_$$corner.sdc \
+	      sta -threads $(HANDOFF_TIMING_THREADS) -no_splash -exit $(scripts)/handoff_timing.tcl > $$log 2>&1 || status=1; \
+	    grep -E "^qdp_(part|top) (slow|fast) (setup|hold):|^Error" $$log || status=1; \
+	  done; \
+	done; exit $$status

@@ -309,15 +309,25 @@ Hand-off views
    * - Clock arrivals
      - ``qdp_top_clocks_slow.txt`` and those of the other corners
    * - Constraints
-     - ``qdp_top_func.sdc``, ``qdp_top_shift.sdc``
+     - ``qdp_top_func_slow.sdc``, ``qdp_top_shift_slow.sdc`` and those of the other corners
 
 Each timing model comes from a session of its own corner, from the flow's constraints without
 their input drivers, so that the driver the core puts on a port is not counted twice. The SRAMs
 have typical views only, so every model's paths through them, and every top figure that rests on
 the partition's models, are estimates. The kit has one set of extraction rules, so the three SPEF
 files hold the same wires. The top's SPEF leaves out the partitions' wires, which their own SPEF
-holds. The constraint files stand alone: the port budgets are fixed to the register clock pin
-that the routed tree puts nearest the mean arrival at SS.
+holds. The constraint files stand alone, one for each mode and corner: the port budgets are fixed
+to the register clock pin that the routed tree puts nearest the mean arrival at that corner.
+
+``make handoff-timing`` times each level from these files alone in ``sta``. On run 48's partition
+it gives the partition's sign-off figures (setup -14.42 ps at SS on 8 endpoints, TNS -33.11 ps,
+hold +5.39 ps at FF). Run 47's top with the partition views of ``build/qdp_part/views``
+(``HANDOFF_PART_MODELS``) gives its sign-off figures too (setup -48.47 ps at SS on 9 endpoints,
+hold -3.08 ps at FF on 2). With the
+hand-off partition models in their place, which carry the routed wires, the top's setup at SS is
+-187.79 ps on 26 endpoints, all of them scan outputs fed from partition chain ends, and its hold
+at FF is -23.38 ps on 880 endpoints, the channel inputs of the partitions (``make handoff-timing``
+on runs 47 and 48).
 
 Open items
 ==========
@@ -349,5 +359,6 @@ These items fail or have not run, each with the run that showed it.
 - The partition's Liberty views (``build/qdp_part/views``), which the top's tree and timing read,
   carry no wire parasitics. At SS their mean insertion is 138.8 ps against 194.6 ps with the
   routed wires, and the clock to output of ``link_valid`` 249.4 ps against 327.2 ps (hand-off,
-  run 48). The top of run 47 was balanced and timed on the lower figures, so its timing at the
-  partition pins is optimistic.
+  run 48). The top of run 47 was balanced and timed on the lower figures. Timed on the hand-off
+  partition models, it misses setup by 187.79 ps at SS and hold by 23.38 ps at FF on 880
+  endpoints (section Hand-off views).

@@ -73,9 +73,9 @@ rm $cases/missing_lib/qdp_part_fast.lib
 expect missing_lib fail "^FAIL qdp_part_fast.lib is missing"
 
 make_case empty_sdc
-rm $cases/empty_sdc/qdp_part_shift.sdc
-touch $cases/empty_sdc/qdp_part_shift.sdc
-expect empty_sdc fail "^FAIL qdp_part_shift.sdc is missing or empty"
+rm $cases/empty_sdc/qdp_part_shift_typical.sdc
+touch $cases/empty_sdc/qdp_part_shift_typical.sdc
+expect empty_sdc fail "^FAIL qdp_part_shift_typical.sdc is missing or empty"
 
 make_case renamed_pin
 rm $cases/renamed_pin/qdp_part_slow.lib
@@ -103,8 +103,8 @@ printf '\000\006\000\002\002\130' > $cases/no_structure/qdp_part.gds
 expect no_structure fail "^FAIL qdp_part.gds: no structure qdp_part"
 
 make_case no_clock
-rm $cases/no_clock/qdp_part_func.sdc
-grep -v create_clock $good/qdp_part_func.sdc > $cases/no_clock/qdp_part_func.sdc
-expect no_clock fail "^FAIL qdp_part_func.sdc: no create_clock"
+rm $cases/no_clock/qdp_part_func_fast.sdc
+grep -v create_clock $good/qdp_part_func_fast.sdc > $cases/no_clock/qdp_part_func_fast.sdc
+expect no_clock fail "^FAIL qdp_part_func_fast.sdc: no create_clock"
 
 exit $failed

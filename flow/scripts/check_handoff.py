@@ -91,7 +91,7 @@ def main():
     expected = [f"{level}.gds", f"{level}.lef", f"{level}.v"]
     expected += [f"{level}_{corner}.{kind}" for corner in arguments.corners for kind in ("lib", "spef")]
     expected += [f"{level}_clocks_{corner}.txt" for corner in arguments.corners]
-    expected += [f"{level}_{mode}.sdc" for mode in arguments.modes]
+    expected += [f"{level}_{mode}_{corner}.sdc" for mode in arguments.modes for corner in arguments.corners]
     for name in expected:
         path = folder / name
         if not path.is_file() or path.stat().st_size == 0:
@@ -167,9 +167,10 @@ def main():
             failures.append(f"{name}: no core_clk register insertion")
 
     for mode in arguments.modes:
-        name = f"{level}_{mode}.sdc"
-        if "create_clock" not in read(name):
-            failures.append(f"{name}: no create_clock")
+        for corner in arguments.corners:
+            name = f"{level}_{mode}_{corner}.sdc"
+            if "create_clock" not in read(name):
+                failures.append(f"{name}: no create_clock")
 
     for failure in failures:
         print(f"FAIL {failure}")

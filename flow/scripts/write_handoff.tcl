@@ -10,17 +10,17 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/$::env(HANDOFF_SOURCE).odb
 set ::clock_tree_built 1
 
-# Constraints of one mode, written out whole
+# Constraints of one mode and corner, written out whole
 # The committed files source the sign-off tool's port budget helper, which fixes each port delay
-# to the register clock pin nearest the mean arrival of the routed tree. write_sdc keeps that pin,
-# so the written file stands alone. The slow corner's SPEF is read first, so that the pin is
-# chosen on the routed wires.
+# to the register clock pin nearest the mean arrival of the routed tree at the corner loaded.
+# write_sdc keeps that pin, so the written file stands alone, and each corner gets its own. The
+# corner's SPEF is read first, so that the pin is chosen on the routed wires.
 if {[info exists ::env(HANDOFF_MODE)]} {
-  read_spef $views/${design}_slow.spef
+  read_spef $views/${design}_$corner.spef
   foreach sdc $::env(HANDOFF_MODE_SDC) {
     read_sdc $sdc
   }
-  write_sdc -no_timestamp $views/${design}_$::env(HANDOFF_MODE).sdc
+  write_sdc -no_timestamp $views/${design}_$::env(HANDOFF_MODE)_$corner.sdc
   exit
 }
 

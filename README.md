@@ -205,10 +205,13 @@ Verilator, Icarus Verilog, KLayout, Python 3 with numpy and pytest, and rumur fo
 `make handoff` writes the views of both routed levels for the shader core's integration under
 `build/handoff/qdp_part` and `build/handoff/qdp_top`, one OpenROAD session for each corner and
 each mode, after `make final-part views-part final-top` (it starts no flow stage). On the routed
-databases of runs 48 and 47 it took 7 to 8 min for the partition (two or three threads) and 9 to
-10.5 min for the top (three threads), about 2 and 2.5 min a corner. Its completeness check compares the ports of the abstract, the netlist and every Liberty
-file, and requires the top's reserved M7 tracks to be open in the abstract. `make test-handoff`
-feeds that check nine bad copies and the two good folders. The placement, pins, clocks and budgets are described in
+databases of runs 48 and 47 at three threads it took 31 min on a loaded machine, 16 min for the
+partition and 15 for the top, each with three corner sessions of 2 to 2.5 min and six constraint
+sessions. Its completeness check compares the ports of the abstract, the netlist and every
+Liberty file, and requires the top's reserved M7 tracks to be open in the abstract.
+`make test-handoff` feeds that check nine bad copies and the two good folders. `make
+handoff-timing` times each level from its hand-off views alone in `sta` at SS and FF (logs under
+`build/handoff`). The placement, pins, clocks and budgets of the top are described in
 `doc/integration.rst`.
 
 | view | files | target | made by | rests on |
@@ -219,7 +222,7 @@ feeds that check nine bad copies and the two good folders. The placement, pins, 
 | timing models at SS, FF, TT | `LEVEL_slow.lib`, `_fast.lib`, `_typical.lib` | as above | `write_timing_model` from the flow SDC without its input drivers, with propagated clocks and the session's SPEF | **estimates**, since paths through the SRAMs use the typical-only `fakeregfile` views at every corner. The top's also rest on `build/qdp_part/views`, whose models carry no wire parasitics (see below) |
 | parasitics | `LEVEL_slow.spef`, `_fast.spef`, `_typical.spef` | as above | `extract_parasitics` with the kit's rules | routed wires only. The kit has one rule set, so the three files differ only in their date line. The top's leaves the partitions' wires to their own SPEF |
 | clock insertion | `LEVEL_clocks_CORNER.txt` | as above | late register and macro clock arrivals in each corner's session | as the timing models (**estimates** at the top) |
-| constraints | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | as above | `write_sdc` after reading the mode's files of `signoff/LEVEL.toml` | committed SDC, with the port budgets fixed to the reference pin that the routed tree gives at SS |
+| constraints | `LEVEL_func_CORNER.sdc`, `LEVEL_shift_CORNER.sdc` | as above | `write_sdc` after reading the mode's files of `signoff/LEVEL.toml`, one session a mode and corner | committed SDC, with the port budgets fixed to the reference pin that the routed tree gives at that corner |
 | checksums | `SHA256SUMS` | as above | `sha256sum` | the files above |
 
 The partition views of `make views-part` (`flow/scripts/write_views.tcl`) are written after an
@@ -227,7 +230,11 @@ extraction whose result is never read back into the timer, so they carry no wire
 run 48 the partition's mean register insertion at SS is 138.8 ps in those views and 194.6 ps in
 the hand-off models, which read the SPEF, and the clock to output of `link_valid` at the smallest
 load is 249.4 ps against 327.2 ps (`scan_out[0]` 250.3 against 360.1 ps). The top of run 47 was
-built and timed on the lower figures.
+built and timed on the lower figures. From the hand-off views alone, `make handoff-timing`
+gives the sign-off figures of run 48 (setup -14.42 ps at SS on 8 endpoints, hold +5.39 ps at FF)
+and, with `HANDOFF_PART_MODELS=build/qdp_part/views`, those of run 47 (output setup -48.47 ps on
+9 endpoints, hold -3.08 ps on 2). On the hand-off partition models the top's setup at SS is
+-187.79 ps on 26 scan outputs and its hold at FF -23.38 ps on 880 partition channel inputs.
 
 ## Where things are
 
