@@ -323,11 +323,10 @@ to the register clock pin that the routed tree puts nearest the mean arrival at 
 it gives the partition's sign-off figures (setup -14.42 ps at SS on 8 endpoints, TNS -33.11 ps,
 hold +5.39 ps at FF). Run 47's top with the partition views of ``build/qdp_part/views``
 (``HANDOFF_PART_MODELS``) gives its sign-off figures too (setup -48.47 ps at SS on 9 endpoints,
-hold -3.08 ps at FF on 2). With the
-hand-off partition models in their place, which carry the routed wires, the top's setup at SS is
--187.79 ps on 26 endpoints, all of them scan outputs fed from partition chain ends, and its hold
-at FF is -23.38 ps on 880 endpoints, the channel inputs of the partitions (``make handoff-timing``
-on runs 47 and 48).
+hold -3.08 ps at FF on 2). With the hand-off partition models in their place, which carry the
+routed wires, the top's setup at SS is -187.79 ps on 26 endpoints, all of them scan outputs fed
+from partition chain ends, and its hold at FF is -23.38 ps on 880 endpoints, the channel inputs
+of the partitions (``make handoff-timing`` on runs 47 and 48).
 
 Open items
 ==========
@@ -349,12 +348,12 @@ These items fail or have not run, each with the run that showed it.
 - The channel ports have no buffer of their own: the 1,296 sub-core ports are wired straight to
   their partition pins, which buffer them inside (run 47).
 - Top DRC: V7.M7.EN.1 470 at the partitions' south edge and V1.S.2 1 (run 47, on run 40's power
-  grid; the strap-end repair of commit ``de924b4`` has not run under a routed top).
+  grid, so without the strap-end repair of commit ``de924b4``).
 - Top IR drop: 9.0% on VSS against 2% (run 47, table above).
 - Clock trunk wires below their planned layers: 119 shapes on 25 nets in the partition (run 39)
   and 633 on 31 nets at the top (run 47). The top's rule report of run 47 also finds 59 pairs of
-  row neighbours closer than their padding, each beside a hold buffer of the engineering change
-  stage.
+  row neighbours closer than their padding, and each of the ten it lists has a hold buffer of the
+  engineering change stage beside a padded flop.
 - The top's levels check fails until the partition passes a whole sign-off run.
 - The partition's Liberty views (``build/qdp_part/views``), which the top's tree and timing read,
   carry no wire parasitics. At SS their mean insertion is 138.8 ps against 194.6 ps with the
