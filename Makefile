@@ -70,7 +70,8 @@ $(eval $(call stamp_rule,fill,$(scripts)/fill.tcl $(scripts)/extract_routed.tcl 
 
 .PHONY: FORCE all synth-part floorplan-part place-part cts-part grt-part route-part final-part views-part synth-top floorplan-top place-top cts-top grt-top route-top final-top \
   early early-part early-top check-floorplan check-floorplan-part check-floorplan-top \
-  ci-flow ci ci-signoff test-model test-unit test-assert model signoff signoff-part signoff-top own-checks own-checks-all
+  ci-flow ci ci-steps ci-signoff ci-signoff-part ci-signoff-top test-model test-unit test-assert model signoff signoff-part \
+  signoff-top own-checks own-checks-all
 
 all: final-part views-part final-top
 
@@ -289,19 +290,19 @@ signoff-top: $(top_results)/6_final.gds signoff-part
 early: early-part early-top
 
 early-part: $(part_results)/$(PLACED).odb
-	signoff run signoff/qdp_part.toml --early $<
+	signoff run signoff/qdp_part.toml --early $< -j $(PART_CORES)
 
 early-top: $(top_results)/1_2_yosys.v
-	signoff run signoff/qdp_top.toml --early $<
+	signoff run signoff/qdp_top.toml --early $< -j $(TOP_CORES)
 
 # Floorplan and scan targets
 check-floorplan: check-floorplan-part check-floorplan-top
 
 check-floorplan-part: $(part_results)/$(PLACED).odb
-	openroad -python -exit scripts/check_floorplan.py part $< flow/qdp_part/config.mk $(part)/floorplan.mk
+	openroad -threads 1 -python -exit scripts/check_floorplan.py part $< flow/qdp_part/config.mk $(part)/floorplan.mk
 
 check-floorplan-top: $(top_results)/$(PLACED).odb
-	openroad -python -exit scripts/check_floorplan.py top $< flow/qdp_top/config.mk $(top)/floorplan.mk
+	openroad -threads 1 -python -exit scripts/check_floorplan.py top $< flow/qdp_top/config.mk $(top)/floorplan.mk
 
 model:
 	model/murphi/run.sh
@@ -310,21 +311,32 @@ test-model:
 	python3 -m pytest -q model/tests
 
 # Function checks of both levels; the partition is tested where it stands, in the top's bench
-ci-signoff:
-	signoff run signoff/qdp_part.toml --only lock,design,bench,coverage,mutants -j $(CORES) --out build/signoff/ci_qdp_part
-	signoff run signoff/qdp_top.toml --only lock,design,bench,coverage,mutants -j $(CORES) --out build/signoff/ci_qdp_top
+ci-signoff: ci-signoff-part ci-signoff-top
+
+ci-signoff-part:
+	signoff run signoff/qdp_part.toml --only lock,design,bench,coverage,mutants -j $(PART_CORES) --out build/signoff/ci_qdp_part
+
+# The top's mutant runs are the largest part of make ci. They take every core at a lower
+# priority, so that they fill what the other steps leave idle and never delay the partition flow.
+ci-signoff-top:
+	nice -n 10 signoff run signoff/qdp_top.toml --only lock,design,bench,coverage,mutants -j $(CORES) --out build/signoff/ci_qdp_top
 
 test-unit:
 	bash tests/unit/run.sh
 
 # The top bench with the RTL's assertions enabled, which the sign-off bench build leaves out
 test-assert:
-	bash tests/bench_assert.sh
+	BENCH_JOBS=$(TOP_CORES) bash tests/bench_assert.sh
 
-ci: test-model test-unit test-assert ci-signoff
-	$(MAKE) ci-flow PLACED=3_3_place_gp
-	$(MAKE) early-part check-floorplan-part PLACED=3_3_place_gp
-	$(MAKE) early-top
+# The steps of make ci run side by side. Each tool's thread count follows from CORES alone (a
+# third of it, and all of it for the top's function sign-off), so only the times depend on the
+# order in which make starts them. Each step's output is printed in one piece when it ends.
+CI_CORES ?= $(shell echo $$(( ($(CORES) + 2) / 3 )))
+
+ci:
+	$(MAKE) -j 8 --output-sync=target ci-steps PLACED=3_3_place_gp PART_CORES=$(CI_CORES) TOP_CORES=$(CI_CORES)
+
+ci-steps: test-model test-unit test-assert ci-signoff-part ci-signoff-top ci-flow early-part check-floorplan-part early-top
 
 # Gate-level checks of the netlist written from a level's database: a scan shift through every
 # chain with the chain rules, and control outputs known after reset from unknown flops. SCAN_DB
