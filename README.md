@@ -167,11 +167,12 @@ It runs the model's tests, the unit vectors, the testbench with the RTL's assert
 its two deliberate failures, `signoff run --only lock,design,bench,coverage,mutants` on both
 levels, the partition flow through global placement with its checks, `signoff run --early` on
 both levels, and the floorplan and scan target check.
-Its steps run side by side with thread counts that follow from `CORES`. On a clean checkout of
-commit `5eaf886` with `CORES=4`, held to four cores of the shared machine (load average about 16
-on its 15 cores), `.ci/run` took 29 min (1,733 s), against 50 min for the serial order of
-commit `1e14b8a` under the same conditions. With 15 idle cores we expect about 14 min, the
-length of the partition flow through global placement, which is then the longest chain.
+Its steps run side by side with thread counts that follow from `CORES`. On clean checkouts with
+`CORES=4`, held to four cores of the shared machine, `.ci/run` took 29 min (1,733 s at commit
+`5eaf886`, load average about 16 on its 15 cores) and 34 min (2,025 s at commit `5ef0084`, load
+about 21), against 50 min (2,972 s) for the serial order of commit `1e14b8a` at a load of about
+16. With 15 idle cores we expect about 14 min, the length of the partition flow through global
+placement, which is then the longest chain.
 
 The sign-off of both levels, from a clean checkout to GDS (4 h 33 min to the top's verdict at
 twelve threads in runs 39 and 40, with the partition's sign-off beside the top's flow, 24 threads
