@@ -70,10 +70,18 @@ def message_beats(layout, message, base_row, subtractors):
 
 
 class Schedule:
-    def __init__(self, depth=3, subtractors=4, queue_groups=QUEUE_GROUPS):
+    """The write schedule of one partition.
+
+    With older_first (the design's rule) a beat that carries no derivative group lets the queued
+    groups of older messages take their banks ahead of its lanes. Without it B's lanes always go
+    first, which is kept only to show what the rule changes.
+    """
+
+    def __init__(self, depth=3, subtractors=4, queue_groups=QUEUE_GROUPS, older_first=True):
         self.depth = depth
         self.subtractors = subtractors
         self.queue_groups = queue_groups
+        self.older_first = older_first
 
     def run(self, layouts, watchdog=64):
         beats = []
@@ -120,7 +128,7 @@ class Schedule:
             # derivative groups lets the groups of older messages go first, so that they are not
             # held back behind a stream of explicit or layer beats.
             queued = [word for group in queue for word in group]
-            if beat is not None and not beat.groups:
+            if self.older_first and beat is not None and not beat.groups:
                 older = [word for word in queued if word.message != beat.message]
                 candidates = older + pending + queued
             else:

@@ -242,3 +242,63 @@ def test_exactly_once_check_catches_a_lost_word():
     schedule.cycles[4].writes[2].words.pop()
     with pytest.raises(AssertionError, match="exactly once"):
         schedule.check()
+
+
+def first_message_writes(layouts, depth, older_first=True):
+    schedule = Schedule(depth, 4, older_first=older_first).run(layouts).check()
+    return {word: cycle for word, cycle in schedule.words.items() if word.message == 0}
+
+
+FOLLOWING = [((COARSE, False), (EXPLICIT, False)), ((FINE, False), (EXPLICIT, True)),
+             ((COARSE, True), (EXPLICIT, False)), ((FINE, True), (EXPLICIT, True))]
+
+
+# Explicit beats carry no derivative group, so the queued groups of the message before take their
+# banks first and that message is written exactly as it would be alone.
+@pytest.mark.parametrize("depth", DEPTHS)
+@pytest.mark.parametrize("first, second", FOLLOWING)
+def test_beats_without_groups_leave_the_message_before_alone(first, second, depth):
+    layouts = [full_layout(*first), full_layout(*second)]
+    assert first_message_writes(layouts, depth) == first_message_writes(layouts[:1], depth)
+
+
+# With B's lanes always first, the explicit beats take all four banks in every cycle, the older
+# groups wait for the whole message and the two messages complete in the other order.
+@pytest.mark.parametrize("depth", DEPTHS)
+@pytest.mark.parametrize("first, second", FOLLOWING)
+def test_lanes_first_holds_back_the_message_before(first, second, depth):
+    layouts = [full_layout(*first), full_layout(*second)]
+    assert first_message_writes(layouts, depth, False) != first_message_writes(layouts[:1], depth, False)
+    schedule = Schedule(depth, 4, older_first=False).run(layouts).check()
+    assert schedule.completions[1] < schedule.completions[0]
+
+
+def test_coarse_then_explicit_write_order():
+    layouts = [full_layout(COARSE, False), full_layout(EXPLICIT, False)]
+    older = Schedule(2, 4).run(layouts).check()
+    lanes = Schedule(2, 4, older_first=False).run(layouts).check()
+    assert (older.completions, lanes.completions) == ({0: 13, 1: 37}, {0: 37, 1: 34})
+
+
+# A derivative word pair shares one bank word. It is split between two groups only at the last
+# slot of one and slot 0 of the next, and slot 0 and slot 3 of a group never share a bank. The
+# scheduler's terms for slot 1, and slot 3 behind slot 0, therefore never decide a grant.
+@pytest.mark.parametrize("subtractors", [2, 3, 4, 5, 6])
+def test_derivative_pairs_and_slots(subtractors):
+    split = set()
+    for kind, array in RATES:
+        for live in range(1, 256):
+            layout = Layout(kind, array, tuple(q for q in range(8) if live >> q & 1))
+            for beat in message_beats(layout, 0, 0, subtractors):
+                words = [(g, s, w) for g, group in enumerate(beat.groups) for s, w in enumerate(group)]
+                for (g1, s1, w1), (g2, s2, w2) in itertools.combinations(words, 2):
+                    if (w1.bank, w1.row) == (w2.bank, w2.row) and g1 != g2:
+                        split.add((s1, s2))
+                for group in beat.groups:
+                    if len(group) > 3:
+                        assert group[0].bank != group[3].bank
+                paired = {(w.bank, w.row) for w in beat.lanes}
+                for g, s, w in words:
+                    partners = [x for _, _, x in words if x != w and (x.bank, x.row) == (w.bank, w.row)]
+                    assert len(partners) == 1 and (w.bank, w.row) not in paired
+    assert split == ({(subtractors - 1, 0)} if subtractors in (3, 5) else set())
