@@ -145,6 +145,7 @@ module qdp_top_tb;
   int message_sent_beat [MESSAGE_DEPTH];
   int message_tag_from [MESSAGE_DEPTH];
   int message_deriv_from [MESSAGE_DEPTH];
+  int message_row_cycle [MESSAGE_DEPTH][7];
   int order_ring [MESSAGE_DEPTH];
   int order_head;
   int order_tail;
@@ -925,6 +926,7 @@ module qdp_top_tb;
     needed = row_needs_beat(slot, current_kind, current_beat);
     if (needed >= 0 && seen_count[sub] <= message_base[slot] + needed)
       fail($sformatf("%s row %0d sent before its operand beat %0d", describe_message(current_id), current_beat, needed));
+    message_row_cycle[slot][current_beat] = cycle - seen_cycle[sub][message_base[slot] % SEEN_DEPTH];
     build_expected(slot, current_kind, current_tag);
     if (smp_data !== expected_rows[current_beat]) begin
       fail($sformatf("%s row %0d data mismatch", describe_message(current_id), current_beat));
@@ -1369,6 +1371,41 @@ module qdp_top_tb;
       worst = last_latency;
   endtask
 
+  // Beats without derivative groups (explicit registers, array layers) let the queued groups of
+  // the message before go first, so that message must leave exactly as it does alone. Each of its
+  // rows is timed from its first operand beat, alone and then with the next message right behind.
+  task automatic following_case(input int kind, input bit array, input int next_kind, input bit next_array);
+    int alone [7];
+    int id;
+    int late;
+    string name;
+    name = $sformatf("%s then %s", kind_name(kind, array), kind_name(next_kind, next_array));
+    traffic_go = 1'b1;
+    set_gaps(0, 0);
+    credit_hold = 1'b0;
+    wait_cycles(40);
+    id = accepted_count;
+    queue_message(0, make_desc(kind, array, 32'd0), 1'b0);
+    drain(400, name);
+    alone = message_row_cycle[id % MESSAGE_DEPTH];
+    id = accepted_count;
+    queue_message(0, make_desc(kind, array, 32'd0), 1'b0);
+    queue_message(0, make_desc(next_kind, next_array, 32'd0), 1'b0);
+    drain(600, name);
+    build_expected(id % MESSAGE_DEPTH, kind, 32'd0);
+    late = 0;
+    for (int row = 0; row < expected_row_count; row++) begin
+      if (message_row_cycle[id % MESSAGE_DEPTH][row] != alone[row]) begin
+        fail($sformatf("%s: row %0d of the first message leaves %0d cycles after its first operand beat, %0d when it is alone",
+                       name, row, message_row_cycle[id % MESSAGE_DEPTH][row], alone[row]));
+        late = late + 1;
+      end
+    end
+    if (late == 0)
+      $display("following %s: every row as alone, the last %0d cycles after the first operand beat", name,
+               alone[expected_row_count - 1]);
+  endtask
+
   task automatic test_latency();
     int worst;
     worst = 0;
@@ -1385,6 +1422,10 @@ module qdp_top_tb;
     latency_case(0, COARSE, 1'b0, 32'hFFFF_FFFF, worst);
     latency_case(2, DEFAULT_KIND, 1'b0, 32'h00FF_FFFF, worst);
     $display("FIGURE latency_cycles %0d", worst);
+    following_case(COARSE, 1'b0, EXPLICIT, 1'b0);
+    following_case(FINE, 1'b0, EXPLICIT, 1'b1);
+    following_case(COARSE, 1'b1, EXPLICIT, 1'b0);
+    following_case(FINE, 1'b1, EXPLICIT, 1'b1);
   endtask
 
   task automatic credit_starver();
