@@ -70,7 +70,7 @@ $(eval $(call stamp_rule,fill,$(scripts)/fill.tcl $(scripts)/extract_routed.tcl 
 
 .PHONY: FORCE all synth-part floorplan-part place-part cts-part grt-part route-part final-part views-part synth-top floorplan-top place-top cts-top grt-top route-top final-top \
   early early-part early-top check-floorplan check-floorplan-part check-floorplan-top \
-  ci-flow ci ci-signoff test-model test-unit test-assert model signoff signoff-part signoff-top own-checks own-checks-all
+  ci-flow ci ci-signoff test-model test-unit test-assert test-variants model signoff signoff-part signoff-top own-checks own-checks-all
 
 all: final-part views-part final-top
 
@@ -320,6 +320,10 @@ test-unit:
 # The top bench with the RTL's assertions enabled, which the sign-off bench build leaves out
 test-assert:
 	bash tests/bench_assert.sh
+
+# Copies of the RTL with one change each (tests/cases/rtl_variants.txt), which their tests must fail
+test-variants:
+	python3 tests/rtl_variants.py
 
 ci: test-model test-unit test-assert ci-signoff
 	$(MAKE) ci-flow PLACED=3_3_place_gp
