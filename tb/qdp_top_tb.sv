@@ -14,6 +14,7 @@ module qdp_top_tb;
   localparam int RESET_SETTLE = 10;
   localparam int CORE_RESET_CYCLES = 40;
   localparam int ACK_WINDOW_STEPS = 26;
+  localparam int REG_PHASE_STEPS = 8;
   localparam int REG_RESET_SETTLE = 4;
   localparam int MAX_ERRORS = 12;
   localparam int LATENCY_LIMIT = 18;
@@ -111,6 +112,9 @@ module qdp_top_tb;
   string test_name;
   int seed;
   real period_ns;
+  int reg_phase_steps;
+  real reg_phase_ns;
+  bit reg_phase_request;
   int core_high_ps;
   int core_low_ps;
 
@@ -1686,21 +1690,40 @@ module qdp_top_tb;
 
   // A write raised just before a core reset crosses while the reset starts. Stepping the reset
   // start one cycle at a time puts the core-side access on either side of it, and the write must
-  // be lost exactly when reg_ack rises before core_rst_n does.
+  // be lost exactly when reg_ack rises before core_rst_n does. The steps are repeated with the
+  // rising edges of reg_clk placed at each eighth of the core period, half a step past it. With
+  // 5.5 core cycles to a reg_clk period the reset then meets reg_clk in sixteen phases.
   task automatic test_reset_ack_window();
     logic [31:0] tag;
     realtime write_ack_time;
+    realtime margin;
+    realtime least_margin [REG_PHASE_STEPS + 1];
+    int steps;
     int lost;
     int kept;
     lost = 0;
     kept = 0;
+    steps = (reg_phase_steps > 0) ? reg_phase_steps : 1;
     set_gaps(10, 10);
     traffic_go = 1'b1;
-    for (int delay = 0; delay < ACK_WINDOW_STEPS; delay++) begin
+    for (int step = 0; step < steps * ACK_WINDOW_STEPS; step++) begin
+      int delay;
+      int phase;
+      delay = step % ACK_WINDOW_STEPS;
+      phase = step / ACK_WINDOW_STEPS;
+      if (delay == 0)
+        least_margin[phase] = 1000.0;
       reg_access(1'b1, ADDR_DERIV_CTRL, 32'd1);
       queue_random_traffic(1);
       wait_cycles(30);
-      tag = 32'h600D_0000 + delay;
+
+      // Placed just before the write, since the two clocks drift apart by 1 ps every 10 ns.
+      if (reg_phase_steps > 0) begin
+        reg_phase_ns = (phase + 0.5) * period_ns / reg_phase_steps;
+        reg_phase_request = 1'b1;
+        wait (!reg_phase_request);
+      end
+      tag = 32'h600D_0000 + step;
       reg_raise(1'b1, ADDR_HDR_TAG, tag);
       wait_cycles(delay);
       core_reset_request = CORE_RESET_CYCLES;
@@ -1712,16 +1735,22 @@ module qdp_top_tb;
       reg_access(1'b0, ADDR_HDR_TAG, 32'd0);
       if (write_ack_time < core_reset_rise_time) begin
         lost = lost + 1;
+        margin = core_reset_rise_time - write_ack_time;
+        if (margin < least_margin[phase])
+          least_margin[phase] = margin;
         if (read_value !== 32'd0)
-          fail($sformatf("HDR_TAG write acknowledged before the core reset ended survived it (reset %0d cycles after the request)",
-                         delay));
+          fail($sformatf("HDR_TAG write acknowledged before the core reset ended survived it (reset %0d cycles after the request, reg_clk phase %0d)",
+                         delay, phase));
       end else begin
         kept = kept + 1;
         if (read_value !== tag)
-          fail($sformatf("HDR_TAG write acknowledged after the core reset was lost (reset %0d cycles after the request)",
-                         delay));
+          fail($sformatf("HDR_TAG write acknowledged after the core reset was lost (reset %0d cycles after the request, reg_clk phase %0d)",
+                         delay, phase));
       end
       drain(4000, "acknowledge window");
+      if (delay == ACK_WINDOW_STEPS - 1 && reg_phase_steps > 0)
+        $display("acknowledge window, reg_clk %0.3f ns after core_clk: reg_ack of a lost write at least %0.3f ns before core_rst_n rises",
+                 reg_phase_ns, least_margin[phase]);
     end
     $display("acknowledge window: %0d writes acknowledged before the end of the reset, %0d after it", lost, kept);
     if (lost == 0 || kept == 0)
@@ -1946,9 +1975,20 @@ module qdp_top_tb;
     end
   end
 
+  // A phase request puts the next rising edge of reg_clk reg_phase_ns after a core_clk rising
+  // edge. The low half only grows, so the register front end never sees a short cycle.
   initial begin
-    #1.3;
-    forever #2.5 reg_clk = ~reg_clk;
+    #3.8;
+    forever begin
+      reg_clk = 1'b1;
+      #2.5 reg_clk = 1'b0;
+      #2.5;
+      if (reg_phase_request) begin
+        @(posedge core_clk);
+        #(reg_phase_ns);
+        reg_phase_request = 1'b0;
+      end
+    end
   end
 
   // watchdog
@@ -1968,6 +2008,9 @@ module qdp_top_tb;
       seed = 1;
     if (!$value$plusargs("core_reset_ns=%f", core_reset_ns))
       core_reset_ns = 0.0;
+    if (!$value$plusargs("reg_phase_steps=%d", reg_phase_steps))
+      reg_phase_steps = REG_PHASE_STEPS;
+    reg_phase_request = 1'b0;
     sender_keeps_warp = $test$plusargs("sender=keep");
     stimulus_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
     drive_state = 32'h6A09_E667 + seed;
