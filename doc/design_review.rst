@@ -6,7 +6,7 @@ The architecture plan was reviewed before design work by working concrete cases 
 only faults that a case could show were kept. Each finding below changed the plan as stated, and
 R1 to R13 keep their numbers in the other documents. R14 to R17 were found in a second pass over
 the plan after the design was built, and the design already covered R15 and R17. None of the four
-changed the RTL. D1 to D4 are the changes found while designing. Testbench runs are named by their
+changed the RTL. D1 to D5 are the changes found while designing. Testbench runs are named by their
 ``+test`` argument. Flow entries name the run in the run table that tested them.
 
 .. list-table::
@@ -142,9 +142,15 @@ changed the RTL. D1 to D4 are the changes found while designing. Testbench runs 
      - ``core_rst_n`` stays low for at least 25 ns (five ``reg_clk`` periods), so ``reg_ack`` of
        every access made before the reset rises during it. A write is lost exactly when its
        ``reg_ack`` rises before ``core_rst_n`` does.
-     - ``core_reset_phases`` with the reset at exactly 25 ns (the four phases, then the reset
-       start stepped across the core-side access), the expected failure of the stepped resets at
-       7.3 ns in ``tests/bench_assert.sh``
+     - ``core_reset_phases`` with the reset at exactly 25 ns: the four phases, then the reset
+       start stepped across the core-side access at eight phases of ``reg_clk``, its rising edge
+       placed 1/16 to 15/16 of a core period after a ``core_clk`` edge (208 resets). In that run
+       the ``reg_ack`` of every lost write rose at least 10.06 ns before ``core_rst_n``. The
+       expected failures of the stepped resets at 7.3 ns and at 14.6 ns in
+       ``tests/bench_assert.sh``. At 14.6 ns the same run with ``reg_clk`` at its one fixed
+       phase (``+reg_phase_steps=0``) passes, so only the phase steps catch it. The bench is
+       zero-delay RTL, so the 3.0 ns output budget and the clock insertion of the argument in
+       the interface document are not simulated
    * - R17
      - Turning every odd record by two banks overwrites data in 20- and 28-word records, whose odd
        records start in the second half of a row shared with the record before.
@@ -185,3 +191,15 @@ changed the RTL. D1 to D4 are the changes found while designing. Testbench runs 
        clones of at most 24 registers.
      - Clock tree trials of runs 6 and 7 (run record "Clock gate trials and enable fix"), the
        partition's clock tree of runs 8 to 10 (gate enables met), all bench runs
+   * - D5
+     - The specification put B's lanes ahead of every queued group, while ``bank_scheduler`` lets
+       the groups of older messages go first when B's beat carries no derivative group. With
+       the lanes first, a full coarse message followed by a full explicit message is written in
+       cycle 37 of the model instead of 13, after the explicit message.
+     - minor
+     - The specification states the design's order (section Pipeline), because explicit and
+       layer beats must not hold back the message before. The RTL is unchanged.
+     - Schedule check (a message followed by explicit beats is written as alone, and the
+       lanes-first order fails that), ``latency`` (each row of four kinds leaves as alone with an
+       explicit message behind), ``make test-variants`` (the lanes-first order in a copy of the
+       RTL fails ``latency``)

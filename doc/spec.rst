@@ -233,11 +233,23 @@ sources of the crossbar, so a group can be written in the cycle its result appea
 pipeline advances, a partly written result moves into a free holding entry. The subtractors
 stall as a whole when the result register is occupied and both holding entries are full.
 
-Every cycle each bank picks one row. B's pending lanes come first, then the queue groups, oldest
-first. The bank then writes all pending words of B and of the queue that belongs to that row,
+Every cycle each bank picks one row. When the beat in B carries derivative groups, B's pending
+lanes come first, then the queue groups, oldest first. When it carries none (an explicit gradient
+beat, an array layer beat, or a beat whose quads are both dead), the queued groups of older
+messages come first in the banks they need, then B's lanes, then the queued groups of B's own
+message. The bank then writes all pending words of B and of the queue that belongs to that row,
 both halves together when both are pending. B is released once all its lanes are written and all
 its groups are issued, and the next beat loads on the same edge. A staging row is complete when
 every word of it is written. The scheduler reports completed rows to ``link_tx`` in order.
+
+The second order exists so that explicit and layer beats cannot hold back the completion of the
+message before. An explicit beat fills all four banks in its one cycle, so with B's lanes always
+first the groups still queued from an older message would wait until the whole explicit message
+had passed. A message followed by beats without derivative groups is therefore written exactly as
+it would be alone, and each of its port rows leaves in the same cycle. For example, the last word
+of a full coarse message is written in cycle 13 of the model at depth 2 (cycle 0 holds its first
+beat in B), alone or with a full explicit message right behind it. With B's lanes always first it
+would be written in cycle 37, after the explicit message, which would finish in cycle 34.
 
 Steady state
 ------------
@@ -248,7 +260,8 @@ group taken by the subtractors in that cycle. Each bank cell gives the staging r
 the first row of the message, then the quad and the words written. Negative rows belong to the
 message before. The tables are printed by ``python3 model/schedule_table.py --depth 2``. The
 model counts the subtractor stages before the queue, and our third stage is the first entry
-of the queue, hence depth 2.
+of the queue, hence depth 2. Every beat of these messages carries derivative groups, so B's lanes
+always come first here.
 
 Coarse, 12 cycles per message:
 

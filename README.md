@@ -118,30 +118,31 @@ Open (each sign-off failure stands in `signoff/pending`):
   -157.8 ps at SS on a scan input path into a partition, hold -14.5 ps at FF, and the core_clk skew
   above. On runs 39 and 40 the check also failed its parasitics item where the old ECO stage
   dropped wires.
-- Surviving mutants, the same in a bench run of both levels at commit `621926c`. Partition
-  draw: 18 (all), 102 and 103 (control). Top draw: 18, 24 (all), 95 and 102 (control). No test
-  from the specification catches them, and none has been added:
-  - Partition 103, top 24 and 102, partition 18 sit on the scheduler's odd slots. With four
-    subtractors the derivative words come in pairs (slots 2i and 2i+1 share bank, row and word)
-    and are pushed, matched and granted together, so an odd slot never leads its bank and a
-    forced match or a dropped request term changes nothing. Monitors on a copy of the RTL over
-    the twelve bench runs in all four partitions saw no cycle in which these terms mattered.
-    With three or five subtractors (legal values) the logic would be live, but the bench cannot
-    set the parameter.
+- Surviving mutants, the same in the sign-off bench runs of both levels at commits `621926c` and
+  `1e14b8a` (the twelve copies of `beat_has_groups` did not move the draw). Partition draw: 18
+  (all), 102 and 103 (control). Top draw: 18, 24 (all), 95 and 102 (control). The mutants check
+  runs only the bench, which cannot set `SUBTRACTORS`, so all seven still count there:
+  - Partition 103 (slot 1 of entry 2 never leads bank 3) is caught by the partition unit test at
+    five subtractors, where a group can start with a word whose partner was written with the
+    group before. `make test-variants` applies the same change to a copy of the RTL and sees the
+    unit test stall.
+  - Partition 18, top 24 and top 102 cannot change a write at any legal subtractor count. Each
+    derivative word pair fills one bank word and is split between two groups only at the last
+    slot of one and slot 0 of the next (three and five subtractors), and slot 0 and slot 3 of a
+    group never share a bank. So slot 1 is matched exactly when its partner in the same group
+    is (partition 18), slot 3 never competes with slot 0 for a bank (top 24), and a word of
+    another entry never shares a bank row with slot 1 (top 102). The schedule check tests these
+    facts for every kind, live-quad pattern and two to six subtractors.
   - Top 95 stalls the subtractors for one cycle in mixed traffic only (8 cycles in the twelve
     runs). The same change, emulated over 1,530 single messages of every kind and live-quad
     pattern, 3,000 random ones with operand gaps and 1,380 steady streams, left every latency
     and rate that the specification states unchanged. Only a cycle-exact model of the scheduler
-    would see it.
+    would see it, and the schedule model has not been compared cycle by cycle with the RTL in
+    mixed traffic.
   - Partition 102 and top 18 are reset terms whose flops reload from state that the reset
-    clears within three cycles; the specification's minimum reset is about 27 cycles, and the
+    clears within three cycles; the specification's minimum reset is 28 cycles, and the
     mid-traffic resets of the bench do not show them.
-  These are arguments backed by simulation, not proofs.
-- The scheduler's bank priority departs from the specification (Write schedule, Pipeline): the
-  specification puts B's pending lanes ahead of the queued groups, while `bank_scheduler` lets
-  an older message's groups go ahead of the lanes of a beat that carries no derivative group.
-  The bench passes with it and meets the locked goals. The RTL is frozen, so the choice between
-  amending the specification and changing the RTL is open.
+  These are arguments backed by simulation and the schedule check, not proofs.
 - The bench's design check allows twelve runs, and both levels use all twelve.
 
 ## RTL freeze
