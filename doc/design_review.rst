@@ -146,8 +146,7 @@ changed the RTL. D1 to D5 are the changes found while designing. Testbench runs 
        start stepped across the core-side access at eight phases of ``reg_clk``, its rising edge
        placed 1/16 to 15/16 of a core period after a ``core_clk`` edge (208 resets). In that run
        the ``reg_ack`` of every lost write rose at least 10.06 ns before ``core_rst_n``. The
-       expected failures of the stepped resets at 7.3 ns and at 14.6 ns in
-       ``tests/bench_assert.sh``. At 14.6 ns the same run with ``reg_clk`` at its one fixed
+       stepped resets must fail at 7.3 ns and at 14.6 ns in ``tests/bench_assert.sh``. At 14.6 ns the same run with ``reg_clk`` at its one fixed
        phase (``+reg_phase_steps=0``) passes, so only the phase steps catch it. The bench is
        zero-delay RTL, so the 3.0 ns output budget and the clock insertion of the argument in
        the interface document are not simulated

@@ -310,8 +310,8 @@ cycles). Two things set this minimum:
   so four ``reg_clk`` periods would not be enough. With five, ``reg_ack`` of every access made
   before the reset rises while ``core_rst_n`` is still low, which the rule for writes above
   needs.
-  The phase of ``reg_clk`` against ``core_clk`` is free, and the three ``reg_clk`` periods are
-  its worst phase, so the minimum holds for every phase.
+  The phase of ``reg_clk`` against ``core_clk`` is free. The three ``reg_clk`` periods above
+  are its worst phase, so the minimum holds for every phase.
 
 Transfers taken in the two or three cycles between ``core_rst_n`` falling and the synchronized
 reset reaching the logic are lost with the rest.
