@@ -1378,23 +1378,23 @@ module qdp_top_tb;
   // Beats without derivative groups (explicit registers, array layers) let the queued groups of
   // the message before go first, so that message must leave exactly as it does alone. Each of its
   // rows is timed from its first operand beat, alone and then with the next message right behind.
-  task automatic following_case(input int kind, input bit array, input int next_kind, input bit next_array);
+  task automatic following_case(input int sub, input int kind, input bit array, input int next_kind, input bit next_array);
     int alone [7];
     int id;
     int late;
     string name;
-    name = $sformatf("%s then %s", kind_name(kind, array), kind_name(next_kind, next_array));
+    name = $sformatf("sub-core %0d %s then %s", sub, kind_name(kind, array), kind_name(next_kind, next_array));
     traffic_go = 1'b1;
     set_gaps(0, 0);
     credit_hold = 1'b0;
     wait_cycles(40);
     id = accepted_count;
-    queue_message(0, make_desc(kind, array, 32'd0), 1'b0);
+    queue_message(sub, make_desc(kind, array, 32'd0), 1'b0);
     drain(400, name);
     alone = message_row_cycle[id % MESSAGE_DEPTH];
     id = accepted_count;
-    queue_message(0, make_desc(kind, array, 32'd0), 1'b0);
-    queue_message(0, make_desc(next_kind, next_array, 32'd0), 1'b0);
+    queue_message(sub, make_desc(kind, array, 32'd0), 1'b0);
+    queue_message(sub, make_desc(next_kind, next_array, 32'd0), 1'b0);
     drain(600, name);
     build_expected(id % MESSAGE_DEPTH, kind, 32'd0);
     late = 0;
@@ -1426,10 +1426,12 @@ module qdp_top_tb;
     latency_case(0, COARSE, 1'b0, 32'hFFFF_FFFF, worst);
     latency_case(2, DEFAULT_KIND, 1'b0, 32'h00FF_FFFF, worst);
     $display("FIGURE latency_cycles %0d", worst);
-    following_case(COARSE, 1'b0, EXPLICIT, 1'b0);
-    following_case(FINE, 1'b0, EXPLICIT, 1'b1);
-    following_case(COARSE, 1'b1, EXPLICIT, 1'b0);
-    following_case(FINE, 1'b1, EXPLICIT, 1'b1);
+    for (int sub = 0; sub < SUBCORES; sub++) begin
+      following_case(sub, COARSE, 1'b0, EXPLICIT, 1'b0);
+      following_case(sub, FINE, 1'b0, EXPLICIT, 1'b1);
+      following_case(sub, COARSE, 1'b1, EXPLICIT, 1'b0);
+      following_case(sub, FINE, 1'b1, EXPLICIT, 1'b1);
+    end
   endtask
 
   task automatic credit_starver();

@@ -125,20 +125,14 @@ module qdp_part_tb #(
     if (opnd_valid && opnd_ready)
       opnd_next++;
 
-    if (desc_valid && !desc_ready) begin
-    end else if (go && desc_next < message_count && random_below(100) >= gap_percent) begin
-      desc_valid <= 1'b1;
-      desc_data <= desc_list[desc_next];
-    end else begin
-      desc_valid <= 1'b0;
+    // valid held until the handshake
+    if (!desc_valid || desc_ready) begin
+      desc_valid <= go && desc_next < message_count && random_below(100) >= gap_percent;
+      desc_data <= desc_list[desc_next % MAX_MESSAGES];
     end
-
-    if (opnd_valid && !opnd_ready) begin
-    end else if (go && opnd_next < operand_count && random_below(100) >= gap_percent) begin
-      opnd_valid <= 1'b1;
-      opnd_data <= operand_list[opnd_next];
-    end else begin
-      opnd_valid <= 1'b0;
+    if (!opnd_valid || opnd_ready) begin
+      opnd_valid <= go && opnd_next < operand_count && random_below(100) >= gap_percent;
+      opnd_data <= operand_list[opnd_next % MAX_BEATS];
     end
   end
 
