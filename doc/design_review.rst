@@ -200,5 +200,5 @@ changed the RTL. D1 to D5 are the changes found while designing. Testbench runs 
        layer beats must not hold back the message before. The RTL is unchanged.
      - Schedule check (a message followed by explicit beats is written as alone, and the
        lanes-first order fails that), ``latency`` (each row of four kinds leaves as alone with an
-       explicit message behind), ``make test-variants`` (the lanes-first order in a copy of the
+       explicit message behind, on every sub-core), ``make test-variants`` (the lanes-first order in a copy of the
        RTL fails ``latency``)
