@@ -70,8 +70,8 @@ $(eval $(call stamp_rule,fill,$(scripts)/fill.tcl $(scripts)/extract_routed.tcl 
 
 .PHONY: FORCE all synth-part floorplan-part place-part cts-part grt-part route-part final-part views-part synth-top floorplan-top place-top cts-top grt-top route-top final-top \
   early early-part early-top check-floorplan check-floorplan-part check-floorplan-top \
-  ci-flow ci ci-steps ci-signoff ci-signoff-part ci-signoff-top test-model test-unit test-assert model signoff signoff-part \
-  signoff-top own-checks own-checks-all flat-timing-all
+  ci-flow ci ci-steps ci-signoff ci-signoff-part ci-signoff-top test-model test-unit test-assert test-variants model \
+  signoff signoff-part signoff-top own-checks own-checks-all flat-timing-all
 
 all: final-part views-part final-top
 
@@ -333,6 +333,10 @@ test-unit:
 test-assert:
 	BENCH_JOBS=$(TOP_CORES) bash tests/bench_assert.sh
 
+# Copies of the RTL with one change each (tests/cases/rtl_variants.txt), which their tests must fail
+test-variants:
+	python3 tests/rtl_variants.py
+
 # The steps of make ci run side by side. Each tool's thread count follows from CORES alone (a
 # third of it, and all of it for the top's function sign-off), so only the times depend on the
 # order in which make starts them. Each step's output is printed in one piece when it ends.
@@ -341,7 +345,7 @@ CI_CORES ?= $(shell echo $$(( ($(CORES) + 2) / 3 )))
 ci:
 	$(MAKE) -j 8 --output-sync=target ci-steps PLACED=3_3_place_gp PART_CORES=$(CI_CORES) TOP_CORES=$(CI_CORES)
 
-ci-steps: test-model test-unit test-assert ci-signoff-part ci-signoff-top ci-flow early-part check-floorplan-part early-top
+ci-steps: test-model test-unit test-assert test-variants ci-signoff-part ci-signoff-top ci-flow early-part check-floorplan-part early-top
 
 # Gate-level checks of the netlist written from a level's database: a scan shift through every
 # chain with the chain rules, and control outputs known after reset from unknown flops. SCAN_DB
