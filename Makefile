@@ -335,7 +335,7 @@ test-assert:
 
 # Copies of the RTL with one change each (tests/cases/rtl_variants.txt), which their tests must fail
 test-variants:
-	python3 tests/rtl_variants.py
+	python3 tests/rtl_variants.py -j $(TOP_CORES)
 
 # The steps of make ci run side by side. Each tool's thread count follows from CORES alone (a
 # third of it, and all of it for the top's function sign-off), so only the times depend on the
