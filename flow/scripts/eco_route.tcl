@@ -187,6 +187,10 @@ if {[env_var_equals ECO_REROUTE_ALL 1]} {
 global_route -end_incremental
 
 # Detailed routing of the touched nets, with the flow's settings
+# With no net changed, the routing stands: the router, started on run 50's unchanged partition,
+# found 28 violations in the routing that its own last pass had left clean and then stopped on a
+# pin without an access point (DRT-1231).
+set changed [expr {[llength $touched] > 0 || $unwired > 0 || [env_var_equals ECO_REROUTE_ALL 1]}]
 set arguments ""
 append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments OR_SEED -or_seed 1
@@ -196,7 +200,11 @@ append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt {*}$arguments -verbose 1
+if {$changed} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt {*}$arguments -verbose 1
+} else {
+  puts "eco_route: no net changed, the routing stands"
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
 if {![design_is_routed]} {
   error "eco_route: nets left unrouted"
