@@ -1,9 +1,9 @@
 # V1 keep-out around the clock gates' own cuts
 # The deck asks 23 nm corner to corner between two V1 cuts with M2 end caps (V1.S.2), while the
-# technology LEF gives the router only the 18 nm edge spacing. A router cut then stood 18 to 19 nm
-# from a V1 inside an ICGx8DC gate (the partition's sign-off of runs 25, 31 and 40). Each V1 among
-# a gate's obstructions gets an obstruction 5 nm larger on every side, so the router keeps its own
-# cuts 23 nm from the gate's.
+# technology LEF gives the router only the 18 nm edge spacing. Each V1 among a gate's obstructions
+# gets an obstruction 5 nm larger on every side, so the router keeps its own cuts 23 nm from
+# those. The V1 cuts of the gates' pins are not covered: in run 50 both markers lay between a
+# router cut and a V1 of an ICGx8DC clock pin, 4 to 10 nm apart in x and 18 nm in y.
 set block [ord::get_db_block]
 set v1 [[ord::get_db_tech] findLayer V1]
 set grow [ord::microns_to_dbu 0.005]
