@@ -541,3 +541,58 @@ coloured by unit).
      - router 66 to 0 in four passes; DRC passes
      - 6,960 (53%)
      - :doc:`r19_eco_route_pdn_ends`
+   * - 49
+     - 6a464b1
+     - both
+     - flat timing of runs 47 and 48 with sign-off's constraints of each mode, at SS and FF
+     - -180.0 at ``scan_out[25]`` (functional, SS)
+     - -2,316.7 (functional, SS)
+     - -31.4 (functional, FF)
+     - 
+     - 
+     - 
+     - :doc:`r22_fanout_split_views`
+   * - 50
+     - 79deae1
+     - partition
+     - synthesis to GDS and views with the split select register (8 threads), ECO (14 swaps), sign-off
+     - +3.1 at SS, outputs +0.35 at ``scan_out[6]`` (sign-off)
+     - 0
+     - +3.8 (sign-off, FF)
+     - 0
+     - router 18,859 to 0 in six passes; sign-off: V1.S.2 (2) in 36 of 143 windows
+     - 6,883 (52%)
+     - :doc:`r22_fanout_split_views`
+   * - 51
+     - 7bdd737 (branch ``top-tree``)
+     - top
+     - clock tree stage on run 47's placement, seven trials of the tapped trunk; two probes of global routing stopped with congestion (GRT-0116, 89 and 71 overflows)
+     - -56.9 at SS at ``u_part3/scan_in[6]`` (tree stage, placement parasitics)
+     - -1,095.1 (tree stage)
+     - +0.04 (tree stage, 525 hold buffers)
+     - 71 after 30 extra iterations (probe of trial 7)
+     - not routed
+     - not read
+     - :doc:`r20_top_clock_tree`
+   * - 52
+     - bb83ab7
+     - top
+     - power grid to GDS on run 47's floorplan and partition views, without the ECO stage (7 threads)
+     - not read (run 47's partition views)
+     - 
+     - 
+     - 0
+     - router 14,797 to 0 in seven passes
+     - 
+     - :doc:`r22_fanout_split_views`
+   * - 53
+     - de7d880 (branch ``north-strip``)
+     - top
+     - north strip: floorplan to global routing from run 47's netlist with run 48's partition views; placed without the row blockages of ``channel_rows.tcl``; seven tries of global routing
+     - -25.1 at SS at ``scan_out[29]`` after the tree (functional constraints, placement parasitics); -47.0 in the flow's constraints
+     - -52.2 (flow)
+     - -0.20 after the tree's repair (flow); channel inputs +33.8 at FF
+     - not converged in seven tries (96 and 75 overflows at the end of tries 1 and 2, 169 of try 5; partition 3's north corners)
+     - 
+     - 62,780 with partitions and SRAMs (66%), die 97,088
+     - :doc:`r21_top_north_strip`
