@@ -144,7 +144,8 @@ insertion of 138.8 ps at SS and 250 ps from the clock to ``scan_out[0]``, agains
 360 ps with the routed wires. The top's tree and its sign-off rested on the lower figures; timed
 on the partition's models with wires, the top of run 47 misses setup by 187.8 ps on 26 scan
 outputs and hold by 23.4 ps on 880 channel inputs. The views now write and read the SPEF of their
-extraction (commit ``1b0e112``); every top figure of runs 40 to 47 rests on the old views.
+extraction (commit ``1b0e112``); every top figure of runs 40 to 47 rests on the old views. Run
+50's views give a mean register insertion of 203.1 ps at SS, 155.1 ps at TT and 127.7 ps at FF.
 
 Run 52: the top's rails under the partitions (7 threads)
 ========================================================
