@@ -9,7 +9,7 @@ SRAMs. The top merges the four partition links in issue order through a sixteen-
 buffer onto a 1,024-bit credit-controlled sampler port, and holds a small register file behind
 a request/acknowledge port. The target is ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C).
 
-![Routed top level, run 47](runs/pictures/qdp_top_route.png)
+![Routed top level, run 52](runs/pictures/qdp_top_route.png)
 
 The design is **not signed off**. No `make signoff` has run from a clean checkout since runs 39
 and 40 (commit `fe697df`). The partition of run 50, a scratch clone at eight threads whose stages
