@@ -39,3 +39,6 @@ export TNS_END_PERCENT = 20
 # and 20 took off under 10% of their violations from the fifth iteration on, at about 4 minutes
 # an iteration.
 export DETAILED_ROUTE_END_ITERATION = 12
+# Once the ECO stage after routing changes a net, every wire is laid again: the router, started on
+# the routed partition, stopped on a pin without an access point (DRT-1231, run 50).
+export ECO_REROUTE_ALL = 1

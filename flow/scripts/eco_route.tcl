@@ -166,10 +166,12 @@ dict for {net signature} [wire_signatures $block] {
 }
 puts "eco_route: $unwired nets lost their wires and are routed again"
 
-# With ECO_REROUTE_ALL, every signal wire goes and the router lays the whole block again on its
-# global routes. At the top, routing the touched nets alone stopped in the router's third pass on
-# a pin of an untouched net that had no access point (DRT-1231, run 43).
-if {[env_var_equals ECO_REROUTE_ALL 1]} {
+# With ECO_REROUTE_ALL, every signal wire goes once any net has changed, and the router lays the
+# whole block again on its global routes. At the top, routing the touched nets alone stopped in
+# the router's third pass on a pin of an untouched net that had no access point (DRT-1231, run
+# 43), and the partition's router, started again on its routing, stopped the same way (run 50).
+set changed [expr {[llength $touched] > 0 || $unwired > 0}]
+if {$changed && [env_var_equals ECO_REROUTE_ALL 1]} {
   set cleared 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -190,7 +192,6 @@ global_route -end_incremental
 # With no net changed, the routing stands: the router, started on run 50's unchanged partition,
 # found 28 violations in the routing that its own last pass had left clean and then stopped on a
 # pin without an access point (DRT-1231).
-set changed [expr {[llength $touched] > 0 || $unwired > 0 || [env_var_equals ECO_REROUTE_ALL 1]}]
 set arguments ""
 append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments OR_SEED -or_seed 1
