@@ -109,7 +109,9 @@ back (below).
 The ECO stage changed no net (hold +5.95 ps), so its router was not started again: on the
 unchanged routing it had found 28 violations in its first pass and stopped in the second on a pin
 without an access point (``DRT-1231``), and ``eco_route.tcl`` now leaves the routing as it stands
-when no net changed (commit ``79deae1``). Fourteen threshold-voltage swaps then took setup from
+when no net changed (commit ``79deae1``). Once a net has changed, the partition now lays every
+wire again as the top does (``ECO_REROUTE_ALL``, commit ``aa3c11f``); a check session of the
+stage on run 50's routing with that setting left the routing as it stood. Fourteen threshold-voltage swaps then took setup from
 -10.18 ps to +3.14 ps on the flow's extraction.
 
 The sign-off run (seven threads, without ``--record``) gave::

@@ -105,7 +105,8 @@ on both levels and the floorplan check, side by side with thread counts that fol
 `1e14b8a`. With 15 idle cores we expect about 14 min.
 
 The sign-off of both levels from a clean checkout to GDS (4 h 41 min in runs 39 and 40 at twelve
-threads, before the ECO stage, which adds about 30 min at the partition and 50 at the top):
+threads, before the ECO stage, which adds up to about 50 min at each level when it changes a
+net, since the router then lays every wire again):
 
     make -j2 signoff PART_CORES=12 TOP_CORES=12
 
