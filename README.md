@@ -62,8 +62,12 @@ test-variants`); lock, design, bench, coverage and mutants of `signoff` on both 
 constraints of both levels and modes; the flow of both levels to GDS; the hand-off views
 (`make handoff`) and the integration notes (`doc/integration.rst`).
 
-Open, each with its row in `signoff/pending` and its record in `runs/`:
+Open (each sign-off or own-check failure has a row in `signoff/pending`, each run a record in
+`runs/`):
 - A clean `make signoff` of the present commit, and release 1.0.
+- Partition DRC: two V1.S.2 markers (run 50), each a router V1 4 to 10 nm in x and 18 nm in y
+  from a V1 of an ICGx8DC clone's `CLK` pin. The keep-outs of `gate_vias.tcl` cover the gates'
+  obstruction cuts only.
 - Top boundary: the 1,296 channel ports have no buffer of their own (`port_buffers`), and the
   scan outputs miss setup. The north strip of run 53 (branch `north-strip`) gives every port its
   buffer and ends each chain beside its port, but its global routing did not converge.
@@ -72,7 +76,8 @@ Open, each with its row in `signoff/pending` and its record in `runs/`:
   the flat estimate to 84.1 ps at the tree stage, but its global routing overflowed 71 times.
 - Top timing on partition views with wire parasitics (commit `1b0e112`) has not been built.
 - Top power: the blockages on the row under each partition (commit `bb83ab7`) and the M7 strap
-  ends (`pdn_top_ends.tcl`) are in run 52, routed to GDS on run 47's floorplan, whose sign-off had not ended at this commit.
+  ends (`pdn_top_ends.tcl`) are in run 52, routed to GDS on run 47's floorplan, whose sign-off
+  had not ended at this commit.
 - Clock trunk layers at both levels in the rule report: the router leaves the trunk nets' guides
   for short M3 and M4 jogs along their M5 and M6 runs.
 - Surviving mutants (partition 18, 102, 103; top 18, 24, 95, 102): partition 103 is caught by the
