@@ -134,7 +134,8 @@ at 78.67 um). The keep-outs of ``gate_vias.tcl`` are made from the gates' obstru
 not hold the pins' cuts, so the marker class stays open; keep-outs from every V1 of the gate's
 layout, or a gate master with fewer pin cuts (the top's ICGx5 clones showed none in the windows drawn in run 47), are
 the candidates. The rule report of run 50: reserved tracks not applicable, padding passes, trunk
-shapes off M5-M6 104 on 28 nets. Figures: SLVT 14.1% of cells, 52% utilization in the flow's
+shapes off M5-M6 104 on 28 nets. Scan shift passes through the 8 chains (5,671 flops, the
+longest 709) and the four-state reset simulation knows the 6 control outputs after reset. Figures: SLVT 14.1% of cells, 52% utilization in the flow's
 measure (6,883 um2), 36,517 cells after synthesis.
 
 Partition views
