@@ -165,3 +165,17 @@ On run 47's floorplan and partition views, from the power grid on, with the ECO 
 
 Its timing rests on run 47's partition views, which carry no wire parasitics, and is not read
 here.
+
+Sign-off of its grid, power, routing, IR and LVS (``--only``, four and five threads)::
+
+    PASS  grid         7 of 7 items passed
+    PASS  power        4 of 4 items passed ... power_mw=176.44
+    PASS  routing      6 of 6 items passed
+    FAIL  ir           2 of 3 items passed
+          drop/VDD 1.6636 % (at most 2), 11.6 mV at u_egress_buffer.g_group[2].g_slice[1].u_sram.regfile
+          drop/VSS 1.5976 % (at most 2), 11.2 mV at u_egress_buffer.g_group[3].g_slice[1].u_sram.regfile
+          fail pending/*: nothing fails under the pending row qdp_top:ir: remove the row
+    PASS  lvs          7 of 7 items passed
+
+VSS dropped 9.0% in run 47, at the rail of the blocked row; both supplies are now within 2%, the
+worst drop at the egress SRAMs. The pending row is gone.
