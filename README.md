@@ -104,9 +104,10 @@ It runs the model's tests, the unit tests, the testbench with the RTL's assertio
 deliberate failures, the RTL variants, `signoff run --only lock,design,bench,coverage,mutants` on
 both levels, the partition flow through global placement with its checks, `signoff run --early`
 on both levels and the floorplan check, side by side with thread counts that follow from
-`CORES`. With `CORES=4` on a clean checkout it took 28 min (commit `c8cfe10`, load average about
-25 on the 15 cores) and 29 min at commit `5eaf886`, against 50 min for the serial order of commit
-`1e14b8a`. With 15 idle cores we expect about 14 min.
+`CORES`. With `CORES=4` on a clean checkout it took 16 min 17 s at commit `c65e2ed`, beside a
+sign-off run of nine threads, and 28 min at commit `c8cfe10` with the machine at a load average
+of about 25, against 50 min for the serial order of commit `1e14b8a`. With 15 idle cores we expect
+about 14 min; that has not been measured.
 
 The sign-off of both levels from a clean checkout to GDS (4 h 41 min in runs 39 and 40 at twelve
 threads, before the ECO stage, which adds up to about 50 min at each level when it changes a
