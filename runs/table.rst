@@ -582,7 +582,7 @@ coloured by unit).
      - 
      - 
      - 0
-     - router 14,797 to 0 in seven passes; sign-off: IR passes (VDD 1.66%, VSS 1.60%), LVS passes
+     - router 14,797 to 0 in seven passes; sign-off: DRC clean in 198 of 990 windows, IR passes (VDD 1.66%, VSS 1.60%), LVS passes
      - 
      - :doc:`r22_fanout_split_views`
    * - 53

@@ -43,7 +43,7 @@ rest on the partition's views, so those are estimates.
 | SLVT share | at most 35% of cells | partition 14.1%, top 2.4% | runs 50 and 40, `make figures` |
 | partition clocks, DRC, LVS, IR | as specified | clocks pass (port skew 23.9 ps, clock slew 38.2 ps at TT); LVS passes; IR 0.37% on VDD; DRC V1.S.2 2 in 36 of 143 windows, each a router cut beside a V1 of an ICGx8DC clock pin | run 50 sign-off |
 | top clocks | slew 60 ps, port skew 45.45 ps | clock slew 149.6 ps at TT on 36 pins; sampler port skew 81.2 ps at SS | run 47 sign-off (run 40's tree) |
-| top DRC, LVS, IR | as specified | IR passes: VDD 1.66%, VSS 1.60% (2% allowed; 9.0% in run 47); LVS passes; DRC V7.M7.EN.1 470 and V1.S.2 1 in run 47 | run 52 sign-off (IR, LVS), run 47 (DRC) |
+| top DRC, LVS, IR | as specified | DRC finds nothing in 198 of 990 windows (V7.M7.EN.1 470 and V1.S.2 1 in run 47); LVS passes; IR passes: VDD 1.66%, VSS 1.60% (2% allowed; VSS 9.0% in run 47) | run 52 sign-off (`--only`) |
 | flat timing across both levels | slack 0 or more, insertion 600 ps, skew 100 ps | functional mode at SS: setup -180.0 ps at `scan_out[25]`, hold -12.0 ps; skew 188.9 ps at SS and 137.2 ps at FF; insertion 585.5 ps | run 49 (`make flat-timing` on runs 47 and 48) |
 | rule report | clean | trunk shapes off their layers: partition 104 on 28 nets, top 633 on 31; the top's padding 59 pairs beside ECO hold buffers; reserved tracks pass | runs 50 and 47, `make rules` |
 | RTL line / branch coverage | at least 90% | partition 100% / 99.6%, top 100% / 99.4% | `make ci` at `c8cfe10` |
@@ -75,8 +75,8 @@ Open (each sign-off or own-check failure has a row in `signoff/pending`, each ru
   tapped trunk of run 51 (branch `top-tree`) brings the port registers to 23.8 ps of spread and
   the flat estimate to 84.1 ps at the tree stage, but its global routing overflowed 71 times.
 - Top timing on partition views with wire parasitics (commit `1b0e112`) has not been built.
-- Top DRC: V7.M7.EN.1 at the M7 strap ends (470 in run 47) and V1.S.2 inside the partition.
-  Run 52 has the strap ends extended by `pdn_top_ends.tcl`; its DRC had not ended at this commit.
+- Top DRC on run 50's partition: run 52's DRC is clean in its windows with run 48's partition
+  layout, and the new partition's V1.S.2 markers may fall in a window of the top.
 - Clock trunk layers at both levels in the rule report: the router leaves the trunk nets' guides
   for short M3 and M4 jogs along their M5 and M6 runs.
 - Surviving mutants (partition 18, 102, 103; top 18, 24, 95, 102): partition 103 is caught by the
