@@ -170,8 +170,8 @@ puts "eco_route: $unwired nets lost their wires and are routed again"
 # whole block again on its global routes. At the top, routing the touched nets alone stopped in
 # the router's third pass on a pin of an untouched net that had no access point (DRT-1231, run
 # 43), and the partition's router, started again on its routing, stopped the same way (run 50).
-set changed [expr {[llength $touched] > 0 || $unwired > 0}]
-if {$changed && [env_var_equals ECO_REROUTE_ALL 1]} {
+set nets_changed [expr {[llength $touched] > 0 || $unwired > 0}]
+if {$nets_changed && [env_var_equals ECO_REROUTE_ALL 1]} {
   set cleared 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -201,7 +201,7 @@ append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-if {$changed} {
+if {$nets_changed} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt {*}$arguments -verbose 1
 } else {
   puts "eco_route: no net changed, the routing stands"
