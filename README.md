@@ -29,23 +29,23 @@ rest on the partition's views, so those are estimates.
 
 | target | goal | result | source |
 |---|---|---|---|
-| coarse sample, all four sub-cores | at most 12 cycles | 12 | bench `workload` |
-| fine sample | at most 16 cycles | 16 | bench `fine` |
-| last operand beat to first `smp_valid` | at most 18 cycles | 18 | bench `latency` |
-| other kinds: coarse+array, fine+array, explicit, explicit+array | 16, 20, 24, 28 cycles | 16, 20, 24, 28 | bench `random` |
-| partition cells (estimate / ceiling) | 25,000 / 50,000 | 36,517 (synthesis) | run 50 sign-off |
-| top own cells (estimate / ceiling) | 15,000 / 30,000 | 24,299 (synthesis) | run 32 sign-off |
-| partition setup / hold | 0 or more | setup +3.1 ps at SS, outputs +0.35 ps (`scan_out[6]`); hold +3.8 ps at FF | run 50 sign-off |
-| top setup / hold | 0 or more | output setup -48.5 ps at `scan_out[24]` on 9 endpoints; hold -3.1 ps on 2 (on views without wire parasitics; -187.8 ps and -23.4 ps on the partition's models with wires) | run 47 sign-off |
-| partition outline | 54% utilization, 1:1.2 | 106.704 x 127.980 um (13,656 um2, goal 13,660), aspect 1.199; 52% in the flow's measure (6,883 um2 of cells) | run 50 |
-| top outline | about 3:1, at most 98,000 um2 | 546.480 x 176.040 um (96,202 um2), 3.104:1 | run 47 |
-| channels between partitions | at most 12 um | 10.368 um | run 40, `make figures-top` |
-| SLVT share | at most 35% of cells | partition 14.1%, top 2.4% | runs 50 and 40, `make figures` |
-| partition clocks, DRC, LVS, IR | as specified | clocks pass (port skew 23.9 ps, clock slew 38.2 ps at TT); LVS passes; IR 0.37% on VDD; DRC V1.S.2 2 in 36 of 143 windows, each a router cut beside a V1 of an ICGx8DC clock pin | run 50 sign-off |
-| top clocks | slew 60 ps, port skew 45.45 ps | clock slew 149.6 ps at TT on 36 pins; sampler port skew 81.2 ps at SS | run 47 sign-off (run 40's tree) |
-| top DRC, LVS, IR | as specified | DRC finds nothing in 198 of 990 windows (V7.M7.EN.1 470 and V1.S.2 1 in run 47); LVS passes; IR passes: VDD 1.66%, VSS 1.60% (2% allowed; VSS 9.0% in run 47) | run 52 sign-off (`--only`) |
-| flat timing across both levels | slack 0 or more, insertion 600 ps, skew 100 ps | functional mode at SS: setup -180.0 ps at `scan_out[25]`, hold -12.0 ps; skew 188.9 ps at SS and 137.2 ps at FF; insertion 585.5 ps | run 49 (`make flat-timing` on runs 47 and 48) |
-| rule report | clean | trunk shapes off their layers: partition 104 on 28 nets, top 633 on 31; the top's padding 59 pairs beside ECO hold buffers; reserved tracks pass | runs 50 and 47, `make rules` |
+| coarse sample, all four sub-cores | at most 12 cycles | 12 | bench `workload` (`make ci` at `c8cfe10`) |
+| fine sample | at most 16 cycles | 16 | bench `fine` (`c8cfe10`) |
+| last operand beat to first `smp_valid` | at most 18 cycles | 18 | bench `latency` (`c8cfe10`) |
+| other kinds: coarse+array, fine+array, explicit, explicit+array | 16, 20, 24, 28 cycles | 16, 20, 24, 28 | bench `random` (`c8cfe10`) |
+| partition cells (estimate / ceiling) | 25,000 / 50,000 | 36,517 (synthesis) | run 50 sign-off (`79deae1`) |
+| top own cells (estimate / ceiling) | 15,000 / 30,000 | 24,299 (synthesis) | run 32 sign-off (`3e015c9`) |
+| partition setup / hold | 0 or more | setup +3.1 ps at SS, outputs +0.35 ps (`scan_out[6]`); hold +3.8 ps at FF | run 50 sign-off (`79deae1`) |
+| top setup / hold | 0 or more | output setup -48.5 ps at `scan_out[24]` on 9 endpoints; hold -3.1 ps on 2 (on views without wire parasitics; -187.8 ps and -23.4 ps on the partition's models with wires) | run 47 sign-off (`520bc2c`) |
+| partition outline | 54% utilization, 1:1.2 | 106.704 x 127.980 um (13,656 um2, goal 13,660), aspect 1.199; 52% in the flow's measure (6,883 um2 of cells) | run 50 (`79deae1`) |
+| top outline | about 3:1, at most 98,000 um2 | 546.480 x 176.040 um (96,202 um2), 3.104:1 | run 47 (`520bc2c`) |
+| channels between partitions | at most 12 um | 10.368 um | run 40 (`fe697df`), `make figures-top` |
+| SLVT share | at most 35% of cells | partition 14.1%, top 2.4% | runs 50 (`79deae1`) and 40 (`fe697df`), `make figures` |
+| partition clocks, DRC, LVS, IR | as specified | clocks pass (port skew 23.9 ps, clock slew 38.2 ps at TT); LVS passes; IR 0.37% on VDD; DRC V1.S.2 2 in 36 of 143 windows, each a router cut beside a V1 of an ICGx8DC clock pin | run 50 sign-off (`79deae1`) |
+| top clocks | slew 60 ps, port skew 45.45 ps | clock slew 149.6 ps at TT on 36 pins; sampler port skew 81.2 ps at SS | run 47 sign-off (`520bc2c`, run 40's tree) |
+| top DRC, LVS, IR | as specified | DRC finds nothing in 198 of 990 windows (V7.M7.EN.1 470 and V1.S.2 1 in run 47); LVS passes; IR passes: VDD 1.66%, VSS 1.60% (2% allowed; VSS 9.0% in run 47) | run 52 sign-off (`bb83ab7`, `--only`) |
+| flat timing across both levels | slack 0 or more, insertion 600 ps, skew 100 ps | functional mode at SS: setup -180.0 ps at `scan_out[25]`, hold -12.0 ps; skew 188.9 ps at SS and 137.2 ps at FF; insertion 585.5 ps | run 49 (`6a464b1`, `make flat-timing` on runs 47 and 48) |
+| rule report | clean | trunk shapes off their layers: partition 104 on 28 nets, top 633 on 31; the top's padding 59 pairs beside ECO hold buffers; reserved tracks pass | runs 50 (`79deae1`) and 47 (`520bc2c`), `make rules` |
 | RTL line / branch coverage | at least 90% | partition 100% / 99.6%, top 100% / 99.4% | `make ci` at `c8cfe10` |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | partition 29 / 18, top 28 / 18 | `make ci` at `c8cfe10` |
 
