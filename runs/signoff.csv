@@ -8,18 +8,18 @@ qdp_part,bench_kind_explicit_cycles,24
 qdp_part,bench_kind_fine_array_cycles,20
 qdp_part,bench_kind_fine_cycles,16
 qdp_part,bench_latency_cycles,18
-qdp_part,cell_area_um2,5773.58
+qdp_part,cell_area_um2,5697.65
 qdp_part,core_area_um2,13153.7
 qdp_part,die_area_um2,13656
 qdp_part,excepted_endpoints,0
 qdp_part,exceptions,4
-qdp_part,hold_slack_ns,0.000666
+qdp_part,hold_slack_ns,0.003766
 qdp_part,period_ns,0.909
-qdp_part,power_mw,59.2903
-qdp_part,setup_slack_ns,-0.023914
-qdp_part,synth_cells,36298
-qdp_part,timed_endpoints,24690
-qdp_part,wire_length_um,272471
+qdp_part,power_mw,59.0972
+qdp_part,setup_slack_ns,-0.003365
+qdp_part,synth_cells,36517
+qdp_part,timed_endpoints,24738
+qdp_part,wire_length_um,271544
 qdp_top,bench_coarse_sample_cycles,12
 qdp_top,bench_fine_sample_cycles,16
 qdp_top,bench_kind_coarse_array_cycles,16

@@ -596,3 +596,14 @@ coloured by unit).
      - 
      - 62,780 with partitions and SRAMs (66%), die 97,088
      - :doc:`r21_top_north_strip`
+   * - 54
+     - 87d9288
+     - partition, top
+     - clean ``make -j2 signoff`` at twelve threads, meant as the release run; partition to sign-off, top stopped at global routing
+     - partition: +3.1 to registers, output ``scan_out[6]`` -3.37 at SS (sign-off); top: -142.6 after the tree's repair (flow)
+     - partition -3.37 (sign-off)
+     - partition +3.8 at FF (sign-off); top -0.09 after the tree's repair (flow)
+     - partition 0; top 194 after 30 extra iterations and three rounds with a trunk rule dropped (GRT-0116), between partition 3 and the egress array
+     - partition clean (V1.S.2 gone)
+     - partition 5,698 cells (52.3%)
+     - :doc:`r23_release_attempt`
