@@ -78,14 +78,81 @@ Run 55: the tapped top tree, routed
 ===================================
 
 Run 55 took branch ``top-tree`` (run 51) with main merged in, on run 50's partition and views,
-from the top's synthesis to GDS at four threads, in a scratch clone. Global routing gets up to 100
-extra iterations. On run 51's trial 7 tree, that alone ended with no overflow after 34 extra
-iterations (71 overflows after the stock 30).
+from the top's synthesis to GDS at four threads in a scratch clone (3 h 37 min on a shared
+machine). Global routing gets up to 100 extra iterations. On run 51's trial 7 tree, that alone
+ended with no overflow after 34 extra iterations (71 overflows after the stock 30). On run 55's own
+placement the taps came within 9.9 ps of 524.4 ps at SS, with the partition groups at their pin
+plus 214.7 ps. Global routing converged after 28 extra iterations with no trunk rule dropped (no
+GRT-0273 in its log), and the router went from 14,478 violations to none in five iterations, then
+to none again after the ECO stage's 318 hold buffers.
+
+Sign-off ran ``--only timing,layout`` (16 min), then ``--only drc,lvs``, whose LVS passes and whose DRC had not
+ended when this record was written. Against run 47 on
+run 40's tree:
+
+.. list-table:: Top, sign-off, runs 47 and 55
+   :header-rows: 1
+
+   * - Figure
+     - Run 47
+     - Run 55
+   * - sampler port skew, SS
+     - 81.2 ps on 459 of 1,133 registers
+     - 71.7 ps on 33 of 1,132 registers
+   * - clock slew, TT
+     - 149.6 ps on 36 pins
+     - 38.5 ps, passes
+   * - output setup, SS
+     - -48.5 ps on 9 endpoints
+     - -116.5 ps on 7 (``u_part3/scan_out[0]`` to ``scan_out[24]``)
+   * - hold, FF
+     - -3.1 ps
+     - +3.2 ps
+   * - routing
+     - passes
+     - one M4 Corner_Spacing at (527.265, 62.820) um
+   * - power, IR
+     - pass, 9.0% on VSS
+     - not run (yosys stops, below)
+   * - parasitics
+     - passes
+     - 105 nets without parasitics
+
+Two faults of the branch's scripts showed. The tap padding names its buffers and their nets
+alike (``clkbuf_tap_0_gates_pad1``), and the netlist that sign-off writes then has a cell and a
+signal of one name, which yosys refuses (``Cannot add cell ... because a signal with the same
+name was already created``), so power and IR did not run. The 105 nets without parasitics are the
+same padding nets. The port skew is now held by 33 registers of ``smp_header`` at 427.8 ps, 72 ps
+before the mean, and the scan output miss is the chain end inside ``u_part3`` that the north
+strip of run 53 was to move beside its port. The branch is not merged. The rows T1 to T7 of its
+design review (on the branch) list the cases still open, among them the routed tap balance in flat
+timing, which was not run.
 
 Run 56: the port margin
 =======================
 
 The ECO stage now buffers an output port within 15 ps of its budget as well as one that misses
-(``ECO_PORT_MARGIN``). Run 56 ran the stage on run 54's routed partition, at four threads: it
+(``ECO_PORT_MARGIN``). Run 56 ran the stage on run 54's routed partition at four threads: it
 buffered ``scan_out[6]`` (+5.4 ps in the flow's constraints), ``scan_out[3]`` (+12.5) and
-``scan_out[1]`` (+13.1), each beside its chain-end flop, and laid every wire again.
+``scan_out[1]`` (+13.1), each beside its chain-end flop, and laid every wire again (19,154 to 0 in
+six iterations). Sign-off ``--only slack,electrical,clocks,routing,drc`` (electrical, clocks and routing pass)::
+
+    FAIL  slack        35 of 36 items passed, 516 s
+            fail setup/func/SS: -0.006106 ns (at least 0), u_ingress.opnd_out_data[156]$_DFF_P_/QN to u_deriv.lanes[0].subtractor.stage1_second[14]$_DFFE_PP_/D; 3 of 12039 endpoints miss, by 0.01138 ns in all
+    FAIL  drc          3 of 4 items passed, 1211 s
+            fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (57.14, 85.72) in qdp_part; stock blocks have none
+
+The outputs pass, but the full reroute that follows any changed net moved register setup to -6.1
+ps on three endpoints after the swaps, and left one V0.M1.AUX.3 marker. The change stays on branch
+``port-margin``: what it needs is a reroute of the changed nets alone, or setup swaps with a margin
+after the reroute, not yet tried.
+
+What is open
+============
+
+- The partition misses sign-off by one output at -3.37 ps (run 54), and by -6.1 ps of register
+  setup plus one DRC marker with the port margin (run 56).
+- The top on main stops at global routing with the partition's corrected views. The tapped tree
+  routes with the longer global routing, but fails sign-off on port skew, scan output setup, the
+  padding names and one routing marker.
+- No release run has passed, so no hand-off views were built from one.

@@ -607,3 +607,25 @@ coloured by unit).
      - partition clean (V1.S.2 gone)
      - partition 5,698 cells (52.3%)
      - :doc:`r23_release_attempt`
+   * - 55
+     - branch ``top-tree`` with main merged, 100 extra global-route iterations
+     - top
+     - tapped tree on run 50's partition, synthesis to GDS at four threads; sign-off ``--only timing,layout`` and LVS (passes)
+     - -116.5 at SS, ``u_part3/scan_out[0]`` to ``scan_out[24]`` (sign-off)
+     - 
+     - +3.2 at FF (sign-off)
+     - 0 after 28 extra iterations; router 14,478 to 0
+     - routing: one M4 Corner_Spacing
+     - 96,202 die, 66.5%
+     - :doc:`r23_release_attempt`
+   * - 56
+     - branch ``port-margin``
+     - partition
+     - ECO stage with the port margin on run 54's routing, full reroute, four threads; sign-off ``--only``
+     - -6.1 at SS on 3 register endpoints; outputs pass
+     - -11.4
+     - +1.8 at FF
+     - 0; router 19,154 to 0
+     - V0.M1.AUX.3 1
+     - 
+     - :doc:`r23_release_attempt`
