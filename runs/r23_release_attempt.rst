@@ -118,6 +118,11 @@ run 40's tree:
      - passes
      - 105 nets without parasitics
 
+.. image:: pictures/qdp_top_tree_route.png
+   :width: 100%
+
+The routed top of run 55 (registers coloured by unit).
+
 Two faults of the branch's scripts showed. The tap padding names its buffers and their nets
 alike (``clkbuf_tap_0_gates_pad1``), and the netlist that sign-off writes then has a cell and a
 signal of one name, which yosys refuses (``Cannot add cell ... because a signal with the same
