@@ -24,6 +24,11 @@ export CLOCKED_SDC_FILE = $(SDC_FILE)
 # Timing repair
 # Hold inside the partition reads a few picoseconds worse in flat timing than alone.
 export HOLD_SLACK_MARGIN = 10
+# Setup is repaired at the tree and after global routing to 10 ps above the limit: the routed,
+# extracted wires read 9.7 ps worse than the global route's estimate on the subtractor's first
+# stage (-0.46 to -10.18 ps in run 54), and the threshold-voltage swaps after routing could not
+# make up the 9.6 ps that a full reroute cost there (run 56).
+export SETUP_SLACK_MARGIN = 10
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(flow_scripts)/route_capacity.tcl
