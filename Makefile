@@ -63,7 +63,7 @@ $(eval $(call stamp_rule,top_synth,$(call design_files,designs/qdp_top.json) flo
 $(eval $(call stamp_rule,top_pins,$(scripts)/pins_top.tcl $(scripts)/partition_pins.tcl $(scripts)/scan_swap.tcl $(scripts)/routing_layers.tcl))
 $(eval $(call stamp_rule,top_macros,$(scripts)/macros_top.tcl))
 $(eval $(call stamp_rule,top_pdn,$(scripts)/pdn_top.tcl $(scripts)/pdn_top_ends.tcl $(scripts)/reserve_tracks.tcl $(scripts)/channel_rows.tcl))
-$(eval $(call stamp_rule,top_cts,flow/qdp_top/route.mk $(scripts)/clock_tree.tcl $(scripts)/clock_gates.tcl $(scripts)/sram_channels.tcl $(scripts)/clock_tree_repair.tcl $(scripts)/clock_leaves.tcl $(scripts)/partition_clock.tcl $(scripts)/sram_clock_buffers.tcl $(scripts)/cts_top.tcl))
+$(eval $(call stamp_rule,top_cts,flow/qdp_top/route.mk $(scripts)/clock_tree.tcl $(scripts)/clock_gates.tcl $(scripts)/sram_channels.tcl $(scripts)/clock_tree_repair.tcl $(scripts)/clock_leaves.tcl $(scripts)/partition_clock.tcl $(scripts)/sram_clock_buffers.tcl $(scripts)/cts_top.tcl $(scripts)/clock_taps.tcl $(scripts)/partition_insertion.tcl))
 $(eval $(call stamp_rule,top_grt,$(scripts)/routing_layers.tcl $(scripts)/clock_trunk.tcl $(scripts)/channel_ports.tcl $(scripts)/north_edge.tcl))
 $(eval $(call stamp_rule,top_final,$(scripts)/final_report_top.tcl))
 $(eval $(call stamp_rule,fill,$(scripts)/fill.tcl $(scripts)/extract_routed.tcl $(scripts)/eco_route.tcl $(scripts)/eco_vt.tcl $(scripts)/eco_procs.tcl $(scripts)/eco_apply.tcl))
@@ -223,11 +223,12 @@ $(top_results)/3_place.odb: $(top_results)/3_3_place_gp.odb $(call stamp,top_pla
 	$(top_flow) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
 	cp $(top_results)/3_6_place_repair_timing.odb $@
 
-# Top clock tree, which takes the partition's insertion delay from its timing views
+# Top clock tree, which takes the partition's insertion delay from its routed parasitics (the final
+# report's SPEF beside 6_final.odb)
 cts-top: $(top_results)/4_cts.odb
 
 $(top_results)/4_cts.odb: $(top_results)/3_place.odb $(call stamp,top_cts) $(part_views)/qdp_part_slow.lib \
-    $(part_views)/qdp_part_fast.lib $(part_views)/qdp_part_insertion_slow.txt
+    $(part_views)/qdp_part_fast.lib $(part_views)/qdp_part_insertion_slow.txt $(part_results)/6_final.odb
 	$(top_route_flow) do-4_1_cts do-4_cts
 
 # Top routing

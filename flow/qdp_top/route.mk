@@ -1,13 +1,15 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # Clock tree
-# The tree is built on the two port clocks alone: the gated nets below the clock gate clones are
-# left without buffers, so that the gates are clocked with the registers. The trunk gets its own
-# rule before global routing, so the tree builder's is left off. The builder allows for the
-# gates' insertion delay: with the light clones below, that brought the gated registers 30 ps
-# nearer the ungated ones than with the delay ignored (run 30, trials 2 and 3).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -clk_nets "core_clk reg_clk" -apply_ndr none
-export PRE_CTS_TCL = $(flow_scripts)/clock_tree.tcl
+# One trunk runs from the clock port along the strip under the partitions, and each partition
+# clock pin and each group of top sinks gets a tap of its own (clock_taps.tcl). The tree builder
+# builds the tap nets' subtrees alone, so the trunk keeps its buffers, and the register port's
+# reg_clk as before. The gated nets below the clock gate clones are left without buffers, so that
+# the gates are clocked with the registers. The trunk gets its own rule before global routing, so
+# the tree builder's is left off.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 40 -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
+export PRE_CTS_TCL = $(flow_scripts)/clock_taps.tcl
+export CLOCK_TAP_OTHER_NETS = reg_clk
 # Layer of the clock wire estimate: the trunk routes on M6 and M7. With M5's, run 29's tree put the
 # partition pins at 419 ps at SS; routed and extracted, they came at 377 to 397 ps.
 export CLOCK_WIRE_LAYER = M6
@@ -17,16 +19,21 @@ export POST_CTS_TCL = $(flow_scripts)/cts_top.tcl
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 # ICGx4 clones of 24 registers gave 90 ps of clock slew at TT, over the 60 ps limit (run 16).
 # The DC gates load the tree with 5.75 fF a clock pin, against 2.13 fF for ICGx5, and leaf
-# buffers driving 15 to 22 of them reached 120 to 200 ps of slew at SS (run 29's tree). The
-# ICGx5 clones' slew at TT is known only once routed.
+# buffers driving 15 to 22 of them reached 120 to 200 ps of slew at SS (run 29's tree).
 export CLOCK_GATE_SINKS = 16
 export CLOCK_GATE_MASTER = ICGx5_ASAP7_75t_L
-# Partition clock pins get a balanced tree of their own, and the rest of the tree waits for the
-# partitions' mean register insertion, measured on the routed partition at SS. The trunk stages
-# are 120 um apart: a BUFx12's own delay, not the wire, sets the trunk's delay.
+export CLOCK_GATE_SPAN = 30
+export CLOCK_GATE_FANOUT = 6
+# Trunk and tap buffers, and the delay stages that bring every tap group to the latest one
+# within the tolerance. A partition group arrives at its pin plus the partition's mean register
+# insertion, measured on the routed partition's SPEF at SS (partition_insertion.tcl); the views'
+# figure is printed beside it.
 export PARTITION_INSERTION_PS = $(shell cat $(partition_views)/qdp_part_insertion_slow.txt)
+export PARTITION_ODB = $(project_root)/build/qdp_part/results/asap7/qdp_part/base/6_final.odb
+export PARTITION_SPEF = $(project_root)/build/qdp_part/results/asap7/qdp_part/base/6_final.spef
 export PARTITION_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
-export PARTITION_CLOCK_STEP = 120
+export CLOCK_TRUNK_STEP = 120
+export CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_L
 export PARTITION_CLOCK_TOLERANCE_PS = 8
 # Port budgets count from the mean register arrival, so timing is repaired only once the
 # constraints have been read again with the built tree.

@@ -30,7 +30,10 @@ proc cluster_sinks {sinks count} {
 # that each side will hold, so that the groups are compact and differ in size by one at most.
 proc bisect_points {points count} {
   if {$count <= 1} {
-    return [list $points]
+    if {[llength $points] < 2 || ![too_wide $points]} {
+      return [list $points]
+    }
+    set count 2
   }
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
@@ -42,6 +45,19 @@ proc bisect_points {points count} {
   set cut [expr {int(round(double([llength $sorted]) * $low / $count))}]
   return [concat [bisect_points [lrange $sorted 0 [expr {$cut - 1}]] $low] \
     [bisect_points [lrange $sorted $cut end] [expr {$count - $low}]]]
+}
+
+# Where CLOCK_GATE_SPAN is set (the top), a group whose box is wider and taller than that many um
+# together is split again: a top gate's registers can lie far apart, and one clone over 176 um of
+# them drove its clock pins at 167 ps of slew at SS.
+proc too_wide {points} {
+  if {![info exists ::env(CLOCK_GATE_SPAN)]} {
+    return 0
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {[ord::dbu_to_microns $span] > $::env(CLOCK_GATE_SPAN)}]
 }
 
 set block [ord::get_db_block]
@@ -63,14 +79,16 @@ foreach gate $gates {
     }
   }
   $gate swapMaster $master
+  if {[llength $sinks] < 2} continue
   set count [expr {int(ceil(double([llength $sinks]) / $limit))}]
-  if {$count < 2} continue
+  set groups [cluster_sinks $sinks $count]
+  if {[llength $groups] < 2} continue
 
   set clock [[$gate findITerm CLK] getNet]
   set enable [[$gate findITerm ENA] getNet]
   set test_enable [[$gate findITerm SE] getNet]
   set index 0
-  foreach group [cluster_sinks $sinks $count] {
+  foreach group $groups {
     lassign $group center members
     lassign $center x y
     if {$index == 0} {

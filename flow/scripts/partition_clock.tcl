@@ -1,122 +1,128 @@
-# Partition clock pins and the top's insertion
-# The partitions' clock pins come off the built tree onto a balanced tree of their own: a
-# repeated trunk from the port to the middle of the row, two branches, and a tap buffer under each
-# pin. The rest of the top's tree then goes behind a delay chain, until its registers arrive at
-# the partition pins' mean arrival plus the partition's own mean insertion (PARTITION_INSERTION_PS).
-# Where the rest comes later than that, the partition trunk gets the delay chain instead.
-proc clock_buffer {name input x y {net ""}} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PARTITION_CLOCK_BUFFER)] $name]
-  if {$net eq ""} {
-    set net [odb::dbNet_create $block "${name}_out"]
-    $net setSigType CLOCK
+# Tap balance of the top's clock tree
+# Each tap of clock_taps.tcl gets delay stages ahead of its buffer until its group arrives within
+# PARTITION_CLOCK_TOLERANCE_PS of the latest group. A partition group arrives at its clock pin
+# plus the routed partition's mean register insertion at SS (partition_insertion.tcl), the others
+# at the mean of their register clock pins, behind the clock gates for a gate group.
+set ::env(INSERTION_LIBS) $::env(SLOW_LIB_FILES)
+set ::env(INSERTION_ODB) $::env(PARTITION_ODB)
+set ::env(INSERTION_SPEF) $::env(PARTITION_SPEF)
+set measured [exec $::env(OPENROAD_EXE) -no_init -threads 1 -exit \
+  [file join [file dirname [info script]] partition_insertion.tcl] 2>@1]
+if {![regexp -line {^insertion ([0-9.]+) ([0-9.]+) ([0-9.]+) ([0-9]+)} $measured all earliest ::partition_insertion latest count]} {
+  error "partition_clock: no insertion from partition_insertion.tcl:\n$measured"
+}
+puts [format "Partition registers %.1f to %.1f ps from the clock pin at SS, mean %.1f ps over %d (views: %s ps)" \
+  $earliest $latest $::partition_insertion $count $::env(PARTITION_INSERTION_PS)]
+
+proc subtree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+      set below [[$inst findITerm $output] getNet]
+      if {$below ne "NULL"} {
+        set sinks [concat $sinks [subtree_sinks $below]]
+      }
+    } else {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
   }
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $buffer setPlacementStatus PLACED
-  return $net
+  return $sinks
 }
 
-proc mean_arrival {pins} {
+proc group_arrival {tap} {
+  lassign $tap kind net label
+  if {$kind eq "partition"} {
+    return [expr {[get_property [get_pins $label/core_clk] arrival_max_rise] + $::partition_insertion}]
+  }
   set total 0.0
+  set pins [dict get $::tap_sinks $net]
   foreach pin $pins {
     set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
   }
   return [expr {$total / [llength $pins]}]
 }
 
+proc pad_stage {tap_buffer index} {
+  set block [ord::get_db_block]
+  set input [$tap_buffer findITerm A]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_PAD_BUFFER)] \
+    "[$tap_buffer getName]_pad$index"]
+  set net [odb::dbNet_create $block "[$tap_buffer getName]_pad$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$input getNet]
+  [$buffer findITerm Y] connect $net
+  $input disconnect
+  $input connect $net
+  $buffer setLocation {*}[$tap_buffer getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
 set block [ord::get_db_block]
-set root [$block findNet core_clk]
-
-# Trunk and branches along the strip, just below the partitions
-set partition [[lindex $::partition_clock_pins 0] getInst]
-set part_y [expr {[ord::dbu_to_microns [[$partition getBBox] yMin]] - 3.0}]
-set xs {}
-foreach pin $::partition_clock_pins {
-  lassign [$pin getAvgXY] found x y
-  lappend xs [ord::dbu_to_microns $x]
-}
-set xs [lsort -real $xs]
-set middle [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
-set net $root
-set step $::env(PARTITION_CLOCK_STEP)
-set stages [expr {int(ceil($middle / $step))}]
-for {set k 1} {$k <= $stages} {incr k} {
-  set net [clock_buffer "clkbuf_part_trunk_$k" $net [expr {$middle * $k / $stages}] $part_y]
-}
-set trunk $net
-set west [clock_buffer clkbuf_part_west $trunk [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}] $part_y]
-set east [clock_buffer clkbuf_part_east $trunk [expr {([lindex $xs 2] + [lindex $xs 3]) / 2}] $part_y]
-set taps {}
-foreach pin $::partition_clock_pins {
-  lassign [$pin getAvgXY] found x y
-  set branch [expr {[ord::dbu_to_microns $x] < $middle ? $west : $east}]
-  set tap [clock_buffer "clkbuf_tap_[[$pin getInst] getName]" $branch [ord::dbu_to_microns $x] $part_y]
-  $pin connect $tap
-  lappend taps "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-}
-
-# Delay chain ahead of the rest of the tree
-set rest {}
-foreach iterm [$root getITerms] {
-  if {[[$iterm getInst] getName] ne "clkbuf_part_trunk_1"} {
-    lappend rest $iterm
-  }
-}
-set chain [odb::dbNet_create $block core_clk_delayed]
-$chain setSigType CLOCK
-foreach iterm $rest {
-  $iterm disconnect
-  $iterm connect $chain
-}
-clock_buffer clkbuf_delay_0 $root 3.0 3.0 $chain
-global_connect
-
 set ::clock_tree_built 1
 source $::env(CLOCKED_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Registers of core_clk, ungated and behind the clock gates, as the partition's mean counts them
-set registers {}
-foreach pin $::register_clock_pins {
-  lappend registers "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-}
-foreach gate $::gate_clock_pins {
-  foreach pin [[[[$gate getInst] findITerm GCLK] getNet] getITerms] {
-    if {[$pin isInputSignal]} {
-      lappend registers "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-    }
-  }
-}
-set pins [mean_arrival $taps]
-set target [expr {$pins + $::env(PARTITION_INSERTION_PS)}]
-set stage 0
-while {[mean_arrival $registers] < $target - $::env(PARTITION_CLOCK_TOLERANCE_PS)} {
-  incr stage
-  set input [[[$block findInst clkbuf_delay_[expr {$stage - 1}]] findITerm A] getNet]
-  set net [clock_buffer clkbuf_delay_$stage $input 3.0 [expr {3.0 + 0.27 * $stage}]]
-  [[$block findInst clkbuf_delay_[expr {$stage - 1}]] findITerm A] connect $net
-  global_connect
-  estimate_parasitics -placement
-  if {$stage > 40} {
-    error "partition_clock: no balance after 40 delay stages"
+set ::tap_sinks [dict create]
+foreach tap $::clock_taps {
+  lassign $tap kind net label
+  if {$kind ne "partition"} {
+    dict set ::tap_sinks $net [subtree_sinks [$block findNet $net]]
   }
 }
 
-# Delay ahead of the partition trunk, where the rest of the tree comes later than the partitions
-set first [$block findInst clkbuf_part_trunk_1]
-set lead 0
-while {[mean_arrival $registers] > [mean_arrival $taps] + $::env(PARTITION_INSERTION_PS) + $::env(PARTITION_CLOCK_TOLERANCE_PS)} {
-  incr lead
-  set net [clock_buffer clkbuf_part_lead_$lead [[$first findITerm A] getNet] 6.0 [expr {3.0 + 0.27 * $lead}]]
-  [$first findITerm A] connect $net
+# Delay stages toward the latest group. The first guess of a stage's delay is on the long side,
+# so that no tap passes the target, and later rounds take each tap's own measured stages.
+set tolerance $::env(PARTITION_CLOCK_TOLERANCE_PS)
+set stages [dict create]
+set start [dict create]
+foreach tap $::clock_taps {
+  dict set stages [lindex $tap 1] 0
+  dict set start [lindex $tap 1] [group_arrival $tap]
+}
+set target [tcl::mathfunc::max {*}[dict values $start]]
+for {set round 1} {$round <= 4} {incr round} {
+  # An edited net loses its wire estimate until the next estimate, so every tap is read first.
+  set arrivals [dict create]
+  foreach tap $::clock_taps {
+    dict set arrivals [lindex $tap 1] [group_arrival $tap]
+  }
+  set added 0
+  foreach tap $::clock_taps {
+    set net [lindex $tap 1]
+    set arrival [dict get $arrivals $net]
+    set short [expr {$target - $arrival}]
+    if {$short <= $tolerance} continue
+    set count [dict get $stages $net]
+    if {$count} {
+      set step [expr {($arrival - [dict get $start $net]) / $count}]
+      set more [expr {int(round($short / $step))}]
+    } else {
+      set more [expr {max(1, int($short / 25.0))}]
+    }
+    set tap_buffer [[$block findNet $net] getFirstOutput]
+    for {set k 0} {$k < $more} {incr k} {
+      pad_stage [$tap_buffer getInst] [expr {$count + $k + 1}]
+    }
+    dict set stages $net [expr {$count + $more}]
+    incr added $more
+  }
+  if {!$added} break
   global_connect
   estimate_parasitics -placement
-  if {$lead > 40} {
-    error "partition_clock: no balance after 40 stages ahead of the partition trunk"
-  }
+  puts "Round $round: [join [lmap tap $::clock_taps {format %.0f/%d [group_arrival $tap] [dict get $stages [lindex $tap 1]]}]]"
 }
-puts [format "Partition pins %.1f ps after %d lead stages, partition insertion %s ps, top registers %.1f ps over %d pins after %d delay stages" \
-  [mean_arrival $taps] $lead $::env(PARTITION_INSERTION_PS) [mean_arrival $registers] [llength $registers] [expr {$stage + 1}]]
+
+foreach tap $::clock_taps {
+  lassign $tap kind net label
+  puts [format "Tap %-26s %-10s %-22s %6.1f ps after %2d stages (%6.1f before)" $net $kind $label \
+    [group_arrival $tap] [dict get $stages $net] [dict get $start $net]]
+}
+set arrivals [lmap tap $::clock_taps {group_arrival $tap}]
+set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+puts [format "Tap groups within %.1f ps, target %.1f ps" $spread $target]
