@@ -2,12 +2,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # Clock tree
 # One trunk runs from the clock port along the strip under the partitions, and each partition
-# clock pin and each group of top sinks gets a tap of its own (clock_taps.tcl). The tree builder
-# builds the tap nets' subtrees alone, so the trunk keeps its buffers, and the register port's
-# reg_clk as before. The gated nets below the clock gate clones are left without buffers, so that
-# the gates are clocked with the registers. The trunk gets its own rule before global routing, so
-# the tree builder's is left off.
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 40 -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
+# clock pin and each group of top sinks gets a tap and a subtree of its own (clock_taps.tcl). The
+# tree builder builds only the register port's reg_clk. The gated nets below the clock gate
+# clones are left without buffers, so that the gates are clocked with the registers. The trunk
+# gets its own rule before global routing, so the tree builder's is left off.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
 export PRE_CTS_TCL = $(flow_scripts)/clock_taps.tcl
 export CLOCK_TAP_OTHER_NETS = reg_clk
 # Layer of the clock wire estimate: the trunk routes on M6 and M7. With M5's, run 29's tree put the
@@ -23,7 +22,7 @@ export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_GATE_SINKS = 16
 export CLOCK_GATE_MASTER = ICGx5_ASAP7_75t_L
 export CLOCK_GATE_SPAN = 30
-export CLOCK_GATE_FANOUT = 6
+export CLOCK_TREE_FANOUT = 6
 # Trunk and tap buffers, and the delay stages that bring every tap group to the latest one
 # within the tolerance. A partition group arrives at its pin plus the partition's mean register
 # insertion, measured on the routed partition's SPEF at SS (partition_insertion.tcl); the views'
@@ -33,8 +32,10 @@ export PARTITION_ODB = $(project_root)/build/qdp_part/results/asap7/qdp_part/bas
 export PARTITION_SPEF = $(project_root)/build/qdp_part/results/asap7/qdp_part/base/6_final.spef
 export PARTITION_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_TRUNK_STEP = 120
-export CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_PAD_BUFFER = BUFx12_ASAP7_75t_L
 export PARTITION_CLOCK_TOLERANCE_PS = 8
+export CLOCK_TRIM_PS = 3
+export CLOCK_TRIM_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # Port budgets count from the mean register arrival, so timing is repaired only once the
 # constraints have been read again with the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,10 +1,10 @@
 # Top clock trunk and taps
 # The top's core clock runs on one trunk from the clock port along the strip under the
 # partitions. Every partition clock pin and every group of top sinks hangs on a tap buffer of its
-# own, fed from the trunk stage nearest to it. A group is the register clock pins or the clock
+# own, fed from the last trunk stage before it. A group is the register clock pins or the clock
 # gate clones of one region: the strip under each partition, and the column east of the last one.
-# The tree builder then builds each group's subtree alone (-clk_nets with the tap nets), and
-# partition_clock.tcl delays the taps until every group meets the partition registers.
+# Each group gets a subtree of its own below its tap, and partition_clock.tcl then delays the taps
+# until every group arrives with the partition registers.
 source [file join [file dirname [info script]] clock_tree.tcl]
 
 proc tap_buffer {name master input x y} {
@@ -23,23 +23,29 @@ set block [ord::get_db_block]
 set root [$block findNet core_clk]
 set master $::env(PARTITION_CLOCK_BUFFER)
 
-# Subtree of a gate group
-# The tree builder puts no leaf buffers among clock gate pins: in the east column it hung 8 to 14
-# gate clones on each of its last buffers over up to 65 fF, at 83 ps of slew and 225 ps from the
-# tap to the registers at SS. The gates' clock pins get leaf buffers of CLOCK_GATE_FANOUT pins
-# each instead, grouped by bisection as the clones are, and the buffers the same way, level by
-# level up to the tap.
-proc gate_tree {tap pins prefix} {
-  set block [ord::get_db_block]
+# Subtree of a group
+# The group's clock pins get leaf buffers of at most `leaf` pins each, grouped by bisection as the
+# clock gate clones are and split again until CLOCK_GATE_SPAN wide, then the buffers the same way,
+# CLOCK_TREE_FANOUT to a buffer, level by level up to the tap. The tree builder puts no leaf
+# buffers among clock gate pins: in the east column it hung 8 to 14 clones on each of its last
+# buffers over up to 65 fF, 225 ps from the tap to the registers at SS. Among registers, its
+# leaf clusters took in registers 90 um away, at 70 ps of slew at TT.
+proc pins_too_wide {pins} {
+  set points {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    lappend points [list $x $y $pin]
+  }
+  return [expr {[llength $points] > 1 && [too_wide $points]}]
+}
+
+proc group_tree {tap pins prefix leaf} {
   set level 0
   set span $::env(CLOCK_GATE_SPAN)
-  while {[llength $pins] > $::env(CLOCK_GATE_FANOUT)} {
+  set fanout $leaf
+  while {[llength $pins] > $fanout || ($level == 0 && [pins_too_wide $pins])} {
     incr level
-    # The span limit of the clones holds for the leaf buffers alone.
-    if {$level == 2} {
-      unset ::env(CLOCK_GATE_SPAN)
-    }
-    set count [expr {int(ceil(double([llength $pins]) / $::env(CLOCK_GATE_FANOUT)))}]
+    set count [expr {int(ceil(double([llength $pins]) / $fanout))}]
     set inputs {}
     set index 0
     foreach group [cluster_sinks $pins $count] {
@@ -55,6 +61,9 @@ proc gate_tree {tap pins prefix} {
       incr index
     }
     set pins [lmap inst $inputs {$inst findITerm A}]
+    # The span limit holds for the leaf buffers alone.
+    unset -nocomplain ::env(CLOCK_GATE_SPAN)
+    set fanout $::env(CLOCK_TREE_FANOUT)
   }
   set ::env(CLOCK_GATE_SPAN) $span
   foreach pin $pins {
@@ -135,7 +144,6 @@ foreach entry $partitions {
 }
 
 # Group taps at the middle of their sinks
-set tap_nets {}
 dict for {key pins} $groups {
   lassign [split $key _] region kind
   set sum_x 0.0
@@ -148,21 +156,13 @@ dict for {key pins} $groups {
   set x [expr {$sum_x / [llength $pins]}]
   set y [expr {$sum_y / [llength $pins]}]
   set tap [tap_buffer "clkbuf_tap_${region}_$kind" $master [feeding_stage $x] $x $y]
-  if {$kind eq "gates"} {
-    set levels [gate_tree $tap $pins "clkbuf_gates_$region"]
-  } else {
-    foreach pin $pins {
-      $pin disconnect
-      $pin connect $tap
-    }
-    lappend tap_nets [$tap getName]
-    set levels "the tree builder's"
-  }
+  set leaf [expr {$kind eq "gates" ? $::env(CLOCK_TREE_FANOUT) : $::env(CLOCK_GATE_SINKS)}]
+  set levels [group_tree $tap $pins "clkbuf_${region}_$kind" $leaf]
   lappend ::clock_taps [list $kind [$tap getName] $key]
-  puts [format "Tap %s: %d %s in region %d at (%.1f, %.1f) um, %s levels" [$tap getName] [llength $pins] $kind $region $x $y $levels]
+  puts [format "Tap %s: %d %s in region %d at (%.1f, %.1f) um, %d levels" [$tap getName] [llength $pins] $kind $region $x $y $levels]
 }
 global_connect
 
-# Subtrees of the tap nets alone
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join [concat $tap_nets $::env(CLOCK_TAP_OTHER_NETS)]]}"
+# The tree builder builds the other clocks alone
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$::env(CLOCK_TAP_OTHER_NETS)}"
 puts "Tree builder: $::env(CTS_ARGS)"

@@ -67,6 +67,9 @@ set ::clock_tree_built 1
 source $::env(CLOCKED_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# Arrivals without the derates, as flat timing reads them and as the partition's insertion was
+# measured. The constraints are read again after this script.
+unset_timing_derate
 
 set ::tap_sinks [dict create]
 foreach tap $::clock_taps {
@@ -116,6 +119,38 @@ for {set round 1} {$round <= 4} {incr round} {
   global_connect
   estimate_parasitics -placement
   puts "Round $round: [join [lmap tap $::clock_taps {format %.0f/%d [group_arrival $tap] [dict get $stages [lindex $tap 1]]}]]"
+}
+
+# Trim: the last stage of each tap still off by more than TRIM ps takes the buffer size that
+# brings it nearest. Every size is tried on all such taps at once, one estimate a size.
+proc last_stage {net} {
+  set driver [[[[[ord::get_db_block] findNet $net] getFirstOutput] getInst] findITerm A]
+  return [[[$driver getNet] getFirstOutput] getInst]
+}
+set trimmed {}
+foreach tap $::clock_taps {
+  set net [lindex $tap 1]
+  if {[dict get $stages $net] && abs($target - [group_arrival $tap]) > $::env(CLOCK_TRIM_PS)} {
+    lappend trimmed $tap
+  }
+}
+set tried [dict create]
+foreach master $::env(CLOCK_TRIM_BUFFERS) {
+  foreach tap $trimmed {
+    [last_stage [lindex $tap 1]] swapMaster [[ord::get_db] findMaster $master]
+  }
+  estimate_parasitics -placement
+  foreach tap $trimmed {
+    dict lappend tried [lindex $tap 1] [list [expr {abs($target - [group_arrival $tap])}] $master]
+  }
+}
+foreach tap $trimmed {
+  set best [lindex [lsort -real -index 0 [dict get $tried [lindex $tap 1]]] 0 1]
+  [last_stage [lindex $tap 1]] swapMaster [[ord::get_db] findMaster $best]
+  puts "Trim [lindex $tap 1]: last stage $best"
+}
+if {[llength $trimmed]} {
+  estimate_parasitics -placement
 }
 
 foreach tap $::clock_taps {
