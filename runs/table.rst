@@ -541,3 +541,14 @@ coloured by unit).
      - router 66 to 0 in four passes; DRC passes
      - 6,960 (53%)
      - :doc:`r19_eco_route_pdn_ends`
+   * - 51
+     - e7ad477
+     - top
+     - clock tree stage on run 47's placement, six trials of the tapped trunk; no routing
+     - -59.8 at SS at ``u_part3/scan_in[7]`` (tree stage, placement parasitics)
+     - -1,130.8 (tree stage)
+     - +0.01 (tree stage, 877 hold buffers)
+     - not routed
+     - not routed
+     - not read
+     - :doc:`r20_top_clock_tree`

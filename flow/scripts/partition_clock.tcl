@@ -161,3 +161,6 @@ foreach tap $::clock_taps {
 set arrivals [lmap tap $::clock_taps {group_arrival $tap}]
 set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 puts [format "Tap groups within %.1f ps, target %.1f ps" $spread $target]
+if {$spread > 2 * $tolerance} {
+  error "partition_clock: tap groups spread over [format %.1f $spread] ps, more than twice the tolerance"
+}
