@@ -1,8 +1,12 @@
 # Tap balance of the top's clock tree
 # Each tap of clock_taps.tcl gets delay stages ahead of its buffer until its group arrives within
-# PARTITION_CLOCK_TOLERANCE_PS of the latest group. A partition group arrives at its clock pin
-# plus the routed partition's mean register insertion at SS (partition_insertion.tcl), the others
-# at the mean of their register clock pins, behind the clock gates for a gate group.
+# PARTITION_CLOCK_TOLERANCE_PS of the latest group. A top group arrives at the mean of its
+# register clock pins, behind the clock gates for a gate group. A partition group is balanced so
+# that the top's earliest registers come with the partition's earliest, measured on the routed
+# partition at SS (partition_insertion.tcl): flat skew is then the partition's own spread, and the
+# top registers come as early against the partition pins as that allows. The partition's views put
+# its registers earlier than its SPEF does (run 51), so every picosecond later costs hold buffers on
+# the links from the partitions.
 set ::env(INSERTION_LIBS) $::env(SLOW_LIB_FILES)
 set ::env(INSERTION_ODB) $::env(PARTITION_ODB)
 set ::env(INSERTION_SPEF) $::env(PARTITION_SPEF)
@@ -37,7 +41,7 @@ proc subtree_sinks {net} {
 proc group_arrival {tap} {
   lassign $tap kind net label
   if {$kind eq "partition"} {
-    return [expr {[get_property [get_pins $label/core_clk] arrival_max_rise] + $::partition_insertion}]
+    return [expr {[get_property [get_pins $label/core_clk] arrival_max_rise] + $::partition_offset}]
   }
   set total 0.0
   set pins [dict get $::tap_sinks $net]
@@ -45,6 +49,12 @@ proc group_arrival {tap} {
     set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
   }
   return [expr {$total / [llength $pins]}]
+}
+
+# How far a top group's earliest register comes before its mean
+proc group_lead {tap} {
+  set arrivals [lmap pin [dict get $::tap_sinks [lindex $tap 1]] {get_property [get_pins $pin] arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 }
 
 proc pad_stage {tap_buffer index} {
@@ -79,6 +89,16 @@ foreach tap $::clock_taps {
   }
 }
 
+set lead 0.0
+foreach tap $::clock_taps {
+  if {[lindex $tap 0] ne "partition"} {
+    set lead [expr {max($lead, [group_lead $tap])}]
+  }
+}
+set ::partition_offset [expr {max($earliest + $lead, 0.0)}]
+puts [format "Partition groups at their pin plus %.1f ps: the partition's earliest register, and the top's earliest %.1f ps before its group's mean" \
+  $::partition_offset $lead]
+
 # Delay stages toward the latest group. The first guess of a stage's delay is on the long side,
 # so that no tap passes the target, and later rounds take each tap's own measured stages.
 set tolerance $::env(PARTITION_CLOCK_TOLERANCE_PS)
@@ -103,7 +123,7 @@ for {set round 1} {$round <= 4} {incr round} {
     if {$short <= $tolerance} continue
     set count [dict get $stages $net]
     if {$count} {
-      set step [expr {($arrival - [dict get $start $net]) / $count}]
+      set step [expr {max(5.0, ($arrival - [dict get $start $net]) / $count)}]
       set more [expr {int(round($short / $step))}]
     } else {
       set more [expr {max(1, int($short / 25.0))}]
