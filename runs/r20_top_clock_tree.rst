@@ -4,7 +4,7 @@ Top clock tree by the taps
 
 Run 51 took the top's clock tree stage apart on a scratch copy of run 47's placed database
 (``3_place.odb`` of commit ``520bc2c``, run 48's partition views and routed partition), at four
-threads, six times. Each trial ran ``do-4_1_cts do-4_cts`` of the flow and was judged on its
+threads, seven times. Each trial ran ``do-4_1_cts do-4_cts`` of the flow and was judged on its
 ``4_cts.odb`` in one openroad session a corner (SS, TT and FF Liberty with the partition's view of
 that corner), with propagated clocks, placement parasitics, clock wires on M6 and no derates, as
 flat timing reads them. The partition registers in those figures are their pins' arrivals plus
@@ -30,21 +30,24 @@ The clones themselves are split until 30 um wide as well (``CLOCK_GATE_SPAN``, t
 
 The taps are then delayed by chains of ``BUFx12`` stages ahead of their buffers until every group
 arrives with the latest, and the last stage of each chain takes the buffer size that brings its
-group nearest (``partition_clock.tcl``). A partition group arrives at its clock pin plus the
-routed partition's mean register insertion at SS; the others at the mean of their register clock
-pins, behind the gates for a gate group. Trial 6 ended so::
+group nearest (``partition_clock.tcl``). A top group arrives at the mean of its register clock
+pins, behind the gates for a gate group. A partition group is balanced so that the top's
+earliest registers come with the partition's earliest: its pin plus the routed partition's
+earliest register at SS plus the most that a top group's earliest register comes before its mean.
+Flat skew is then the partition's own spread of 72 ps, and the top registers come no later
+against the partition pins than that needs (see the partition insertion below). Trial 7 ended so::
 
-    Partition registers 155.6 to 227.6 ps from the clock pin at SS, mean 185.4 ps over 5663 (views: 138.8 ps)
-    Tap clkbuf_tap_u_part0_out     partition  u_part0                 513.0 ps after 10 stages ( 285.7 before)
-    Tap clkbuf_tap_u_part3_out     partition  u_part3                 513.2 ps after  1 stages ( 489.9 before)
+    Partition groups at their pin plus 175.5 ps: the partition's earliest register, and the top's earliest 19.9 ps before its group's mean
+    Tap clkbuf_tap_u_part0_out     partition  u_part0                 515.7 ps after 11 stages ( 275.8 before)
+    Tap clkbuf_tap_u_part3_out     partition  u_part3                 506.2 ps after  1 stages ( 480.0 before)
     Tap clkbuf_tap_0_registers_out registers  0_registers             516.5 ps after 17 stages ( 136.2 before)
-    Tap clkbuf_tap_4_gates_out     gates      4_gates                 514.6 ps after  0 stages ( 514.6 before)
-    Tap groups within 5.5 ps, target 514.6 ps
+    Tap clkbuf_tap_4_gates_out     gates      4_gates                 513.8 ps after  0 stages ( 514.6 before)
+    Tap groups within 10.4 ps, target 514.6 ps
 
 The latest group is the east column's clock gates, which clock most of the 1,122 registers that
 the sampler outputs and the credit input reach (sign-off counts 1,133 port registers); it sets
-the target. The tree has 5 trunk stages, 14 tap buffers, 169 subtree
-buffers and 108 delay stages.
+the target. The tree has 5 trunk stages, 14 tap buffers, 169 subtree buffers and 111 delay
+stages.
 
 Partition insertion
 ===================
@@ -62,9 +65,9 @@ again. The same partition from its SPEF, no derates::
 and from the extraction in the session, 132.3 ps at SS. Flat timing reads SPEF, and sign-off's own
 partition run of run 48 read a mean arrival of 210.4 ps at SS with the port's driving cell and the
 derates, near the SPEF figure and far from the views'. The tree therefore balances to the SPEF
-figure: ``partition_insertion.tcl`` measures it in a session of its
-own during the tree stage (``PARTITION_ODB``, ``PARTITION_SPEF``). The views' arcs come from the
-same session and are short by as much, which shows in the top's timing below.
+figures: ``partition_insertion.tcl`` measures them in a session of its own during the tree stage
+(``PARTITION_ODB``, ``PARTITION_SPEF``). The views' timing arcs are written in the same session, so
+they are likely short as well; that was not measured. It shows in the top's timing below.
 
 Trials
 ======
@@ -136,6 +139,14 @@ Trials
      - 74.5 / 68.4 / 67.2
      - 557.1
      - 38.0
+   * - 7
+     - partition groups at the partition's earliest register with the top's earliest (175.5 ps), not at its mean (185.4 ps)
+     - 514.6
+     - 10.4
+     - 23.8 / 21.7 / 24.8
+     - 84.1 / 68.4 / 67.5
+     - 570.0
+     - 38.0
 
 The flat skew and insertion of the table take the top's registers and each partition's
 registers at its pin plus 155.6 to 227.6 ps at SS (97.6 to 149.9 at FF, 118.8 to 178.2 at TT).
@@ -171,24 +182,59 @@ tap, whose eleven registers stayed without a leaf buffer; trial 6 splits such sm
 The 70.2 ps of trial 4 came from a leaf of the tree builder that took in two ``u_link_rx3``
 registers 90 um from its other sinks.
 
+Trial 6 put the top registers 185.4 ps after the partition pins, the partition's mean. Its
+stage's hold repair then added 877 buffers (524 on run 40's tree), 546 of them in front of D pins
+of the link receivers, which the partitions feed. Flat skew needs only the top's earliest
+registers no earlier than the partition's earliest, so trial 7 puts the partition groups at the
+partition's earliest register plus the largest lead of a top group's earliest register before
+its mean, 175.5 ps. Its repair added 525 hold buffers, and setup read -56.9 ps (-59.8 before).
+The trim left partition 3's tap 8.4 ps early (one stage, ``BUFx4``), which raised the flat skew
+at SS from 74.5 to 84.1 ps.
+
+Global routing
+==============
+
+Two probes ran the flow's global routing stage (``do-5_1_grt`` with ``SKIP_INCREMENTAL_REPAIR=1``,
+four threads, 20 minutes each) on the trees of trials 6 and 7. Both stopped after the 30 extra
+iterations::
+
+    Total          5437438       1361002           25.03%             5 /  6 / 89     (trial 6)
+    Total          5437438       1357625           24.97%             4 /  5 / 71     (trial 7)
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Run 47's global routing on run 40's tree also took all 30 extra iterations, and ended with no
+overflow. The overflow lies on M6 (50 and 45) and M7 (23 and 22), in the gcells at partition 3's
+southeast corner (457.7 to 458.9, 45.0 to 47.3 um) and beside the northwest corner of the first
+egress SRAM (478.2 to 481.1, 27.9 to 35.3 um). The nets reported there are signal nets, most of
+them driven by placement repair buffers, with one SRAM clock net. In the corridor between the
+partition and the SRAM column (455 to 482, 20 to 50 um), 13 clock nets have M6 guides and 9 have
+M7 guides in trial 7, against 11 and 6 in run 47, among 645 and 700 nets with guides there. The
+cause was not found, and the flow's global routing stage would stop on this tree as it stands.
+
 What this leaves
 ================
 
-- Setup after the stage's repair reads -59.8 ps (TNS -1,130.8 ps) at SS in the flow's own
-  report, on the scan inputs wired to ``u_part3`` (``scan_in[31]`` to ``u_part3/scan_in[7]``):
-  their budget counts from the top registers' mean, now 46 ps later against the partition pin
-  than the views assume. Hold repair put in 877 buffers (524 on run 40's tree), 652 of them in
-  front of the link receivers, which the partitions feed, for the same reason. Both follow the
-  views' insertion, which the top's sign-off reads, and not the SPEF, which flat timing reads.
+- Global routing stops with 71 overflows on trial 7's tree (above). This blocks ``make
+  signoff`` at the top until it is solved.
+- Setup after the stage's repair reads -56.9 ps (TNS -1,095.1 ps) at SS in the flow's own
+  report, on the scan inputs wired to ``u_part3`` (``scan_in[6]``, ``scan_in[7]``): their budget
+  counts from the top registers' mean, which now comes 175.5 ps after the partition pin at SS,
+  where the extraction of the views' session puts the partition registers' mean 132.3 ps after it
+  (53 ps before the SPEF's, both without derates). The top's sign-off reads the views, flat
+  timing the SPEF.
 - The figures are placement estimates with clock wires on M6 at its minimum width. The trunk
-  routes on M6 at 0.16 um, so the routed east taps may come earlier than the west ones; nothing
-  here was routed, and ``signoff run --early`` refuses ``--only`` and does not run the clocks
-  check, so the clocks check was not run on these trees.
-- The taps are balanced at SS alone. At FF the top registers spread over 37.6 ps and the
-  partition pins over 15 ps, within the limits above, but not balanced there.
-- The 108 delay stages hold the groups nearest the port back by up to 17 stages, and clock power
-  was not read.
+  routes on M6 at 0.16 um, so the routed east taps may come earlier than the west ones. Nothing
+  was routed, and ``signoff run --early`` refuses ``--only`` and has no clocks check, so the
+  clocks check was not run on these trees.
+- The taps are balanced at SS alone. At FF the top registers spread over 36.8 ps and the
+  partition pins over 8.3 ps in trial 7, within the limits above, but not balanced there.
+- The 111 delay stages hold the groups nearest the port back by up to 17 stages. Clock power was
+  not read.
 - The stage took 9 minutes at four threads, about 2.5 of them in the partition insertion session.
 - The partition's tree stage uses the changed ``clock_gates.tcl`` without ``CLOCK_GATE_SPAN``: on
   run 39's placed partition the old and new scripts gave the same 174 clones of 22 gates, with
   the same locations and registers. The partition's tree stage itself was not run again.
+- Bad inputs seen to fail: the stage with a tolerance of 1 ps (``partition_clock: tap groups
+  spread over 5.5 ps, more than twice the tolerance``), and ``partition_insertion.tcl`` alone with
+  a missing partition SPEF (``cannot read file``, exit status 1), which the stage's ``exec`` turns
+  into an error.

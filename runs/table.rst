@@ -542,13 +542,13 @@ coloured by unit).
      - 6,960 (53%)
      - :doc:`r19_eco_route_pdn_ends`
    * - 51
-     - e7ad477
+     - 7bdd737
      - top
-     - clock tree stage on run 47's placement, six trials of the tapped trunk; no routing
-     - -59.8 at SS at ``u_part3/scan_in[7]`` (tree stage, placement parasitics)
-     - -1,130.8 (tree stage)
-     - +0.01 (tree stage, 877 hold buffers)
-     - not routed
+     - clock tree stage on run 47's placement, seven trials of the tapped trunk; two probes of global routing stopped with congestion (GRT-0116, 89 and 71 overflows)
+     - -56.9 at SS at ``u_part3/scan_in[6]`` (tree stage, placement parasitics)
+     - -1,095.1 (tree stage)
+     - +0.04 (tree stage, 525 hold buffers)
+     - 71 after 30 extra iterations (probe of trial 7)
      - not routed
      - not read
      - :doc:`r20_top_clock_tree`

@@ -2,7 +2,7 @@
 # The partition's routed parasitics are read from its SPEF, with an ideal edge at the clock pin and
 # no derates. The same extraction kept in the session that writes the views leaves out the
 # coupling capacitance (the root net had 2.3 fF there, 12.3 fF from the SPEF), and its mean
-# insertion came 46 ps under this one at SS.
+# insertion came 53 ps under this one at SS, both without derates.
 foreach library $::env(INSERTION_LIBS) {
   read_liberty $library
 }
