@@ -56,7 +56,7 @@ $(eval $(call stamp_rule,part_pdn,$(scripts)/pdn_part.tcl))
 $(eval $(call stamp_rule,place,$(scripts)/padding.tcl $(scripts)/scan_stitch.tcl))
 $(eval $(call stamp_rule,top_place,$(scripts)/detail_place_top.tcl $(scripts)/channel_ports.tcl))
 $(eval $(call stamp_rule,part_cts,flow/qdp_part/route.mk $(scripts)/clock_tree.tcl $(scripts)/clock_gates.tcl $(scripts)/sram_channels.tcl $(scripts)/clock_tree_repair.tcl $(scripts)/clock_leaves.tcl $(scripts)/cts_part.tcl $(scripts)/sram_clock_buffers.tcl))
-$(eval $(call stamp_rule,part_grt,$(scripts)/routing_layers.tcl $(scripts)/route_capacity.tcl))
+$(eval $(call stamp_rule,part_grt,$(scripts)/routing_layers.tcl $(scripts)/route_capacity.tcl $(scripts)/gate_vias.tcl))
 $(eval $(call stamp_rule,part_final,$(scripts)/gds_prefix.py))
 $(eval $(call stamp_rule,part_views,$(scripts)/write_views.tcl))
 $(eval $(call stamp_rule,top_synth,$(call design_files,designs/qdp_top.json) flow/qdp_top/config.mk flow/sdc/qdp_top.flow.sdc flow/sdc/qdp_top.func.sdc $(scripts)/synth_blackboxes.tcl))
@@ -64,13 +64,14 @@ $(eval $(call stamp_rule,top_pins,$(scripts)/pins_top.tcl $(scripts)/partition_p
 $(eval $(call stamp_rule,top_macros,$(scripts)/macros_top.tcl))
 $(eval $(call stamp_rule,top_pdn,$(scripts)/pdn_top.tcl $(scripts)/pdn_top_ends.tcl $(scripts)/reserve_tracks.tcl $(scripts)/channel_rows.tcl))
 $(eval $(call stamp_rule,top_cts,flow/qdp_top/route.mk $(scripts)/clock_tree.tcl $(scripts)/clock_gates.tcl $(scripts)/sram_channels.tcl $(scripts)/clock_tree_repair.tcl $(scripts)/clock_leaves.tcl $(scripts)/partition_clock.tcl $(scripts)/sram_clock_buffers.tcl $(scripts)/cts_top.tcl $(scripts)/clock_taps.tcl $(scripts)/partition_insertion.tcl))
-$(eval $(call stamp_rule,top_grt,$(scripts)/routing_layers.tcl $(scripts)/clock_trunk.tcl $(scripts)/channel_ports.tcl $(scripts)/north_edge.tcl))
+$(eval $(call stamp_rule,top_grt,$(scripts)/routing_layers.tcl $(scripts)/clock_trunk.tcl $(scripts)/channel_ports.tcl $(scripts)/north_edge.tcl $(scripts)/gate_vias.tcl))
 $(eval $(call stamp_rule,top_final,$(scripts)/final_report_top.tcl))
 $(eval $(call stamp_rule,fill,$(scripts)/fill.tcl $(scripts)/extract_routed.tcl $(scripts)/eco_route.tcl $(scripts)/eco_vt.tcl $(scripts)/eco_procs.tcl $(scripts)/eco_apply.tcl))
 
 .PHONY: FORCE all synth-part floorplan-part place-part cts-part grt-part route-part final-part views-part synth-top floorplan-top place-top cts-top grt-top route-top final-top \
   early early-part early-top check-floorplan check-floorplan-part check-floorplan-top \
-  ci-flow ci ci-signoff test-model test-unit test-assert model signoff signoff-part signoff-top own-checks own-checks-all
+  ci-flow ci ci-steps ci-signoff ci-signoff-part ci-signoff-top test-model test-unit test-assert test-variants model \
+  signoff signoff-part signoff-top own-checks own-checks-all flat-timing-all
 
 all: final-part views-part final-top
 
@@ -265,18 +266,23 @@ ci-flow: $(part_results)/3_3_place_gp.odb
 # fails if any of them failed. A flow stage that fails stops the run.
 signoff_status := build/signoff/status
 
-signoff: signoff-part signoff-top own-checks-all
+signoff: signoff-part signoff-top own-checks-all flat-timing-all
 	@echo "make signoff: exit status of each step"; failed=0; \
-	for step in signoff-part signoff-top own-checks; do \
+	for step in signoff-part signoff-top own-checks flat-timing; do \
 	  code=$$(cat $(signoff_status)/$$step 2>/dev/null || echo missing); echo "  $$step: $$code"; \
 	  [ "$$code" = 0 ] || failed=1; \
 	done; exit $$failed
 
-own-checks: scan-shift reset-x figures rules flat-timing test-scan-shift test-reset-x test-checks
+own-checks: scan-shift reset-x figures rules test-scan-shift test-reset-x test-checks
 
 own-checks-all: $(top_results)/6_final.gds signoff-part
 	@mkdir -p $(signoff_status)
 	$(MAKE) -j1 -k own-checks; echo $$? > $(signoff_status)/own-checks
+
+# Flat timing reads the constraints that the top's sign-off wrote for each mode.
+flat-timing-all: signoff-top
+	@mkdir -p $(signoff_status)
+	$(MAKE) -j1 flat-timing; echo $$? > $(signoff_status)/flat-timing
 
 signoff-part: $(part_results)/6_final.gds
 	@mkdir -p $(signoff_status)
@@ -290,19 +296,19 @@ signoff-top: $(top_results)/6_final.gds signoff-part
 early: early-part early-top
 
 early-part: $(part_results)/$(PLACED).odb
-	signoff run signoff/qdp_part.toml --early $<
+	signoff run signoff/qdp_part.toml --early $< -j $(PART_CORES)
 
 early-top: $(top_results)/1_2_yosys.v
-	signoff run signoff/qdp_top.toml --early $<
+	signoff run signoff/qdp_top.toml --early $< -j $(TOP_CORES)
 
 # Floorplan and scan targets
 check-floorplan: check-floorplan-part check-floorplan-top
 
 check-floorplan-part: $(part_results)/$(PLACED).odb
-	openroad -python -exit scripts/check_floorplan.py part $< flow/qdp_part/config.mk $(part)/floorplan.mk
+	openroad -threads 1 -python -exit scripts/check_floorplan.py part $< flow/qdp_part/config.mk $(part)/floorplan.mk
 
 check-floorplan-top: $(top_results)/$(PLACED).odb
-	openroad -python -exit scripts/check_floorplan.py top $< flow/qdp_top/config.mk $(top)/floorplan.mk
+	openroad -threads 1 -python -exit scripts/check_floorplan.py top $< flow/qdp_top/config.mk $(top)/floorplan.mk
 
 model:
 	model/murphi/run.sh
@@ -311,21 +317,36 @@ test-model:
 	python3 -m pytest -q model/tests
 
 # Function checks of both levels; the partition is tested where it stands, in the top's bench
-ci-signoff:
-	signoff run signoff/qdp_part.toml --only lock,design,bench,coverage,mutants -j $(CORES) --out build/signoff/ci_qdp_part
-	signoff run signoff/qdp_top.toml --only lock,design,bench,coverage,mutants -j $(CORES) --out build/signoff/ci_qdp_top
+ci-signoff: ci-signoff-part ci-signoff-top
+
+ci-signoff-part:
+	signoff run signoff/qdp_part.toml --only lock,design,bench,coverage,mutants -j $(PART_CORES) --out build/signoff/ci_qdp_part
+
+# The top's mutant runs are the largest part of make ci. They take every core at a lower
+# priority, so that they fill what the other steps leave idle and never delay the partition flow.
+ci-signoff-top:
+	nice -n 10 signoff run signoff/qdp_top.toml --only lock,design,bench,coverage,mutants -j $(CORES) --out build/signoff/ci_qdp_top
 
 test-unit:
 	bash tests/unit/run.sh
 
 # The top bench with the RTL's assertions enabled, which the sign-off bench build leaves out
 test-assert:
-	bash tests/bench_assert.sh
+	BENCH_JOBS=$(TOP_CORES) bash tests/bench_assert.sh
 
-ci: test-model test-unit test-assert ci-signoff
-	$(MAKE) ci-flow PLACED=3_3_place_gp
-	$(MAKE) early-part check-floorplan-part PLACED=3_3_place_gp
-	$(MAKE) early-top
+# Copies of the RTL with one change each (tests/cases/rtl_variants.txt), which their tests must fail
+test-variants:
+	python3 tests/rtl_variants.py -j $(TOP_CORES)
+
+# The steps of make ci run side by side. Each tool's thread count follows from CORES alone (a
+# third of it, and all of it for the top's function sign-off), so only the times depend on the
+# order in which make starts them. Each step's output is printed in one piece when it ends.
+CI_CORES ?= $(shell echo $$(( ($(CORES) + 2) / 3 )))
+
+ci:
+	$(MAKE) -j 8 --output-sync=target ci-steps PLACED=3_3_place_gp PART_CORES=$(CI_CORES) TOP_CORES=$(CI_CORES)
+
+ci-steps: test-model test-unit test-assert test-variants ci-signoff-part ci-signoff-top ci-flow early-part check-floorplan-part early-top
 
 # Gate-level checks of the netlist written from a level's database: a scan shift through every
 # chain with the chain rules, and control outputs known after reset from unknown flops. SCAN_DB
@@ -397,6 +418,12 @@ rules-top:
 # FLAT_SPEF=0 times without parasitics, an estimate that never passes.
 FLAT_SPEF ?= 1
 FLAT_CORNERS ?= ss ff
+FLAT_MODES ?= func shift
+# Sign-off's constraints of the top, as its timing run wrote them for each mode and corner
+FLAT_SDC_DIR ?= build/signoff/qdp_top/timing
+# OpenSTA passes no rising edge through a clock gate whose SE or ENA is held at 1, which leaves
+# the registers behind the gates untimed in the shift mode; the kit's sequential Liberty is read
+# with the condition of the gates' clock arc taken out.
 flat := $(checks)/flat
 flat_part := $(flat)/part_$(basename $(notdir $(PART_ODB)))
 flat_top := $(flat)/top_$(basename $(notdir $(TOP_ODB)))
@@ -429,19 +456,100 @@ flat-spef:
 	python3 scripts/merge_spef.py $(flat_top)/qdp_top.spef $(flat_part)/qdp_part.spef qdp_part $(flat_top)/flat.spef
 
 flat-timing: flat-netlists $(if $(flat_spef),flat-spef) $(flat)/libraries.txt
-	@status=0; for corner in $(FLAT_CORNERS); do \
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  if [ $$corner = ss ]; then kind=WC; else kind=BC; fi; \
-	  libs="$$(sed -n "s/^$${kind}_NLDM_LIB_FILES: //p" $(flat)/libraries.txt) $(flat_macro_libs)"; \
-	  log=$(flat_top)/flat_$$corner.log; \
-	  echo "flat timing at $$corner, log $$log"; \
-	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_PARTITION=qdp_part \
+	  libs=""; for lib in $$(sed -n "s/^$${kind}_NLDM_LIB_FILES: //p" $(flat)/libraries.txt); do \
+	    case $$lib in *_SEQ_*) \
+	      gated=$(flat)/liberty/$$(basename $$lib); mkdir -p $(flat)/liberty; \
+	      sed '/when : "(ENA) + (!ENA \* SE)";/d' $$lib > $$gated; \
+	      cmp -s $$lib $$gated && { echo "flat-timing: no clock gate condition in $$lib"; exit 1; }; \
+	      lib=$$gated;; \
+	    esac; libs="$$libs $$lib"; done; libs="$$libs $(flat_macro_libs)"; \
+	  sdc=$(FLAT_SDC_DIR)/$$mode/$$(echo $$corner | tr a-z A-Z)/effective.sdc; \
+	  log=$(flat_top)/flat_$${mode}_$$corner.log; \
+	  echo "flat timing of $$mode at $$corner, log $$log"; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_PARTITION=qdp_part \
 	  FLAT_TOP_NETLIST=$(flat_top)/qdp_top.v FLAT_PART_NETLIST=$(flat_part)/qdp_part.v \
-	  FLAT_SPEF_FILE=$(flat_spef) \
-	  FLAT_SDC="flow/sdc/qdp_top.func.sdc flow/sdc/qdp_top.func_held.sdc" FLAT_JSON=$(flat_top)/flat_$$corner.json \
+	  FLAT_SPEF_FILE=$(flat_spef) FLAT_SDC=$$sdc FLAT_JSON=$(flat_top)/flat_$${mode}_$$corner.json \
 	  sta -threads 2 -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|NOTE|Error|partition copies|flat_timing:|ss |ff |  insertion|  skew|[0-9]+ failed|flat timing)' $$log; \
-	done; exit $$status
+	done; done; exit $$status
 
 # Negative tests of the own checks, on bad inputs made under build/work_checks/cases
 test-checks:
 	bash tests/checks/run.sh
+
+# Hand-off views of both routed levels for the shader core, under build/handoff/LEVEL: GDS,
+# abstract LEF and netlist, and at each corner Liberty, SPEF, clock insertion and one SDC for each
+# sign-off mode. Each corner and each mode gets a session of its own, since with several corners
+# loaded the fast model takes the slow clock to output. The top's sessions read the partition's
+# views from build/qdp_part/views. The routed databases are not prerequisites, so that no flow
+# stage starts from here: build them first (make final-part views-part final-top, or make signoff).
+handoff := build/handoff
+HANDOFF_CORNERS ?= slow fast typical
+handoff_modes = $(shell python3 -c 'import tomllib, sys; print(" ".join(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' $(1))
+handoff_mode_sdc = $(shell python3 -c 'import tomllib, sys; print(" ".join(sys.argv[3] + "/" + file for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] if mode["name"] == sys.argv[2] for file in mode["sdc"]))' $(1) $(2) $(CURDIR))
+
+# Every fourth M7 track from the die grid's first one stays open over the top (reserve_tracks.tcl)
+handoff_top_tracks := --open-tracks M7 0.016 0.256
+
+# handoff_level FLOW,LEVEL,RESULTS,CHECK_OPTIONS
+define handoff_level
+	@test -f $(3)/6_final.odb -a -f $(3)/6_final.gds || { echo "handoff: $(3) holds no routed $(2)"; exit 1; }
+	rm -rf $(handoff)/$(2)
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/$(scripts)/write_handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+	    HANDOFF_CORNER=$$corner HANDOFF_SOURCE=6_final HANDOFF_DIR=$(CURDIR)/$(handoff)/$(2) || exit 1; \
+	done
+	$(foreach mode,$(call handoff_modes,signoff/$(2).toml),\
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(1) run RUN_SCRIPT=$(CURDIR)/$(scripts)/write_handoff.tcl RUN_LOG_NAME_STEM=handoff_$(mode)_$$corner \
+	      HANDOFF_CORNER=$$corner HANDOFF_SOURCE=6_final HANDOFF_DIR=$(CURDIR)/$(handoff)/$(2) \
+	      HANDOFF_MODE=$(mode) HANDOFF_MODE_SDC='$(call handoff_mode_sdc,signoff/$(2).toml,$(mode))' || exit 1; \
+	  done$(newline))
+	cp $(3)/6_final.gds $(handoff)/$(2)/$(2).gds
+	python3 $(scripts)/check_handoff.py $(handoff)/$(2) $(2) --corners $(HANDOFF_CORNERS) \
+	  --modes $(call handoff_modes,signoff/$(2).toml) $(4)
+	cd $(handoff)/$(2) && sha256sum $(2)* > SHA256SUMS
+endef
+
+define newline
+
+
+endef
+
+.PHONY: handoff handoff-part handoff-top handoff-timing test-handoff
+
+handoff: handoff-part handoff-top
+
+handoff-part:
+	$(call handoff_level,$(part_route_flow),qdp_part,$(part_results))
+
+handoff-top:
+	$(call handoff_level,$(top_route_flow),qdp_top,$(top_results),$(handoff_top_tracks))
+
+# Bad hand-off folders that the completeness check must reject
+test-handoff:
+	bash tests/handoff_cases.sh $(handoff)
+
+# Timing of each level from its hand-off views alone, in sta at SS and FF in the functional mode.
+# The top takes the hand-off partition models, which carry the routed wires, unless
+# HANDOFF_PART_MODELS names another folder of qdp_part_CORNER.lib (build/qdp_part/views, which
+# the top's flow and sign-off read).
+HANDOFF_TIMING_THREADS ?= 2
+HANDOFF_PART_MODELS ?= $(handoff)/qdp_part
+
+handoff-timing: $(flat)/libraries.txt
+	@status=0; for pair in slow:WC fast:BC; do corner=$${pair%%:*}; kind=$${pair#*:}; \
+	  kit="$$(sed -n "s/^$${kind}_NLDM_LIB_FILES: //p" $(flat)/libraries.txt) $(flat_macro_libs)"; \
+	  for level in qdp_part qdp_top; do \
+	    libs="$$kit"; \
+	    if [ $$level = qdp_top ]; then libs="$$libs $(HANDOFF_PART_MODELS)/qdp_part_$$corner.lib"; fi; \
+	    log=$(handoff)/timing_$${level}_$$corner.log; \
+	    HANDOFF_LABEL="$$level $$corner" HANDOFF_LIBS="$$libs" HANDOFF_DESIGN=$$level \
+	    HANDOFF_NETLIST=$(handoff)/$$level/$$level.v HANDOFF_SPEF=$(handoff)/$$level/$${level}_$$corner.spef \
+	    HANDOFF_SDC=$(handoff)/$$level/$${level}_func_$$corner.sdc \
+	      sta -threads $(HANDOFF_TIMING_THREADS) -no_splash -exit $(scripts)/handoff_timing.tcl > $$log 2>&1 || status=1; \
+	    grep -E "^qdp_(part|top) (slow|fast) (setup|hold):|^Error" $$log || status=1; \
+	  done; \
+	done; exit $$status

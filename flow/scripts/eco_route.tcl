@@ -115,6 +115,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco_route: $new_cells new cells, $changed_cells resized cells to legalize"
+# The padding of the placement stages holds here too: without it, new hold buffers were legalized
+# against padded flops (59 pairs in the rule report of run 47).
+source [file join [file dirname [info script]] padding.tcl]
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -163,10 +166,12 @@ dict for {net signature} [wire_signatures $block] {
 }
 puts "eco_route: $unwired nets lost their wires and are routed again"
 
-# With ECO_REROUTE_ALL, every signal wire goes and the router lays the whole block again on its
-# global routes. At the top, routing the touched nets alone stopped in the router's third pass on
-# a pin of an untouched net that had no access point (DRT-1231, run 43).
-if {[env_var_equals ECO_REROUTE_ALL 1]} {
+# With ECO_REROUTE_ALL, every signal wire goes once any net has changed, and the router lays the
+# whole block again on its global routes. At the top, routing the touched nets alone stopped in
+# the router's third pass on a pin of an untouched net that had no access point (DRT-1231, run
+# 43), and the partition's router, started again on its routing, stopped the same way (run 50).
+set nets_changed [expr {[llength $touched] > 0 || $unwired > 0}]
+if {$nets_changed && [env_var_equals ECO_REROUTE_ALL 1]} {
   set cleared 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -184,6 +189,9 @@ if {[env_var_equals ECO_REROUTE_ALL 1]} {
 global_route -end_incremental
 
 # Detailed routing of the touched nets, with the flow's settings
+# With no net changed, the routing stands: the router, started on run 50's unchanged partition,
+# found 28 violations in the routing that its own last pass had left clean and then stopped on a
+# pin without an access point (DRT-1231).
 set arguments ""
 append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments OR_SEED -or_seed 1
@@ -193,7 +201,11 @@ append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt {*}$arguments -verbose 1
+if {$nets_changed} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt {*}$arguments -verbose 1
+} else {
+  puts "eco_route: no net changed, the routing stands"
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
 if {![design_is_routed]} {
   error "eco_route: nets left unrouted"
