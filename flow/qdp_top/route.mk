@@ -43,6 +43,10 @@ export CLOCKED_SDC_FILE = $(SDC_FILE)
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(flow_scripts)/clock_trunk.tcl
+# Global routing of the tapped tree ended with 71 overflows after the stock 30 extra iterations,
+# a few gcells over by one track between partition 3 and the egress array, still falling (run 51);
+# with more iterations allowed it converged after 34 (run 55).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 # A route still dirty by then goes on to GDS, so that sign-off counts what is left.
 export DETAILED_ROUTE_END_ITERATION = 24
 # Repair after global routing aims 20% under the slew limit, since routed wires come out slower.
