@@ -9,6 +9,15 @@ the plan after the design was built, and the design already covered R15 and R17.
 changed the RTL. D1 to D5 are the changes found while designing. Testbench runs are named by their
 ``+test`` argument. Flow entries name the run in the run table that tested them.
 
+T1 to T7 come from a review of the tapped top clock tree (``clock_taps.tcl``, the tap balance in
+``partition_clock.tcl`` and the top's global routing settings) after it was built in the trials of
+run 51, before any sign-off run of it. Nothing was run for this review. Each case was worked from
+the scripts, the run record "Top clock tree by the taps" and the specification's clock budgets, so
+the figures derived in these rows are estimates, and none of their fixes has been made yet. The
+sampler port registers, ``reg_clk``, scan shift across tap groups, the balance at FF, clock gates
+whose registers lie in the next region and the power of the delay stages were worked as well and
+showed no fault.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -202,3 +211,110 @@ changed the RTL. D1 to D5 are the changes found while designing. Testbench runs 
        lanes-first order fails that), ``latency`` (each row of four kinds leaves as alone with an
        explicit message behind, on every sub-core), ``make test-variants`` (the lanes-first order in a copy of the
        RTL fails ``latency``)
+   * - T1
+     - The taps are balanced on placement estimates that take every clock wire at the minimum M6
+       width, where each 115 um trunk stage carries about 14 ps of its own wire RC (1.36 kOhm and
+       20.3 fF from the platform's M6 figures). The trunk routes 0.16 um wide with a fifth of that
+       resistance. The east groups sit behind up to four trunk stages and the west groups behind
+       delay stages, so once routed, the east column's gates, which set the target, can come tens
+       of ps earlier than partition 0's registers. Trial 7 leaves 15.9 ps of the 100 ps skew limit
+       and 30 ps of the 600 ps insertion limit. Run 40's tree read 138.1 ps of skew and 551.9 ps of
+       insertion in the same estimate, and 188.9 and 585.6 ps in routed flat timing (runs 41 and
+       42). Flat insertion is about the target plus the partition's spread less the top's lead
+       (514.6 + 72.0 - 19.9 ps), so a partition rebuilt with a wider spread takes the rest one for
+       one. Nothing reads or trims the taps again after routing.
+     - serious
+     - Estimate the trunk nets at the width of their rule in the tree stage. Read the tap arrivals
+       again on the extracted top, trim the last delay stages in the ECO stage, and stop that stage
+       when the taps still spread over twice the tolerance.
+     - open: routed flat timing (``make flat-timing``) of a top with the tapped tree, and the tap
+       table of ``partition_clock.tcl`` read again on its SPEF
+   * - T2
+     - In run 51 global routing of the tapped tree ended with 71 overflows after the stock 30
+       iterations, on M6 and M7 in the corridor between partition 3 and the egress array (455 to
+       482 um). The trunk's last stage stands in that corridor (460.1, 22.95 um), and its net,
+       which feeds both taps of the east column, leaves it with the trunk rule (0.16 um wide,
+       0.072 um spacing on M6). The 100 iterations of ``route.mk`` rest on run 55, which has no
+       record and no row in the run table, and the record of run 51 still says that global routing
+       stops. This OpenROAD's global router can also drop a net's non-default rule where congestion
+       persists (it logs ``Disabled NDR (to reduce congestion) for net``). A trunk net that loses
+       its rule is then either routed at the minimum width, with five times the planned resistance
+       (finding R10), or routed 0.16 um wide by the detailed router in guides planned for one
+       track. No script or report checks trunk widths, since the rule report checks layers and not
+       widths.
+     - serious
+     - Record run 55 with its overflow by iteration. Stop the global routing stage on that log
+       line, or check after routing that every trunk net keeps the rule and its 0.16 um on M6. Take
+       the east column's tap feeds out of the corridor rather than rely on more iterations.
+     - open: run 55's global routing log searched for that line, and the M6 widths of the trunk
+       nets in its routed database
+   * - T3
+     - The trim tries each buffer size on every padded tap that is off by more than 3 ps at once,
+       then gives each tap its best size, and that combination is never timed. On a tap with one
+       delay stage the trimmed stage loads the trunk net, and first stages of ``BUFx4`` moved the
+       other taps by up to 10 ps in trial 4. In trial 7, ``u_part3``'s single stage ended as a
+       ``BUFx4`` 8.4 ps early, outside the 8 ps tolerance, and flat skew at SS rose from 74.5 to
+       84.1 ps. The closing check passes any spread up to 16 ps.
+     - minor
+     - Trim only a stage that does not load the trunk (a one-stage tap gets a second stage), time
+       the taps again once the sizes are set, and hold the closing check to the tolerance.
+     - Tap table of trial 7 (run record "Top clock tree by the taps"). Open: the tree stage again
+       with the changed trim
+   * - T4
+     - The partition groups are placed at the partition's earliest register plus the top's lead
+       (175.5 ps) instead of its mean (185.4 ps at SS), because trial 6's hold repair put 546
+       buffers in front of link receiver D pins. That repair read run 48's partition views, whose
+       clock to output had no wire parasitics (``link_valid`` 249.4 ps against 327.2 ps with them),
+       so the partitions' launches looked about 78 ps early at SS. The views written since read
+       their SPEF, and the count no longer holds. The cost remains. Sign-off's port reference, a
+       top register at the top's mean, comes 9.9 ps earlier against the partition registers at SS.
+       The channel and scan inputs wired straight to partition pins, which the flow keeps from
+       repair, lose that much hold (run 47 missed hold at FF by 3.1 ps from ``scan_in[4]`` to
+       ``u_part0``), and partition outputs to top ports lose as much setup (``scan_out[25]`` at
+       -180.0 ps in the flat timing of run 49).
+     - minor
+     - Place the partition groups at the partition's mean again (the specification's budget of pin
+       plus mean within 40 ps). Repeat trials 6 and 7 on views that read their SPEF, and repair the
+       link receiver hold that remains with buffers on the top's own nets.
+     - open: the tree stage of trials 6 and 7 on the current partition views, with the hold buffers
+       at the link receivers counted and hold at FF read on the channel and scan inputs (sign-off's
+       timing check, both modes)
+   * - T5
+     - Two tap groups share only the trunk up to their feeding stage, and every delay stage lies on
+       one group's branch alone. A register of region 0's register group and a gated register
+       beside it in region 0's gate group each have about 470 ps of clock path that the other does
+       not share at SS. The register group alone carries 17 stages (136.2 to 516.5 ps in trial 7).
+       Under the 5% derates a path between them is charged about 47 ps at SS and 30 ps at FF on
+       setup and on hold. Pessimism removal cannot take that back, and the 8 ps balance tolerance
+       does not see it. In a tree that branches near its leaves, such neighbours share most of
+       their path.
+     - minor
+     - Give each region one delay chain shared by its register and gate groups, and pad only the
+       difference between the two kinds below the shared stage.
+     - open: setup and hold with the derates at SS and FF on paths between the two groups of one
+       region. The hold buffer counts (525 in trial 7, 524 on run 40's tree) both rest on views
+       without wire parasitics
+   * - T6
+     - Every delay stage is placed on its tap buffer and left to the legalizer, so region 0's
+       register tap has 17 ``BUFx12`` stages within a few um. Each stage's net feeds a buffer only,
+       so it counts as a clock net above the leaf buffers. It takes the trunk rule in
+       ``clock_trunk.tcl`` and the M6 to M7 clock layers, and a hop of a few um climbs from M1 to
+       M6 and back. The 111 stages add 111 such nets and 222 via stacks beside the taps, where the
+       routed trunks already showed short jogs off M6 and M7 (633 shapes on 31 nets in run 47).
+     - minor
+     - Space the delay stages along the feed from the trunk to the tap so that each hop is an M6 or
+       M7 wire of its own, or take the delay in fewer, slower stages.
+     - open: the rule report (``make rules-top``) of a routed top with the tapped tree, with the
+       clock shapes off M6 and M7 counted on the delay stage nets
+   * - T7
+     - The specification (section Clock plan) and the integration notes (section Clocks) still
+       describe the replaced tree, a partition trunk with one delay chain for the rest of the top,
+       balanced to the views' mean of 138.8 ps. The budget table still asks for the top registers
+       at pin plus partition mean. ``partition_insertion.tcl`` and ``route.mk`` say that the views'
+       session leaves out the coupling capacitance and comes 53 ps short, which no longer holds
+       since the views read their SPEF back (commit ``1b0e112``).
+     - minor
+     - Describe the trunk, taps, delay stages and trim in the specification, with the rule that
+       places the partition groups and the budgets it meets. Correct both comments.
+     - open: the specification's clock plan read against ``clock_taps.tcl`` and
+       ``partition_clock.tcl``
