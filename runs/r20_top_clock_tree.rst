@@ -2,10 +2,6 @@
 Top clock tree by the taps
 ==========================
 
-The flow of these trials is kept on branch ``top-tree`` (commit ``7bdd737``). Main keeps the
-tree builder's tree until global routing converges on the tapped trunk (section Global
-routing).
-
 Run 51 took the top's clock tree stage apart on a scratch copy of run 47's placed database
 (``3_place.odb`` of commit ``520bc2c``, run 48's partition views and routed partition), at four
 threads, seven times. Each trial ran ``do-4_1_cts do-4_cts`` of the flow and was judged on its
