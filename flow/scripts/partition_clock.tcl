@@ -187,16 +187,16 @@ if {$spread > 2 * $tolerance} {
   error "partition_clock: tap groups spread over [format %.1f $spread] ps, more than twice the tolerance"
 }
 
-# The tree keeps its cells from here on. The setup repair that follows this stage swapped the
-# first two trunk stages and every delay stage of one tap to SLVT, and once routed that tap's
-# group came about 80 ps before the others at SS, with 32 sampler header registers among them
-# (run 55); the repairs after routing would do the same.
+# The tree's buffers keep their masters from here on. The setup repair that follows this stage
+# swapped the first two trunk stages and every delay stage of one tap to SLVT, and once routed
+# that tap's group came about 80 ps before the others at SS, with 32 sampler header registers
+# among them (run 55); the repairs after routing would do the same. The clock gates cannot be kept
+# so, since the hold repair buffers their enables, and every ICG master is left out of sizing.
 set kept 0
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match clkbuf_* [$inst getName]] || [string match ICG* $master]} {
+  if {[string match clkbuf_* [$inst getName]]} {
     $inst setDoNotTouch 1
     incr kept
   }
 }
-puts "Clock tree: $kept buffers and clock gates kept from sizing"
+puts "Clock tree: $kept buffers kept from sizing"
