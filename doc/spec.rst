@@ -608,15 +608,24 @@ SRAM then gets a ``BUFx12`` of its own at its clock pins, fed from the net above
 buffer, so that it is clocked like a leaf. The tree's wire estimate takes the resistance of the
 level's trunk layer (M5 in the partition, M6 at the top), under half the platform's figure.
 
-At the top, the partition clock pins come off the built tree onto a balanced tree of their own:
-a trunk of ``BUFx12`` stages at most 120 um apart from the port along the strip to the middle of
-the partition row, a branch for each half, and a tap buffer under each pin. The rest of the top's
-tree then waits behind a delay chain until its registers arrive at the partition pins' mean
-plus the partition's mean register insertion, which the top reads from the partition's views
-(138.8 ps at SS), within 8 ps. Where the rest comes later than that, the delay chain goes ahead
-of the partition trunk instead. Trunk nets get a rule of their own before global routing: 0.16 um
-wide with 0.072 um spacing on M6, since the width table of ASAP7 has no double-width wire, and
-the minimum width on M7, the only width that fits between the reserved tracks.
+At the top, ``core_clk`` runs on one trunk of ``BUFx12`` stages at most 120 um apart, from the
+port along the strip under the partitions to the east column (``clock_taps.tcl``). Each partition
+clock pin, and each group of the top's own sinks, hangs on a tap buffer of its own, fed from the
+last trunk stage at or before it. A group is the registers or the clock gate clones of one
+region: the strip under each partition, and the east column. Each group gets a subtree of its
+own, built by bisection with leaves of at most 16 registers or 6 gate clones. Delay stages
+(``BUFx12``) then go ahead of each tap until every group arrives within 8 ps of the latest, and
+the last stage of a tap still off by more than 3 ps takes the buffer size that brings it nearest
+(``partition_clock.tcl``). A top group arrives at the mean of its registers, behind the clock
+gates for a gate group. A partition group arrives at its clock pin plus the partition's earliest
+register plus the largest lead of a top register before its group's mean, read on the routed
+partition's parasitics at SS (``partition_insertion.tcl``), so that the top's earliest registers
+come with the partition's earliest. The tree's buffers are then kept from sizing, since a setup
+repair that swapped one tap's delay stages to SLVT brought its group about 80 ps early once
+routed (run 55). The tree builder builds only ``reg_clk``. Trunk nets get a rule of their own
+before global routing: 0.16 um wide with 0.072 um spacing on M6, since the width table of ASAP7
+has no double-width wire, and the minimum width on M7, the only width that fits between the
+reserved tracks.
 
 .. list-table:: Clock budgets and results at SS
    :header-rows: 1
