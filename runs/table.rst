@@ -629,3 +629,25 @@ coloured by unit).
      - V0.M1.AUX.3 1
      - 
      - :doc:`r23_release_attempt`
+   * - 57
+     - 08bd1d3
+     - partition
+     - sign-off (scratch, ten threads, from run 54's placement, setup margin 10 ps, ECO on the clocked constraints)
+     - +5.2 at SS; outputs +9.9
+     - 0
+     - +4.2 at FF
+     - 0; router 19,054 to 0, ECO reroute to 0
+     - clean
+     - 5,706 (cells), die 13,656
+     - :doc:`r24_partition_margin_top_taps`
+   * - 58
+     - 93f60b6
+     - top
+     - global routing on run 55's placement (tree with kept buffers, four threads)
+     - -227.5 (flow's ``scan_en`` timing)
+     - -911.1
+     - +0.02
+     - 0
+     - 
+     - 
+     - :doc:`r24_partition_margin_top_taps`
