@@ -96,7 +96,9 @@ Sign-off (``signoff run signoff/qdp_part.toml -j 10``, without ``--record``, 25 
             fail pending/*: nothing fails under the pending row qdp_part:slack: remove the row
     SIGNOFF FAIL qdp_part (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Every check passes, and the only failure is the pending row, which is gone since.
+Every check passes, and the only failure is the pending row, which is gone since. With it gone,
+``signoff run signoff/qdp_part.toml --only slack -j 2`` gives ``PASS  slack        36 of 36 items
+passed`` (SIGNOFF PARTIAL, as for any ``--only`` run).
 
 .. list-table:: Partition, runs 54 and 57, sign-off
    :header-rows: 1

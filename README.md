@@ -11,14 +11,15 @@ a request/acknowledge port. The target is ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V
 
 ![Routed top level, run 52](runs/pictures/qdp_top_route.png)
 
-The design is **not signed off**, and release 1.0 has not been made. Run 54, a clean `make -j2
-signoff` of commit `87d9288`, built the partition and signed it off with one failure: the output
-`scan_out[6]` misses setup by 3.37 ps at SS (DRC, LVS, IR, clocks, hold and every other check
-pass). The top's global routing then stopped with 194 overflows between partition 3 and the
-egress array, so the top has no routing or sign-off at this commit, and no hand-off views were
-built from the run. The top's latest sign-off on main's tree is that of run 47 (commit `520bc2c`),
-on partition views without wire parasitics. The tapped top tree (branch `top-tree`, run 55)
-routes, and its sign-off figures are listed below as a branch result. Every run has a record in
+The design is **not signed off**, and release 1.0 has not been made. The partition of run 57, a
+scratch rebuild from run 54's placement at commit `08bd1d3` (setup repaired to a 10 ps margin,
+and the ECO stage reading the port budgets on the routed wires as sign-off does), passes every
+sign-off check: its full sign-off failed only on the pending row for its former `scan_out[6]`
+miss, and with that row gone the timing check passes (`--only slack`). It has not yet passed in
+one clean `make signoff`. The top now builds the tapped clock tree (formerly branch `top-tree`)
+with its buffers kept from sizing and with each partition's test ports below it (run 59, on run
+57's views). The top's latest sign-off on the tree builder's tree is that of run 47 (commit
+`520bc2c`); the tapped tree's figures of run 55 are listed below. Every run has a record in
 `runs/` (table: `runs/table.rst`), and each open item has a row in `signoff/pending`.
 
 ## Targets and results
@@ -35,15 +36,15 @@ rest on the partition's views, so those are estimates.
 | other kinds: coarse+array, fine+array, explicit, explicit+array | 16, 20, 24, 28 cycles | 16, 20, 24, 28 | bench `random` (`c8cfe10`) |
 | partition cells (estimate / ceiling) | 25,000 / 50,000 | 36,517 (synthesis) | run 50 sign-off (`79deae1`) |
 | top own cells (estimate / ceiling) | 15,000 / 30,000 | 24,299 (synthesis) | run 32 sign-off (`3e015c9`) |
-| partition setup / hold | 0 or more | setup +3.1 ps at SS to registers, outputs -3.37 ps (`scan_out[6]`, 1 of 330); hold +3.8 ps at FF | run 54 sign-off (`87d9288`) |
+| partition setup / hold | 0 or more | setup +5.2 ps at SS to registers, outputs +9.9 ps; hold +4.2 ps at FF | run 57 sign-off (`08bd1d3`, scratch) |
 | top setup / hold | 0 or more | output setup -48.5 ps at `scan_out[24]` on 9 endpoints; hold -3.1 ps on 2 (on views without wire parasitics; -187.8 ps and -23.4 ps on the partition's models with wires) | run 47 sign-off (`520bc2c`) |
 | partition outline | 54% utilization, 1:1.2 | 106.704 x 127.980 um (13,656 um2, goal 13,660), aspect 1.199; 52% in the flow's measure (6,883 um2 of cells) | run 50 (`79deae1`) |
 | top outline | about 3:1, at most 98,000 um2 | 546.480 x 176.040 um (96,202 um2), 3.104:1 | run 47 (`520bc2c`) |
 | channels between partitions | at most 12 um | 10.368 um | run 40 (`fe697df`), `make figures-top` |
 | SLVT share | at most 35% of cells | partition 14.1%, top 2.4% | runs 50 (`79deae1`) and 40 (`fe697df`), `make figures` |
-| partition clocks, DRC, LVS, IR | as specified | clocks pass (port skew 23.9 ps, clock slew 38.2 ps at TT); LVS passes; IR 0.37% on VDD; DRC passes | run 54 sign-off (`87d9288`) |
+| partition clocks, DRC, LVS, IR | as specified | clocks pass (port skew 41.5 ps against 45.45, clock slew 32.3 ps at TT); LVS passes; IR 0.37% on VDD; DRC passes | run 57 sign-off (`08bd1d3`, scratch) |
 | top clocks | slew 60 ps, port skew 45.45 ps | clock slew 149.6 ps at TT on 36 pins; sampler port skew 81.2 ps at SS | run 47 sign-off (`520bc2c`, run 40's tree) |
-| top on the tapped tree (branch) | as above | port skew 71.7 ps at SS on 33 of 1,132 registers; clock slew 38.5 ps; output setup -116.5 ps at `scan_out[24]`; hold +3.2 ps; LVS passes; power and IR not run | run 55 (`top-tree`, scratch) |
+| top on the tapped tree | as above | port skew 71.7 ps at SS on 33 of 1,132 registers; clock slew 38.5 ps; output setup -116.5 ps at `scan_out[24]`; hold +3.2 ps; LVS passes; power and IR not run | run 55 (branch `top-tree`, scratch) |
 | top DRC, LVS, IR | as specified | DRC finds nothing in 198 of 990 windows (V7.M7.EN.1 470 and V1.S.2 1 in run 47); LVS passes; IR passes: VDD 1.66%, VSS 1.60% (2% allowed; VSS 9.0% in run 47) | run 52 sign-off (`bb83ab7`, `--only`) |
 | flat timing across both levels | slack 0 or more, insertion 600 ps, skew 100 ps | functional mode at SS: setup -180.0 ps at `scan_out[25]`, hold -12.0 ps; skew 188.9 ps at SS and 137.2 ps at FF; insertion 585.5 ps | run 49 (`6a464b1`, `make flat-timing` on runs 47 and 48) |
 | rule report | clean | trunk shapes off their layers: partition 104 on 28 nets, top 633 on 31; the top's padding 59 pairs beside ECO hold buffers; reserved tracks pass | runs 50 (`79deae1`) and 47 (`520bc2c`), `make rules` |
@@ -65,21 +66,18 @@ constraints of both levels and modes; the flow of both levels to GDS; the hand-o
 
 Open (each sign-off or own-check failure has a row in `signoff/pending`, each run a record in
 `runs/`):
-- Release 1.0: run 54 stopped at the top's global routing (194 overflows between partition 3 and
-  the egress array, on the partition views with wire parasitics).
-- Partition output `scan_out[6]` at -3.37 ps (run 54). The ECO stage's port margin (branch
-  `port-margin`, run 56) passes the outputs, but its full reroute left -6.1 ps on three registers
-  and one V0.M1.AUX.3 marker.
-- Top boundary: the 1,296 channel ports have no buffer of their own (`port_buffers`), and the
-  scan outputs miss setup. The north strip of run 53 (branch `north-strip`) gives every port its
-  buffer and ends each chain beside its port, but its global routing did not converge.
-- Top clock tree: sampler port skew and clock slew (run 47), flat skew 188.9 ps against 100. The
-  tapped trunk (branch `top-tree`) routes with up to 100 extra global-route iterations (run 55):
-  clock slew passes and port skew falls to 71.7 ps on 33 registers, but its padding buffers share
-  their nets' names (power and IR stop in yosys), and its design review rows T1 to T7 (on the
-  branch) are open.
-- Top on partition views with wire parasitics: main's tree stopped at global routing (run 54);
-  the tapped tree misses scan output setup by 116.5 ps at `scan_out[24]` (run 55).
+- Release 1.0: no clean `make signoff` has reached the top's sign-off since runs 39 and 40; run
+  54 stopped at the top's global routing on the tree builder's tree, which the tapped tree has
+  replaced.
+- Top boundary: the 1,296 channel ports have no buffer of their own (`port_buffers`). The north
+  strip of run 53 (branch `north-strip`) gives every port its buffer, but its global routing did
+  not converge.
+- Top clock tree: run 55's tapped tree left sampler port skew at 71.7 ps on 33 registers, from
+  SLVT swaps of one tap's delay stages by the setup repair (now kept from sizing); flat skew and
+  insertion of the tapped tree have not been measured on a routed top (design review T1 to T7).
+- Top timing on partition views with wire parasitics: run 55 missed scan output setup by 116.5
+  ps at `scan_out[24]`, whose port stood 400 um from `u_part3` (the test ports now stand below
+  their partitions).
 - Clock trunk layers at both levels in the rule report: of the partition's 87 trunk shapes on M2
   to M4 longer than 0.5 um (run 50), 24 lie inside the global router's own M4 guides and 63 are
   the detailed router's jogs outside its guides, although every such net is a clock net.
