@@ -227,8 +227,13 @@ showed no fault.
      - Estimate the trunk nets at the width of their rule in the tree stage. Read the tap arrivals
        again on the extracted top, trim the last delay stages in the ECO stage, and stop that stage
        when the taps still spread over twice the tolerance.
-     - open: routed flat timing (``make flat-timing``) of a top with the tapped tree, and the tap
-       table of ``partition_clock.tcl`` read again on its SPEF
+     - The tap arrivals read again on run 55's routed top at SS (run record "Partition setup
+       margin, kept top tree, test ports"): the groups spread over about 95 ps, region 1's gate
+       group 50 to 90 ps before the others because the setup repair had swapped its delay
+       stages to SLVT (the tree's buffers are now kept from sizing), and the groups of region 3
+       and the east column 20 to 40 ps after those of regions 0 and 2. Open: the estimate at the
+       trunk rule's width, a trim after routing, and routed flat timing (``make flat-timing``)
+       of a top with the tapped tree
    * - T2
      - In run 51 global routing of the tapped tree ended with 71 overflows after the stock 30
        iterations, on M6 and M7 in the corridor between partition 3 and the egress array (455 to
