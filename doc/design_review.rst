@@ -321,5 +321,7 @@ showed no fault.
      - minor
      - Describe the trunk, taps, delay stages and trim in the specification, with the rule that
        places the partition groups and the budgets it meets. Correct both comments.
-     - open: the specification's clock plan read against ``clock_taps.tcl`` and
-       ``partition_clock.tcl``
+     - The specification's clock plan and the integration notes' clocks section now describe the
+       trunk, taps, delay stages, trim and the rule that places the partition groups. Open: the
+       budget table's results and the integration notes' arrivals, which rest on the replaced
+       tree, and the two comments on the views' insertion

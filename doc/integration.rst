@@ -103,8 +103,11 @@ Clocks
      - register port front end, asynchronous to ``core_clk``
 
 Each port drives the top's own tree, so the core delivers one clock net to each pin. The top's
-tree brings the partition clock pins in on a balanced trunk of their own and delays its other
-branches so that the top's registers meet the partitions' registers on average. The core's
+``core_clk`` tree is one trunk along the strip under the partitions, with a tap for each
+partition clock pin and for each group of the top's registers and clock gates, and delay stages
+ahead of the taps so that the groups arrive together (specification, section Clock plan). The
+arrivals below were measured on the tree builder's tree of runs 47 and 48; the tapped tree's have
+not yet been measured in flat timing. The core's
 registers that talk to the block should see the clock about as late as the block's mean, since
 every port budget counts from the mean register arrival inside the block (section Port
 budgets).
