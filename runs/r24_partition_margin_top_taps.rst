@@ -143,3 +143,25 @@ Run 55's worst output, ``scan_out[24]`` at -116.5 ps, launches in ``u_part3`` an
 42 um of the south edge. The partition's scan budgets allow 190 ps of such wire. Each partition's
 chains now leave the south edge below its scan pins, or at the east end of the west half for
 partitions 2 and 3 (``pins_top.tcl``), so ``u_part3``'s chains run about 140 um.
+
+Run 59: top on run 57's views
+=============================
+
+Run 59 is ``make final-top TOP_CORES=12`` in the same clone at commit ``ce97891`` (the flow of
+``93f60b6`` and the test ports of ``8c8856a``), on run 57's views (mean partition insertion 193.8
+ps at SS on its SPEF, 203.4 ps in the views), from the top's floorplan on. Test ports of partitions
+0 to 3 start at x = 54.9, 172.0, 256.9 and 265.0 um, against scan pins centred at 58.5, 175.6,
+292.7 and 409.7 um.
+
+- tree: the partition groups at their pin plus 211.9 ps, all taps within 12.2 ps of 527.6 ps at
+  SS (tolerance 8 ps, closing check 16 ps), 318 buffers kept from sizing; setup after repair
+  -182.6 ps, hold +0.05 ps
+- global routing: no overflow, no non-default rule dropped (no GRT-0273), 22 min; setup after
+  repair -145.3 ps at ``u_part2/scan_en`` (the flow's own timing of ``scan_en``)
+- detailed routing: 14,446, 2,140, 994, 11, 2, 2 and 0 violations (33 min)
+- ECO: -148.9 ps on the extracted wires, 375 hold buffers and 12 slew buffers, so every wire was
+  laid again
+
+The stages after that, and the top's sign-off, had not ended when this record was written. The
+taps came within 12.2 ps rather than 9.9 ps: the closing check allows twice the tolerance, and
+design review case T3 (trim combination never timed) stands.

@@ -651,3 +651,14 @@ coloured by unit).
      - 
      - 
      - :doc:`r24_partition_margin_top_taps`
+   * - 59
+     - ce97891
+     - top
+     - ECO reroute (twelve threads, on run 57's views; tapped tree with kept buffers, test ports below their partitions); sign-off not run
+     - -148.9 on the extracted wires before the ECO (flow's constraints)
+     - -1,230.5
+     - +5.0 after the ECO's hold repair (estimate)
+     - 0; router 14,446 to 0
+     - 
+     - 
+     - :doc:`r24_partition_margin_top_taps`
