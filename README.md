@@ -17,8 +17,9 @@ and the ECO stage reading the port budgets on the routed wires as sign-off does)
 sign-off check: its full sign-off failed only on the pending row for its former `scan_out[6]`
 miss, and with that row gone the timing check passes (`--only slack`). It has not yet passed in
 one clean `make signoff`. The top now builds the tapped clock tree (formerly branch `top-tree`)
-with its buffers kept from sizing and with each partition's test ports below it (run 59, on run
-57's views). The top's latest sign-off on the tree builder's tree is that of run 47 (commit
+with its buffers kept from sizing and with each partition's test ports below it. On run 57's
+views (run 59) it routes with no global-route overflow and no router violation, and its ECO
+stage laid every wire again after 375 hold buffers; its sign-off has not been run. The top's latest sign-off on the tree builder's tree is that of run 47 (commit
 `520bc2c`); the tapped tree's figures of run 55 are listed below. Every run has a record in
 `runs/` (table: `runs/table.rst`), and each open item has a row in `signoff/pending`.
 
