@@ -109,8 +109,9 @@ both levels, the partition flow through global placement with its checks, `signo
 on both levels and the floorplan check, side by side with thread counts that follow from
 `CORES`. With `CORES=4` on a clean checkout it took 16 min 17 s at commit `c65e2ed`, beside a
 sign-off run of nine threads, and 28 min at commit `c8cfe10` with the machine at a load average
-of about 25, against 50 min for the serial order of commit `1e14b8a`. With 15 idle cores we expect
-about 14 min; that has not been measured.
+of about 25, against 50 min for the serial order of commit `1e14b8a`. With `CORES=3` beside a twelve-thread
+top run it took 29 min 42 s at commit `523e6fb`. With 15 idle cores we expect about 14 min;
+that has not been measured.
 
 The sign-off of both levels from a clean checkout to GDS (4 h 41 min in runs 39 and 40 at twelve
 threads, before the ECO stage, which adds up to about 50 min at each level when it changes a
