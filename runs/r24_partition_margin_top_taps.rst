@@ -165,3 +165,42 @@ ps at SS on its SPEF, 203.4 ps in the views), from the top's floorplan on. Test 
 The stages after that, and the top's sign-off, had not ended when this record was written. The
 taps came within 12.2 ps rather than 9.9 ps: the closing check allows twice the tolerance, and
 design review case T3 (trim combination never timed) stands.
+
+After the ECO reroute (14,703 to 0 violations) the threshold-voltage swaps left the flow's worst
+setup at -153.8 ps (the flow's ``scan_en`` timing), and the top reached GDS at 21:07 after 2 h
+31 min. Sign-off ``--only timing`` (12 threads, 17 min)::
+
+    OPEN  electrical   12 of 13 items passed
+            fail port_buffers: 1296 ports meet logic with no buffer or pad between
+    OPEN  slack        34 of 36 items passed
+            fail output_setup/func/SS: -0.093002 ns (at least 0), u_port_tx.smp_data[129]$_SDFF_PN0_/QN to scan_out[38]; 1 of 1202 endpoints miss
+            fail output_setup/func/TT: -0.011827 ns (at least 0), u_port_tx.smp_data[129]$_SDFF_PN0_/QN to scan_out[38]; 1 of 1202 endpoints miss
+    FAIL  clocks       16 of 17 items passed
+            fail pending/*: nothing fails under the pending row qdp_top:clocks: remove the row
+
+.. list-table:: Top, sign-off timing, runs 55 and 59
+   :header-rows: 1
+
+   * - Figure
+     - Run 55
+     - Run 59
+   * - sampler port skew, SS (ps, limit 45.45)
+     - 71.7, 33 of 1,132 over
+     - 41.9, none over
+   * - clock slew, TT (ps, limit 60)
+     - 38.5
+     - 40.7
+   * - output setup, SS (ps)
+     - -116.5 at ``scan_out[24]`` (``u_part3``), 7 endpoints
+     - -93.0 at ``scan_out[38]``, 1 endpoint
+   * - hold, FF (ps)
+     - +3.2
+     - +4.0
+
+The clocks now pass, and the pending row for them is gone. Every partition scan output passes.
+The one output miss is the end of chain 38, one of the top's own chains, at a sampler data
+register in the east column, about 500 um from its port at the west end of the south edge. The
+channel ports' buffers stay open. Power, IR, DRC, LVS and the other checks of the top were not
+run on this database, nor flat timing or the rule report.
+
+.. image:: pictures/qdp_top_taps_route.png

@@ -654,11 +654,11 @@ coloured by unit).
    * - 59
      - ce97891
      - top
-     - ECO reroute (twelve threads, on run 57's views; tapped tree with kept buffers, test ports below their partitions); sign-off not run
-     - -148.9 on the extracted wires before the ECO (flow's constraints)
-     - -1,230.5
-     - +5.0 after the ECO's hold repair (estimate)
-     - 0; router 14,446 to 0
+     - GDS and sign-off ``--only timing`` (twelve threads, on run 57's views; tapped tree with kept buffers, test ports below their partitions)
+     - sign-off: output -93.0 at ``scan_out[38]``, 1 endpoint; port skew 41.9, clock slew 40.7
+     - 
+     - +4.0 at FF
+     - 0; router 14,446 to 0, ECO reroute 14,703 to 0
      - 
      - 
      - :doc:`r24_partition_margin_top_taps`
