@@ -162,7 +162,7 @@ ps at SS on its SPEF, 203.4 ps in the views), from the top's floorplan on. Test 
 - ECO: -148.9 ps on the extracted wires, 375 hold buffers and 12 slew buffers, so every wire was
   laid again
 
-The stages after that, and the top's sign-off, had not ended when this record was written. The
+The
 taps came within 12.2 ps rather than 9.9 ps: the closing check allows twice the tolerance, and
 design review case T3 (trim combination never timed) stands.
 

@@ -18,8 +18,10 @@ sign-off check: its full sign-off failed only on the pending row for its former 
 miss, and with that row gone the timing check passes (`--only slack`). It has not yet passed in
 one clean `make signoff`. The top now builds the tapped clock tree (formerly branch `top-tree`)
 with its buffers kept from sizing and with each partition's test ports below it. On run 57's
-views (run 59) it routes with no global-route overflow and no router violation, and its ECO
-stage laid every wire again after 375 hold buffers; its sign-off has not been run. The top's latest sign-off on the tree builder's tree is that of run 47 (commit
+views (run 59) it routes with no global-route overflow and no router violation, and sign-off's
+timing (`--only timing`) passes the clocks (sampler port skew 41.9 ps, clock slew 40.7 ps) and
+hold, with one output miss (`scan_out[38]`, -93.0 ps) and the channel ports' buffers open; the
+top's other sign-off checks were not run on it. The top's latest sign-off on the tree builder's tree is that of run 47 (commit
 `520bc2c`); the tapped tree's figures of run 55 are listed below. Every run has a record in
 `runs/` (table: `runs/table.rst`), and each open item has a row in `signoff/pending`.
 
@@ -38,13 +40,13 @@ rest on the partition's views, so those are estimates.
 | partition cells (estimate / ceiling) | 25,000 / 50,000 | 36,517 (synthesis) | run 50 sign-off (`79deae1`) |
 | top own cells (estimate / ceiling) | 15,000 / 30,000 | 24,299 (synthesis) | run 32 sign-off (`3e015c9`) |
 | partition setup / hold | 0 or more | setup +5.2 ps at SS to registers, outputs +9.9 ps; hold +4.2 ps at FF | run 57 sign-off (`08bd1d3`, scratch) |
-| top setup / hold | 0 or more | output setup -48.5 ps at `scan_out[24]` on 9 endpoints; hold -3.1 ps on 2 (on views without wire parasitics; -187.8 ps and -23.4 ps on the partition's models with wires) | run 47 sign-off (`520bc2c`) |
+| top setup / hold | 0 or more | output setup -93.0 ps at `scan_out[38]` (1 of 1,202, a top chain's end); hold +4.0 ps at FF | run 59 sign-off `--only timing` (`ce97891`, scratch) |
 | partition outline | 54% utilization, 1:1.2 | 106.704 x 127.980 um (13,656 um2, goal 13,660), aspect 1.199; 52% in the flow's measure (6,883 um2 of cells) | run 50 (`79deae1`) |
 | top outline | about 3:1, at most 98,000 um2 | 546.480 x 176.040 um (96,202 um2), 3.104:1 | run 47 (`520bc2c`) |
 | channels between partitions | at most 12 um | 10.368 um | run 40 (`fe697df`), `make figures-top` |
 | SLVT share | at most 35% of cells | partition 14.1%, top 2.4% | runs 50 (`79deae1`) and 40 (`fe697df`), `make figures` |
 | partition clocks, DRC, LVS, IR | as specified | clocks pass (port skew 41.5 ps against 45.45, clock slew 32.3 ps at TT); LVS passes; IR 0.37% on VDD; DRC passes | run 57 sign-off (`08bd1d3`, scratch) |
-| top clocks | slew 60 ps, port skew 45.45 ps | clock slew 149.6 ps at TT on 36 pins; sampler port skew 81.2 ps at SS | run 47 sign-off (`520bc2c`, run 40's tree) |
+| top clocks | slew 60 ps, port skew 45.45 ps | clock slew 40.7 ps at TT; sampler port skew 41.9 ps at SS, none over | run 59 sign-off `--only timing` (`ce97891`, scratch) |
 | top on the tapped tree | as above | port skew 71.7 ps at SS on 33 of 1,132 registers; clock slew 38.5 ps; output setup -116.5 ps at `scan_out[24]`; hold +3.2 ps; LVS passes; power and IR not run | run 55 (branch `top-tree`, scratch) |
 | top DRC, LVS, IR | as specified | DRC finds nothing in 198 of 990 windows (V7.M7.EN.1 470 and V1.S.2 1 in run 47); LVS passes; IR passes: VDD 1.66%, VSS 1.60% (2% allowed; VSS 9.0% in run 47) | run 52 sign-off (`bb83ab7`, `--only`) |
 | flat timing across both levels | slack 0 or more, insertion 600 ps, skew 100 ps | functional mode at SS: setup -180.0 ps at `scan_out[25]`, hold -12.0 ps; skew 188.9 ps at SS and 137.2 ps at FF; insertion 585.5 ps | run 49 (`6a464b1`, `make flat-timing` on runs 47 and 48) |
@@ -73,12 +75,10 @@ Open (each sign-off or own-check failure has a row in `signoff/pending`, each ru
 - Top boundary: the 1,296 channel ports have no buffer of their own (`port_buffers`). The north
   strip of run 53 (branch `north-strip`) gives every port its buffer, but its global routing did
   not converge.
-- Top clock tree: run 55's tapped tree left sampler port skew at 71.7 ps on 33 registers, from
-  SLVT swaps of one tap's delay stages by the setup repair (now kept from sizing); flat skew and
-  insertion of the tapped tree have not been measured on a routed top (design review T1 to T7).
-- Top timing on partition views with wire parasitics: run 55 missed scan output setup by 116.5
-  ps at `scan_out[24]`, whose port stood 400 um from `u_part3` (the test ports now stand below
-  their partitions).
+- Top clock tree: clocks pass in run 59; flat skew and insertion of the tapped tree have not been
+  measured on a routed top (design review T1 to T7).
+- Top output `scan_out[38]` at -93.0 ps (run 59): the end of one of the top's own chains lies in
+  the east column, about 500 um from its port at the west end of the south edge.
 - Clock trunk layers at both levels in the rule report: of the partition's 87 trunk shapes on M2
   to M4 longer than 0.5 um (run 50), 24 lie inside the global router's own M4 guides and 63 are
   the detailed router's jogs outside its guides, although every such net is a clock net.
