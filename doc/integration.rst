@@ -73,7 +73,7 @@ of the flow and checked against the pins of run 47's database.
      - at a 0.48 um pitch: ``scan_en``, ``test_mode`` and chains 32 to 39 from x = 2.796 um;
        partition k's chains (``scan_in`` then ``scan_out``, 8k to 8k + 7) below its scan pins,
        from x = 54.9 um (k = 0) and 172.0 um (k = 1), and at the east end of the west half for
-       k = 2 (from 256.8 um) and k = 3 (from 265.0 um, last pin at 272.2 um)
+       k = 2 (from 256.8 um) and k = 3 (from 265.0 um, last pin at 272.2 um), as placed in run 59
    * - Supplies
      - ``VDD``, ``VSS``
      - M9, 1.6 um straps over the full height

@@ -12,18 +12,18 @@ a request/acknowledge port. The target is ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V
 ![Routed top level, run 52](runs/pictures/qdp_top_route.png)
 
 The design is **not signed off**, and release 1.0 has not been made. The partition of run 57, a
-scratch rebuild from run 54's placement at commit `08bd1d3` (setup repaired to a 10 ps margin,
-and the ECO stage reading the port budgets on the routed wires as sign-off does), passes every
-sign-off check: its full sign-off failed only on the pending row for its former `scan_out[6]`
-miss, and with that row gone the timing check passes (`--only slack`). It has not yet passed in
-one clean `make signoff`. The top now builds the tapped clock tree (formerly branch `top-tree`)
-with its buffers kept from sizing and with each partition's test ports below it. On run 57's
-views (run 59) it routes with no global-route overflow and no router violation, and sign-off's
-timing (`--only timing`) passes the clocks (sampler port skew 41.9 ps, clock slew 40.7 ps) and
-hold, with one output miss (`scan_out[38]`, -93.0 ps) and the channel ports' buffers open; the
-top's other sign-off checks were not run on it. The top's latest sign-off on the tree builder's tree is that of run 47 (commit
-`520bc2c`); the tapped tree's figures of run 55 are listed below. Every run has a record in
-`runs/` (table: `runs/table.rst`), and each open item has a row in `signoff/pending`.
+scratch rebuild from run 54's placement at commit `08bd1d3` (setup repaired to a 10 ps margin, and
+the ECO stage reading the port budgets on the routed wires as sign-off does), passes every sign-off
+check: its full sign-off failed only on the pending row for its former `scan_out[6]` miss, and with
+that row gone the timing check passes (`--only slack`). It has not yet passed in one clean `make
+signoff`. The top now builds the tapped clock tree (formerly branch `top-tree`) with its buffers
+kept from sizing and with each partition's test ports below it. On run 57's views (run 59) it
+routes with no global-route overflow and no router violation, and sign-off's timing (`--only
+timing`) passes the clocks (sampler port skew 41.9 ps, clock slew 40.7 ps) and hold, with one
+output miss (`scan_out[38]`, -93.0 ps) and the channel ports' buffers open; the top's other
+sign-off checks were not run on it. The top's latest sign-off on the tree builder's tree is that of
+run 47 (commit `520bc2c`); the tapped tree's figures of run 55 are in its record. Every run has a
+record in `runs/` (table: `runs/table.rst`), and each open item has a row in `signoff/pending`.
 
 ## Targets and results
 
@@ -47,7 +47,6 @@ rest on the partition's views, so those are estimates.
 | SLVT share | at most 35% of cells | partition 14.1%, top 2.4% | runs 50 (`79deae1`) and 40 (`fe697df`), `make figures` |
 | partition clocks, DRC, LVS, IR | as specified | clocks pass (port skew 41.5 ps against 45.45, clock slew 32.3 ps at TT); LVS passes; IR 0.37% on VDD; DRC passes | run 57 sign-off (`08bd1d3`, scratch) |
 | top clocks | slew 60 ps, port skew 45.45 ps | clock slew 40.7 ps at TT; sampler port skew 41.9 ps at SS, none over | run 59 sign-off `--only timing` (`ce97891`, scratch) |
-| top on the tapped tree | as above | port skew 71.7 ps at SS on 33 of 1,132 registers; clock slew 38.5 ps; output setup -116.5 ps at `scan_out[24]`; hold +3.2 ps; LVS passes; power and IR not run | run 55 (branch `top-tree`, scratch) |
 | top DRC, LVS, IR | as specified | DRC finds nothing in 198 of 990 windows (V7.M7.EN.1 470 and V1.S.2 1 in run 47); LVS passes; IR passes: VDD 1.66%, VSS 1.60% (2% allowed; VSS 9.0% in run 47) | run 52 sign-off (`bb83ab7`, `--only`) |
 | flat timing across both levels | slack 0 or more, insertion 600 ps, skew 100 ps | functional mode at SS: setup -180.0 ps at `scan_out[25]`, hold -12.0 ps; skew 188.9 ps at SS and 137.2 ps at FF; insertion 585.5 ps | run 49 (`6a464b1`, `make flat-timing` on runs 47 and 48) |
 | rule report | clean | trunk shapes off their layers: partition 104 on 28 nets, top 633 on 31; the top's padding 59 pairs beside ECO hold buffers; reserved tracks pass | runs 50 (`79deae1`) and 47 (`520bc2c`), `make rules` |
@@ -105,13 +104,13 @@ The test command, which `.ci/run` calls on a clean checkout:
 
 It runs the model's tests, the unit tests, the testbench with the RTL's assertions and its
 deliberate failures, the RTL variants, `signoff run --only lock,design,bench,coverage,mutants` on
-both levels, the partition flow through global placement with its checks, `signoff run --early`
-on both levels and the floorplan check, side by side with thread counts that follow from
-`CORES`. With `CORES=4` on a clean checkout it took 16 min 17 s at commit `c65e2ed`, beside a
-sign-off run of nine threads, and 28 min at commit `c8cfe10` with the machine at a load average
-of about 25, against 50 min for the serial order of commit `1e14b8a`. With `CORES=3` beside a twelve-thread
-top run it took 29 min 42 s at commit `523e6fb`. With 15 idle cores we expect about 14 min;
-that has not been measured.
+both levels, the partition flow through global placement with its checks, `signoff run --early` on
+both levels and the floorplan check, side by side with thread counts that follow from `CORES`. With
+`CORES=4` on a clean checkout it took 16 min 17 s at commit `c65e2ed`, beside a sign-off run of
+nine threads, and 28 min at commit `c8cfe10` with the machine at a load average of about 25,
+against 50 min for the serial order of commit `1e14b8a`. With `CORES=3` beside a twelve-thread top
+run it took 29 min 42 s at commit `523e6fb`. With 15 idle cores we expect about 14 min; that has
+not been measured.
 
 The sign-off of both levels from a clean checkout to GDS (4 h 41 min in runs 39 and 40 at twelve
 threads, before the ECO stage, which adds up to about 50 min at each level when it changes a
