@@ -56,6 +56,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(flow_scripts)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(flow_scripts)/scan_stitch.tcl
 export SCAN_CHAINS = core_clk {32 33 34 35 36 37 38} reg_clk {39}
+# Each top chain ends on the flop nearest its port: the slab of chain 38 is the east column, about
+# 500 um from the test ports in the west half, and its last flop missed scan_out[38] by 93 ps at SS
+# (run 59).
+export SCAN_END_AT_PORT = 1
 export SCAN_ASYNC_PORTS = core_rst_n reg_rst_n
 export PRE_DETAIL_PLACE_TCL = $(flow_scripts)/detail_place_top.tcl
 # Pin channels in front of the egress SRAMs, kept free of cells from detailed placement on.

@@ -25,8 +25,8 @@ export CLOCK_GATE_SPAN = 30
 export CLOCK_TREE_FANOUT = 6
 # Trunk and tap buffers, and the delay stages that bring every tap group to the latest one
 # within the tolerance (partition_clock.tcl). The partition's register insertion is measured on
-# its routed SPEF at SS (partition_insertion.tcl); the views' figure, whose session leaves out the
-# coupling capacitance, is printed beside it.
+# its routed SPEF at SS without derates (partition_insertion.tcl); the views' figure, with the
+# constraints' derates, is printed beside it.
 export PARTITION_INSERTION_PS = $(shell cat $(partition_views)/qdp_part_insertion_slow.txt)
 export PARTITION_ODB = $(project_root)/build/qdp_part/results/asap7/qdp_part/base/6_final.odb
 export PARTITION_SPEF = $(project_root)/build/qdp_part/results/asap7/qdp_part/base/6_final.spef

@@ -189,7 +189,7 @@ if {$spread > 2 * $tolerance} {
 
 # The tree's buffers keep their masters from here on. The setup repair that follows this stage
 # swapped the first two trunk stages and every delay stage of one tap to SLVT, and once routed
-# that tap's group came about 80 ps before the others at SS, with 32 sampler header registers
+# that tap's group came 50 to 90 ps before the others at SS, with 32 sampler header registers
 # among them (run 55); the repairs after routing would do the same. The clock gates cannot be kept
 # so, since the hold repair buffers their enables, and every ICG master is left out of sizing.
 set kept 0

@@ -1,8 +1,7 @@
 # Register insertion of the routed partition from its clock pin, as flat timing reads it
 # The partition's routed parasitics are read from its SPEF, with an ideal edge at the clock pin and
-# no derates. The same extraction kept in the session that writes the views leaves out the
-# coupling capacitance (the root net had 2.3 fF there, 12.3 fF from the SPEF), and its mean
-# insertion came 53 ps under this one at SS, both without derates.
+# no derates. The views' own figure (write_views.tcl) comes from the constraints, with their
+# derates, and is printed beside this one.
 foreach library $::env(INSERTION_LIBS) {
   read_liberty $library
 }

@@ -83,6 +83,35 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
     lappend flops [list $name {*}$location]
   }
 
+  # With SCAN_END_AT_PORT, each chain ends on the flop nearest its scan_out port, taken out of the
+  # slabs before they are cut, so that a chain whose slab lies far from its port crosses that
+  # distance between two of its flops and not between its last flop and the port. A synchronizer
+  # first stage never ends a chain.
+  set end_flop {}
+  if {[info exists ::env(SCAN_END_AT_PORT)] && $::env(SCAN_END_AT_PORT)} {
+    foreach number $chains {
+      set box [[$block findBTerm "scan_out\[$number\]"] getBBox]
+      set best {}
+      set best_distance {}
+      foreach entry $flops {
+        lassign $entry name x y
+        if {[dict exists $follower $name]} continue
+        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $entry
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        error "Scan stitch: no flop of $clock can end chain $number"
+      }
+      dict set end_flop $number [lindex $best 0]
+      set flops [lsearch -all -inline -exact -not $flops $best]
+      puts [format "Scan chain %d ends at %s, %.1f um from its port" $number [lindex $best 0] \
+        [ord::dbu_to_microns $best_distance]]
+    }
+  }
+
   # One slab of equal count for each chain, west to east; up the west half, down the east half
   set flops [lsort -integer -index 1 $flops]
   set count [llength $flops]
@@ -108,6 +137,10 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
     foreach entry [lsort -integer -decreasing -index 2 [lsort -integer -index 1 $down]] {
       lappend order [lindex $entry 0]
     }
+    set number [lindex $chains $c]
+    if {[dict exists $end_flop $number]} {
+      lappend order [dict get $end_flop $number]
+    }
     set chain_order {}
     foreach name $order {
       lappend chain_order $name
@@ -118,7 +151,6 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
     }
 
     # Stitch: scan_in buffer, SI from the previous QN, scan_out buffer
-    set number [lindex $chains $c]
     set scan_in [$block findBTerm "scan_in\[$number\]"]
     set scan_out [$block findBTerm "scan_out\[$number\]"]
     set port_net [$scan_in getNet]
