@@ -711,7 +711,10 @@ Before the tree is built, the flow splits every gate into ``ICGx4`` clones of at
 registers each, grouped by location, which drive their registers without a tree of their own. Flops become ``SDFHx1`` after
 floorplan and are stitched by location after global placement, using QN, so the chains invert.
 Each partition has 8 chains. The top adds seven ``core_clk`` chains and one ``reg_clk`` chain of
-its own, and no chain mixes domains.
+its own, and no chain mixes domains. Each chain takes a slab of its domain's flops from west to
+east. A top chain then ends on the flop of its domain nearest its ``scan_out`` port, so that the
+long wire from a far slab lies between two flops, timed at the shift clock, and not between the
+last flop and the port.
 
 Flops and clock buffers are LVT. RVT and SLVT are allowed in repair, with SLVT at most 35% of the
 cells at each level.
