@@ -32,6 +32,10 @@ export SETUP_SLACK_MARGIN = 10
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(flow_scripts)/route_capacity.tcl
+# The trunk's segments that the router's overflow passes moved below M5 go back to M5 and M6
+# (clock_guides.tcl): on run 60's global route 35 segments of 5 nets, and the routed partition
+# then had no trunk shape off its layers inside a guide (run 61).
+export POST_GLOBAL_ROUTE_TCL = $(flow_scripts)/clock_guides.tcl
 # Repair after global routing aims 20% under the slew limit: the routed wires of run 16 took
 # 30 pins up to 17% over it.
 export SLEW_MARGIN = 20

@@ -47,6 +47,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(flow_scripts)/clock_trunk.tcl
 # a few gcells over by one track between partition 3 and the egress array, still falling (run 51);
 # with more iterations allowed it converged after 34 (run 55).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+# The trunk's segments that the overflow passes moved below M6 go back to M6 and M7
+# (clock_guides.tcl): 117 segments of 29 nets on run 60's global route. The partitions' clock pins
+# count as trunk loads.
+export POST_GLOBAL_ROUTE_TCL = $(flow_scripts)/clock_guides.tcl
+export CLOCK_GUIDE_BLOCKS = qdp_part
 # A route still dirty by then goes on to GDS, so that sign-off counts what is left.
 export DETAILED_ROUTE_END_ITERATION = 24
 # Repair after global routing aims 20% under the slew limit, since routed wires come out slower.

@@ -187,6 +187,8 @@ if {$nets_changed && [env_var_equals ECO_REROUTE_ALL 1]} {
 }
 
 global_route -end_incremental
+# The clock trunks' guides back on their layers, as after the flow's global routing
+source [file join [file dirname [info script]] clock_guides.tcl]
 
 # Detailed routing of the touched nets, with the flow's settings
 # With no net changed, the routing stands: the router, started on run 50's unchanged partition,
