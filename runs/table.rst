@@ -662,3 +662,25 @@ coloured by unit).
      - 
      - 
      - :doc:`r24_partition_margin_top_taps`
+   * - 60
+     - 3118a44
+     - partition, top
+     - release 1.0: clean ``make -j2 signoff`` at twelve threads; partition SIGNOFF PASS, top SIGNOFF FAIL (slack; electrical open)
+     - partition +5.2; top -23.3 at ``u_port_tx.u_gate_output.gate/ENA``, 3 endpoints (sign-off)
+     - top -57.5
+     - partition +4.2, top +3.7 at FF (sign-off); flat -4.0 at FF
+     - 0; partition router 0, top router 14,504 to 0, ECO reroute 14,740 to 0
+     - clean at both levels
+     - partition 5,706 (cells), die 13,656; top 96,202 die, 66.4%
+     - :doc:`r25_release_1_0`
+   * - 61
+     - bee9ae2 (scratch)
+     - partition
+     - detailed routing of run 60's global route with the trunk guides moved back to M5-M6 (three threads, scratch)
+     - 
+     - 
+     - 
+     - router 0; trunk shapes off M5-M6: 86 on 23 nets (run 60's route: 110 on 22)
+     - 
+     - 
+     - :doc:`r25_release_1_0`

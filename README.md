@@ -9,78 +9,76 @@ SRAMs. The top merges the four partition links in issue order through a sixteen-
 buffer onto a 1,024-bit credit-controlled sampler port, and holds a small register file behind
 a request/acknowledge port. The target is ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C).
 
-![Routed top level, run 52](runs/pictures/qdp_top_route.png)
+![Routed top level, release 1.0 (run 60)](runs/pictures/qdp_top_release.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The partition of run 57, a
-scratch rebuild from run 54's placement at commit `08bd1d3` (setup repaired to a 10 ps margin, and
-the ECO stage reading the port budgets on the routed wires as sign-off does), passes every sign-off
-check: its full sign-off failed only on the pending row for its former `scan_out[6]` miss, and with
-that row gone the timing check passes (`--only slack`). It has not yet passed in one clean `make
-signoff`. The top now builds the tapped clock tree (formerly branch `top-tree`) with its buffers
-kept from sizing and with each partition's test ports below it. On run 57's views (run 59) it
-routes with no global-route overflow and no router violation, and sign-off's timing (`--only
-timing`) passes the clocks (sampler port skew 41.9 ps, clock slew 40.7 ps) and hold, with one
-output miss (`scan_out[38]`, -93.0 ps) and the channel ports' buffers open; the top's other
-sign-off checks were not run on it. The top's latest sign-off on the tree builder's tree is that of
-run 47 (commit `520bc2c`); the tapped tree's figures of run 55 are in its record. Every run has a
-record in `runs/` (table: `runs/table.rst`), and each open item has a row in `signoff/pending`.
+## Release 1.0
+
+Release 1.0 is run 60: `make -j2 signoff PART_CORES=12 TOP_CORES=12` from a clean checkout of
+commit `3118a44` with an empty build folder, 4 h 2 min (record `runs/r25_release_1_0.rst`,
+figures in `runs/signoff.csv`).
+
+- **`qdp_part`: SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and
+  record not applicable).
+- **`qdp_top`: not signed off, SIGNOFF FAIL**: `slack` fails, setup -23.3 ps at SS on 3 of 13,402
+  endpoints (the synchronized core reset to the enables of the port transmitter's output clock gate
+  and its clone); `electrical` is open under its pending row (the channel ports' buffers, and
+  326 ps of slew against 320 on the same two enables). Every other check passes.
+- Own checks: scan shift, reset simulation, figures and the checks' negative tests pass; the rule
+  report fails at both levels (clock trunk shapes off their layers); flat timing fails on the same
+  setup path and on hold at FF (-4.0 ps).
+
+Commits after `3118a44` change no result of the release: `bee9ae2` moves the clock trunks' guides
+back to their layers after global routing (scratch run 61), and the rest are records and docs.
 
 ## Targets and results
 
-Timing is setup at SS (0.63 V, 100 C) with 5% derates, 27 ps uncertainty, scan flops and clock
-gates, and hold at FF. Paths through the SRAMs use their typical-only views, and the top's figures
-rest on the partition's views, so those are estimates.
+Setup at SS (0.63 V, 100 C) with 5% derates and 27 ps uncertainty, hold at FF, all from run 60
+unless named. Paths through the SRAMs use their typical-only views, the top is timed on the
+partition's views, and power and IR rest on the SRAMs' stated power, so those figures are
+estimates.
 
-| target | goal | result | source |
-|---|---|---|---|
-| coarse sample, all four sub-cores | at most 12 cycles | 12 | bench `workload` (`make ci` at `c8cfe10`) |
-| fine sample | at most 16 cycles | 16 | bench `fine` (`c8cfe10`) |
-| last operand beat to first `smp_valid` | at most 18 cycles | 18 | bench `latency` (`c8cfe10`) |
-| other kinds: coarse+array, fine+array, explicit, explicit+array | 16, 20, 24, 28 cycles | 16, 20, 24, 28 | bench `random` (`c8cfe10`) |
-| partition cells (estimate / ceiling) | 25,000 / 50,000 | 36,517 (synthesis) | run 50 sign-off (`79deae1`) |
-| top own cells (estimate / ceiling) | 15,000 / 30,000 | 24,299 (synthesis) | run 32 sign-off (`3e015c9`) |
-| partition setup / hold | 0 or more | setup +5.2 ps at SS to registers, outputs +9.9 ps; hold +4.2 ps at FF | run 57 sign-off (`08bd1d3`, scratch) |
-| top setup / hold | 0 or more | output setup -93.0 ps at `scan_out[38]` (1 of 1,202, a top chain's end); hold +4.0 ps at FF | run 59 sign-off `--only timing` (`ce97891`, scratch) |
-| partition outline | 54% utilization, 1:1.2 | 106.704 x 127.980 um (13,656 um2, goal 13,660), aspect 1.199; 52% in the flow's measure (6,883 um2 of cells) | run 50 (`79deae1`) |
-| top outline | about 3:1, at most 98,000 um2 | 546.480 x 176.040 um (96,202 um2), 3.104:1 | run 47 (`520bc2c`) |
-| channels between partitions | at most 12 um | 10.368 um | run 40 (`fe697df`), `make figures-top` |
-| SLVT share | at most 35% of cells | partition 14.1%, top 2.4% | runs 50 (`79deae1`) and 40 (`fe697df`), `make figures` |
-| partition clocks, DRC, LVS, IR | as specified | clocks pass (port skew 41.5 ps against 45.45, clock slew 32.3 ps at TT); LVS passes; IR 0.37% on VDD; DRC passes | run 57 sign-off (`08bd1d3`, scratch) |
-| top clocks | slew 60 ps, port skew 45.45 ps | clock slew 40.7 ps at TT; sampler port skew 41.9 ps at SS, none over | run 59 sign-off `--only timing` (`ce97891`, scratch) |
-| top DRC, LVS, IR | as specified | DRC finds nothing in 198 of 990 windows (V7.M7.EN.1 470 and V1.S.2 1 in run 47); LVS passes; IR passes: VDD 1.66%, VSS 1.60% (2% allowed; VSS 9.0% in run 47) | run 52 sign-off (`bb83ab7`, `--only`) |
-| flat timing across both levels | slack 0 or more, insertion 600 ps, skew 100 ps | functional mode at SS: setup -180.0 ps at `scan_out[25]`, hold -12.0 ps; skew 188.9 ps at SS and 137.2 ps at FF; insertion 585.5 ps | run 49 (`6a464b1`, `make flat-timing` on runs 47 and 48) |
-| rule report | clean | trunk shapes off their layers: partition 104 on 28 nets, top 633 on 31; the top's padding 59 pairs beside ECO hold buffers; reserved tracks pass | runs 50 (`79deae1`) and 47 (`520bc2c`), `make rules` |
-| RTL line / branch coverage | at least 90% | partition 100% / 99.6%, top 100% / 99.4% | `make ci` at `c8cfe10` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | partition 29 / 18, top 28 / 18 | `make ci` at `c8cfe10` |
+| target | goal | result |
+|---|---|---|
+| coarse / fine sample, all four sub-cores | at most 12 / 16 cycles | 12 / 16 (sign-off bench) |
+| last operand beat to first `smp_valid` | at most 18 cycles | 18 |
+| coarse+array, fine+array, explicit, explicit+array | 16, 20, 24, 28 cycles | 16, 20, 24, 28 |
+| RTL line / branch coverage | at least 90% | partition 100% / 99.6%, top 100% / 99.4% |
+| mutants caught, all / control | 85% / 70% | partition 96.7% / 90%, top 93.3% / 90% |
+| partition setup / hold | 0 or more | +5.2 ps / +4.2 ps |
+| top setup / hold | 0 or more | **-23.3 ps** (3 endpoints) / +3.7 ps |
+| flat timing, both levels | slack 0 or more | **setup -23.3 ps at SS, hold -4.0 ps at FF** |
+| flat insertion / skew of `core_clk` | 600 ps / 100 ps at SS and FF | 576.2 ps / 92.1 ps (SS), 95.3 ps (FF) |
+| clock slew at TT / sampler port skew | 60 ps / 45.45 ps | partition 32.3 / 41.5 ps; top 38.6 / 33.8 ps |
+| IR drop | 1.0% partition, 2.0% top | 0.37%, 1.67% |
+| DRC, LVS | clean | clean at both levels (DRC in sign-off's windows) |
+| port buffers at the top | every switching port | **1,296 channel ports without** |
+| rule report | clean | **trunk shapes off their layers: partition 107, top 236**; reserved tracks and padding pass |
+| partition / top cells (estimate, ceiling) | 25,000 / 15,000, at most 2x | 36,517 / 24,299 synthesised |
+| partition outline | 1:1.2, at most 13,660 um2 | 106.704 x 127.980 um, 13,656 um2 |
+| top outline, channels | about 3:1, at most 98,000 um2, channels at most 12 um | 546.480 x 176.040 um (96,202 um2), 3.104:1; 10.368 um |
+| SLVT share | at most 35% | partition 14.0%, top 2.4% |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/spec.rst`, `doc/interface.rst`, with the scheduler's bank
-priority now stated as the RTL implements it) and the review table (`doc/design_review.rst`, R1
-to R17 and D1 to D5); the Python reference model with its bank schedule check; the Murphi model
-of the egress merge (`make model`); the full RTL of both levels with all 32 SRAMs; the
-self-checking testbench, whose twelve runs pass and meet the three locked goals, with the
-register handshake stepped across eight phases of `reg_clk`; the partition unit test at three,
-four and five subtractors and the RTL variants that the tests must catch (`make
-test-variants`); lock, design, bench, coverage and mutants of `signoff` on both levels, in CI;
-constraints of both levels and modes; the flow of both levels to GDS; the hand-off views
-(`make handoff`) and the integration notes (`doc/integration.rst`).
+Closed: the specification (`doc/spec.rst`, `doc/interface.rst`) and the review table
+(`doc/design_review.rst`); the Python reference model and the Murphi model of the egress merge;
+the RTL of both levels with all 32 SRAMs; the self-checking testbench and its twelve runs, with the
+register handshake stepped across eight phases of `reg_clk`; the partition unit test and the RTL
+variants that the tests must catch; the constraints of both levels and modes; the flow of both
+levels to GDS from one `make`; the partition's sign-off; the hand-off views and the integration
+notes (`doc/integration.rst`).
 
-Open (each sign-off or own-check failure has a row in `signoff/pending`, each run a record in
-`runs/`):
-- Release 1.0: no clean `make signoff` has reached the top's sign-off since runs 39 and 40; run
-  54 stopped at the top's global routing on the tree builder's tree, which the tapped tree has
-  replaced.
-- Top boundary: the 1,296 channel ports have no buffer of their own (`port_buffers`). The north
-  strip of run 53 (branch `north-strip`) gives every port its buffer, but its global routing did
-  not converge.
-- Top clock tree: clocks pass in run 59; flat skew and insertion of the tapped tree have not been
-  measured on a routed top (design review T1 to T7).
-- Top output `scan_out[38]` at -93.0 ps (run 59): the end of one of the top's own chains lies in
-  the east column, about 500 um from its port at the west end of the south edge.
-- Clock trunk layers at both levels in the rule report: of the partition's 87 trunk shapes on M2
-  to M4 longer than 0.5 um (run 50), 24 lie inside the global router's own M4 guides and 63 are
-  the detailed router's jogs outside its guides, although every such net is a clock net.
+Open, each with its row in `signoff/pending`:
+- Top setup (`qdp_top:slack`): the reset path above. The top's ECO stage times with the flow's
+  constraints, where `scan_en` paths read -142.7 ps from the clock edge, so its swaps never reach
+  the real misses.
+- Top boundary (`qdp_top:electrical`): the 1,296 channel ports have no buffer of their own; a
+  north strip of rows for them (run 53) did not converge in global routing.
+- Rule report (`part-rule-report`, `top-rule-report`): clock trunk shapes below their layers, some
+  from the global router's overflow passes (moved back by `bee9ae2`, not yet in a full run), the
+  rest from the detailed router's runs between pins.
+- Flat hold at FF (`flat-timing`): -4.0 ps on partition link data into the top's receivers, which
+  the top's sign-off on the views reads as met.
 - Surviving mutants (partition 18, 102, 103; top 18, 24, 95, 102): partition 103 is caught by the
   unit test at five subtractors, which the sign-off bench cannot run; the others cannot change a
   write at a legal subtractor count, or need a cycle-exact model, or are reset terms that reload
@@ -112,9 +110,9 @@ against 50 min for the serial order of commit `1e14b8a`. With `CORES=3` beside a
 run it took 29 min 42 s at commit `523e6fb`. With 15 idle cores we expect about 14 min; that has
 not been measured.
 
-The sign-off of both levels from a clean checkout to GDS (4 h 41 min in runs 39 and 40 at twelve
-threads, before the ECO stage, which adds up to about 50 min at each level when it changes a
-net, since the router then lays every wire again):
+The sign-off of both levels from a clean checkout, with the project's own checks and flat timing
+(4 h 2 min in run 60 at twelve threads: the partition's views after 1 h 47 min, the top's GDS
+after 3 h 29 min):
 
     make -j2 signoff PART_CORES=12 TOP_CORES=12
 
