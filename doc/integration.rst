@@ -7,11 +7,10 @@ inside it and their layout is already merged into its GDS, so the core needs onl
 views. The partition's own views serve the top's build and timing across both levels. This note
 gives what the core's floorplan, clock tree, power grid and test plan must allow for.
 
-Every figure names the run that made it. Run 47 is the routed top (the engineering change stage
-of commit ``520bc2c`` on run 40's routing) and run 48 the routed partition (the same stage on run
-39's routing). Figures marked "hand-off" were measured by ``make handoff`` on those two databases.
-Neither level is signed off (section Open items), so every figure of runs 47 and 48 is to be
-replaced by the release run's.
+Every figure names the run that made it. Run 60 is release 1.0, a clean ``make signoff`` of
+commit ``3118a44``; figures marked "hand-off" were measured by ``make handoff`` on its two routed
+databases. The partition is signed off there, the top is not (section Open items). Figures of
+older runs describe what run 60 did not change (the outline, pins and reserved tracks).
 
 Outline and layers
 ==================
@@ -105,17 +104,15 @@ Clocks
 Each port drives the top's own tree, so the core delivers one clock net to each pin. The top's
 ``core_clk`` tree is one trunk along the strip under the partitions, with a tap for each
 partition clock pin and for each group of the top's registers and clock gates, and delay stages
-ahead of the taps so that the groups arrive together (specification, section Clock plan). The
-arrivals below were measured on the tree builder's tree of runs 47 and 48; the tapped tree's have
-not yet been measured in flat timing. The core's
+ahead of the taps so that the groups arrive together (specification, section Clock plan). The core's
 registers that talk to the block should see the clock about as late as the block's mean, since
 every port budget counts from the mean register arrival inside the block (section Port
 budgets).
 
 The insertion delays below are late arrivals from the clock port with the 5% derate of the
-constraints (hand-off, run 47 top and run 48 partition). The arrivals at the top's macro pins
-rest on the pin loads of their Liberty views, the partition's without wire parasitics and the
-SRAMs' typical only, so they are estimates.
+constraints, from the hand-off sessions of release 1.0 (run 60). The top's figures at the
+partition and SRAM pins rest on their Liberty views, the SRAMs' typical only, so they are
+estimates.
 
 .. list-table:: Clock arrival, ps, min / mean / max
    :header-rows: 1
@@ -124,25 +121,26 @@ SRAMs' typical only, so they are estimates.
      - SS
      - FF
    * - ``core_clk``, 5,151 top registers
-     - 403.0 / 463.4 / 550.9
-     - 249.1 / 298.3 / 372.2
+     - 503.9 / 545.0 / 584.8
+     - 307.8 / 346.6 / 382.6
    * - ``core_clk``, 16 egress SRAM clock pins
-     - 453.6 / 500.6 / 533.0
-     - 296.1 / 333.6 / 363.1
+     - 546.8 / 553.2 / 559.2
+     - 361.6 / 365.9 / 370.6
    * - ``core_clk``, 4 partition clock pins
-     - 339.1 / 345.2 / 351.5
-     - 222.7 / 226.9 / 231.3
-   * - inside a partition, clock pin to its 5,659 registers
-     - 163.4 / 194.6 / 239.0
-     - 102.5 / 124.6 / 157.4
+     - 297.4 / 310.8 / 340.8
+     - 181.4 / 200.4 / 235.3
+   * - inside a partition, clock pin to its 5,671 registers
+     - 193.4 / 203.4 / 246.8
+     - 117.6 / 127.9 / 164.1
    * - ``reg_clk``, 78 registers
-     - 71.3 / 91.3 / 97.4
-     - 44.0 / 55.0 / 58.5
+     - 71.9 / 87.6 / 92.4
+     - 44.3 / 52.8 / 55.4
 
-A partition register thus sees ``core_clk`` about 540 ps after the port at SS (350 ps at FF),
-against a mean of 463 ps (298 ps) for the top's own registers. Across both levels, flat timing
-of runs 41 and 42 gave a ``core_clk`` insertion of 585.6 ps at SS and 380.1 ps at FF, against the
-600 ps limit, and a skew of 188.9 ps at SS and 137.2 ps at FF, against 100 ps. The skew is open.
+The partition clock pins come at different times by design: each pin's tap is placed so that the
+partition's registers, its pin plus the partition's own insertion, meet the top's register groups.
+Across both levels flat timing of run 60 (``make flat-timing``, without the constraints' derates)
+gives a ``core_clk`` insertion of 484.2 to 576.2 ps at SS (mean 511.1 ps) and at most 386.4 ps at
+FF, within the 600 ps limit, and a skew of 92.1 ps at SS and 95.3 ps at FF, within 100 ps.
 
 Resets
 ======
@@ -242,10 +240,10 @@ feeds the top over every M9 strap, which stands in for the core's bumps.
      - Static drop
    * - ``qdp_part``
      - 1.0%
-     - 0.37% (2.6 mV), run 48
+     - 0.37% (2.6 mV), run 60
    * - ``qdp_top``
      - 2.0%
-     - 9.0% on VSS (63.2 mV at 409.0, 44.8 um), run 47 on run 40's power grid, open
+     - 1.67% (11.7 mV), run 60
 
 Reserved M7 tracks
 ==================
@@ -275,21 +273,21 @@ one of even length does not. No chain mixes clock domains.
      - Contents
    * - 0 to 31
      - ``core_clk``
-     - 707 or 708
+     - 708 or 709
      - chains 8k to 8k+7 are chains 0 to 7 of partition k
    * - 32 to 38
      - ``core_clk``
-     - 732 to 742
+     - 732 to 741
      - the top's core flops
    * - 39
      - ``reg_clk``
      - 78
      - the register port front end
 
-Traced on run 47's netlist with run 48's partitions, the chains hold 27,865 flops, 22,636 of
-them in the partitions, and the longest is chain 32 with 742, so a full load takes 742 shift
-cycles. The scan shift simulation of that netlist (``make scan-shift-top``) passes on all 40
-chains, with the lengths above.
+Traced on the netlists of run 60 (``make scan-shift``), the chains hold 27,913 flops, 22,684 of
+them in the partitions (709 in the longest partition chain), and the longest is a top chain with
+741, so a full load takes 741 shift cycles. The scan shift simulation passes on all 40 chains.
+Each of the top's chains ends on a flop 5.6 to 13.1 um from its ``scan_out`` port.
 
 Hand-off views
 ==============
@@ -337,33 +335,16 @@ of the partitions (``make handoff-timing`` on runs 47 and 48).
 Open items
 ==========
 
-These items fail or have not run, each with the run that showed it.
+These items fail or have not run in release 1.0 (run 60, commit ``3118a44``).
 
-- Partition setup: -14.4 ps at SS on 8 endpoints of one path, from
-  ``u_scheduler.beat_has_groups`` through 18 logic levels (run 48). Outputs and hold pass.
-- Top timing: output setup -48.5 ps at SS on 9 endpoints, the worst from ``u_part3``'s
-  ``scan_out[0]`` to ``scan_out[24]``, and hold -3.1 ps at FF on 2 endpoints, top scan inputs
-  wired straight to partition pins (run 47).
-- Top clocks: sampler port skew 81.2 ps at SS against 45.45 ps on 459 of 1,133 registers, clock
-  slew 149.6 ps at TT on 36 pins (run 47, on run 40's tree).
-- Clock balance between the levels: the channel inputs are wired straight to the partition pins
-  and kept from repair, so their hold rests on the partition's input hold margin of 40 ps and on
-  the balance of the partition clock against the top's tree (run 40's tree, section Clocks).
-- Flat timing across both levels: setup -157.8 ps at SS on a scan input path, hold -14.5 ps at
-  FF and the ``core_clk`` skew above (runs 41 and 42, not run on runs 47 and 48).
+- Top setup: -23.3 ps at SS on 3 endpoints, the synchronized core reset to the enables of the
+  sampler port's output clock gate and its clone in the east column. The same two enables see
+  326 ps of slew at SS against 320 ps. Hold passes (+3.7 ps at FF) and every output passes.
 - The channel ports have no buffer of their own: the 1,296 sub-core ports are wired straight to
-  their partition pins, which buffer them inside (run 47).
-- Top DRC: V7.M7.EN.1 470 at the partitions' south edge and V1.S.2 1 (run 47, on run 40's power
-  grid, so without the strap-end repair of commit ``de924b4``).
-- Top IR drop: 9.0% on VSS against 2% (run 47, table above).
-- Clock trunk wires below their planned layers: 119 shapes on 25 nets in the partition (run 39)
-  and 633 on 31 nets at the top (run 47). The top's rule report of run 47 also finds 59 pairs of
-  row neighbours closer than their padding, and each of the ten it lists has a hold buffer of the
-  engineering change stage beside a padded flop.
-- The top's levels check fails until the partition passes a whole sign-off run.
-- The partition's Liberty views (``build/qdp_part/views``), which the top's tree and timing read,
-  carry no wire parasitics. At SS their mean insertion is 138.8 ps against 194.6 ps with the
-  routed wires, and the clock to output of ``link_valid`` 249.4 ps against 327.2 ps (hand-off,
-  run 48). The top of run 47 was balanced and timed on the lower figures. Timed on the hand-off
-  partition models, it misses setup by 187.79 ps at SS and hold by 23.38 ps at FF on 880
-  endpoints (section Hand-off views).
+  their partition pins, which buffer them inside.
+- Flat timing across both levels: the setup miss above, and hold -4.0 ps at FF from a
+  partition's ``link_data`` register to the top's link receiver, which the top's sign-off on the
+  partition views reads as met. Flat insertion (576.2 ps at SS) and skew (92.1 ps at SS, 95.3 ps
+  at FF) pass.
+- Clock trunk wires below their planned layers: 107 shapes on 21 nets in the partition and 236 on
+  46 nets at the top (rule report). Reserved tracks and padding pass.
