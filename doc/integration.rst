@@ -323,14 +323,10 @@ files hold the same wires. The top's SPEF leaves out the partitions' wires, whic
 holds. The constraint files stand alone, one for each mode and corner: the port budgets are fixed
 to the register clock pin that the routed tree puts nearest the mean arrival at that corner.
 
-``make handoff-timing`` times each level from these files alone in ``sta``. On run 48's partition
-it gives the partition's sign-off figures (setup -14.42 ps at SS on 8 endpoints, TNS -33.11 ps,
-hold +5.39 ps at FF). Run 47's top with the partition views of ``build/qdp_part/views``
-(``HANDOFF_PART_MODELS``) gives its sign-off figures too (setup -48.47 ps at SS on 9 endpoints,
-hold -3.08 ps at FF on 2). With the hand-off partition models in their place, which carry the
-routed wires, the top's setup at SS is -187.79 ps on 26 endpoints, all of them scan outputs fed
-from partition chain ends, and its hold at FF is -23.38 ps on 880 endpoints, the channel inputs
-of the partitions (``make handoff-timing`` on runs 47 and 48).
+``make handoff-timing`` times each level from these files alone in ``sta``. On run 60 it gives
+each level's sign-off figures: the partition +5.17 ps setup at SS and +4.15 ps hold at FF, the top
+-23.34 ps setup at SS on 3 endpoints (-57.46 ps in all) and +3.69 ps hold at FF, the same with the
+partition's hand-off models in place of ``build/qdp_part/views`` (``HANDOFF_PART_MODELS``).
 
 Open items
 ==========

@@ -179,6 +179,24 @@ printed::
       own-checks: 2
       flat-timing: 2
 
+Hand-off views
+==============
+
+``make handoff CORES=12`` on the release databases took 12 min and passed its completeness check
+at both levels::
+
+    PASS hand-off of qdp_part: 18 views, 671 signal ports alike in the abstract, the netlist and 3 timing models
+    PASS hand-off of qdp_top: 18 views, 2579 signal ports alike in the abstract, the netlist and 3 timing models, 2135 reserved M7 tracks open
+
+``make handoff-timing`` (1 min 20 s) times each level from those files alone and gives the
+sign-off figures: partition setup +5.17 ps at SS and hold +4.15 ps at FF, top setup -23.34 ps at
+SS on 3 endpoints (-57.46 ps in all) and hold +3.69 ps at FF. With the hand-off partition models in
+place of the flow's views (``HANDOFF_PART_MODELS=build/handoff/qdp_part``) the top's figures are the
+same. The clock arrivals of the hand-off sessions are in the integration notes (section Clocks).
+
+Pictures: ``pictures/qdp_part_release.png`` and ``pictures/qdp_top_release.png``, made by
+``scripts/layout_picture.py`` from the two ``6_final.odb``.
+
 Run 61: clock trunk layers in the partition
 ===========================================
 

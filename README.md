@@ -143,14 +143,13 @@ Verilator, Icarus Verilog, KLayout, Python 3 with numpy and pytest, and rumur fo
 
 `make handoff` writes the views of both routed levels for the shader core's integration under
 `build/handoff/qdp_part` and `build/handoff/qdp_top`, one OpenROAD session for each corner and
-each mode, after `make final-part views-part final-top` (it starts no flow stage). On the routed
-databases of runs 48 and 47 at three threads it took 31 min on a loaded machine, 16 min for the
-partition and 15 for the top, each with three corner sessions of 2 to 2.5 min and six constraint
-sessions. Its completeness check compares the ports of the abstract, the netlist and every
-Liberty file, and requires the top's reserved M7 tracks to be open in the abstract.
-`make test-handoff` feeds that check nine bad copies and the two good folders. `make
-handoff-timing` times each level from its hand-off views alone in `sta` at SS and FF (logs under
-`build/handoff`). The placement, pins, clocks and budgets of the top are described in
+each mode, after `make final-part views-part final-top` (it starts no flow stage). On run 60's
+databases at twelve threads it took 12 min, and its completeness check passed at both levels.
+The check compares the ports of the abstract, the netlist and every Liberty file, and requires
+the top's reserved M7 tracks to be open in the abstract. `make test-handoff` feeds it nine bad
+copies and the two good folders. `make handoff-timing` times each level from its hand-off views
+alone in `sta` at SS and FF (logs under `build/handoff`); on run 60 it gives each level's sign-off
+setup and hold figures to the hundredth of a picosecond. The placement, pins, clocks and budgets of the top are described in
 `doc/integration.rst`.
 
 | view | files | target | made by | rests on |
@@ -163,11 +162,6 @@ handoff-timing` times each level from its hand-off views alone in `sta` at SS an
 | clock insertion | `LEVEL_clocks_CORNER.txt` | as above | late register and macro clock arrivals in each corner's session | as the timing models (**estimates** at the top) |
 | constraints | `LEVEL_func_CORNER.sdc`, `LEVEL_shift_CORNER.sdc` | as above | `write_sdc` after reading the mode's files of `signoff/LEVEL.toml`, one session a mode and corner | committed SDC, with the port budgets fixed to the reference pin that the routed tree gives at that corner |
 | checksums | `SHA256SUMS` | as above | `sha256sum` | the files above |
-
-The partition views of `make views-part` carried no wire parasitics until commit `1b0e112`
-(the extraction was never read back into the timer): on run 48 they gave a mean register
-insertion of 138.8 ps at SS against 194.6 ps with the routed wires, and every top figure of runs 40
-to 47 rests on them. The views of run 50 read the SPEF back.
 
 ## Where things are
 
