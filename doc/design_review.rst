@@ -231,9 +231,11 @@ showed no fault.
        margin, kept top tree, test ports"): the groups spread over about 95 ps, region 1's gate
        group 50 to 90 ps before the others because the setup repair had swapped its delay
        stages to SLVT (the tree's buffers are now kept from sizing), and the groups of region 3
-       and the east column 20 to 40 ps after those of regions 0 and 2. Open: the estimate at the
-       trunk rule's width, a trim after routing, and routed flat timing (``make flat-timing``)
-       of a top with the tapped tree
+       and the east column 20 to 40 ps after those of regions 0 and 2. Routed flat timing of
+       the tapped tree with kept buffers (run 60, release 1.0, ``make flat-timing``): ``core_clk``
+       skew 92.1 ps at SS and 95.3 ps at FF, insertion 576.2 ps at SS, within 100 and 600 ps, with
+       8 ps and 24 ps to spare. Open: the estimate at the trunk rule's width and a trim after
+       routing
    * - T2
      - In run 51 global routing of the tapped tree ended with 71 overflows after the stock 30
        iterations, on M6 and M7 in the corridor between partition 3 and the egress array (455 to
