@@ -103,12 +103,10 @@ The test command, which `.ci/run` calls on a clean checkout:
 It runs the model's tests, the unit tests, the testbench with the RTL's assertions and its
 deliberate failures, the RTL variants, `signoff run --only lock,design,bench,coverage,mutants` on
 both levels, the partition flow through global placement with its checks, `signoff run --early` on
-both levels and the floorplan check, side by side with thread counts that follow from `CORES`. With
-`CORES=4` on a clean checkout it took 16 min 17 s at commit `c65e2ed`, beside a sign-off run of
-nine threads, and 28 min at commit `c8cfe10` with the machine at a load average of about 25,
-against 50 min for the serial order of commit `1e14b8a`. With `CORES=3` beside a twelve-thread top
-run it took 29 min 42 s at commit `523e6fb`. With 15 idle cores we expect about 14 min; that has
-not been measured.
+both levels and the floorplan check, side by side with thread counts that follow from `CORES`. On a clean clone of commit `59b73ff`,
+with an empty HOME and the machine otherwise idle, `.ci/run` took 12 min 33 s at the default
+`CORES=8` (three threads a step, eight steps side by side); beside a twelve-thread top run it had
+taken 29 min 42 s (`CORES=3`, commit `523e6fb`).
 
 The sign-off of both levels from a clean checkout, with the project's own checks and flat timing
 (4 h 2 min in run 60 at twelve threads: the partition's views after 1 h 47 min, the top's GDS
