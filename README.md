@@ -27,8 +27,9 @@ figures in `runs/signoff.csv`).
   report fails at both levels (clock trunk shapes off their layers); flat timing fails on the same
   setup path and on hold at FF (-4.0 ps).
 
-Commits after `3118a44` change no result of the release: `bee9ae2` moves the clock trunks' guides
-back to their layers after global routing (scratch run 61), and the rest are records and docs.
+Later commits are records and docs, but for `bee9ae2`, which changes the flow: it moves the clock
+trunks' guides back to their layers after global routing (scratch run 61), so `make` at a later
+commit redoes both levels from global routing, and its results are not those of the release.
 
 ## Targets and results
 
@@ -105,7 +106,8 @@ deliberate failures, the RTL variants, `signoff run --only lock,design,bench,cov
 both levels, the partition flow through global placement with its checks, `signoff run --early` on
 both levels and the floorplan check, side by side with thread counts that follow from `CORES`. On a clean clone of commit `59b73ff`,
 with an empty HOME and the machine otherwise idle, `.ci/run` took 12 min 33 s at the default
-`CORES=8` (three threads a step, eight steps side by side); beside a twelve-thread top run it had
+`CORES=8` (three threads a step, eight steps side by side; the lock comparison was not applicable
+in that clone); beside a twelve-thread top run it had
 taken 29 min 42 s (`CORES=3`, commit `523e6fb`).
 
 The sign-off of both levels from a clean checkout, with the project's own checks and flat timing
