@@ -164,6 +164,19 @@ The step ``own-checks`` failed on the rule report alone; ``flat-timing`` failed 
    * - flat timing, shift mode
      - setup passes; hold +15.0 ps at SS and -4.0 ps at FF (the same path)
 
+Rule report excerpt (``make rules`` within ``make signoff``, on the two ``6_final.odb``)::
+
+    qdp_part: build/qdp_part/results/asap7/qdp_part/base/6_final.odb, 41083 routed nets
+    (a) not a check of this level: no reserved tracks
+    PASS (b) row neighbours closer than their padding: 0
+    PASS (c) clock nets above the leaf buffers: 103
+    FAIL (c) trunk shapes off M5-M6 away from pins: 107 on 21 nets
+    qdp_top: build/qdp_top/results/asap7/qdp_top/base/6_final.odb, 34194 routed nets
+    PASS (a) shapes on reserved M7 tracks: none
+    PASS (b) row neighbours closer than their padding: 0
+    PASS (c) clock nets above the leaf buffers: 261
+    FAIL (c) trunk shapes off M6-M7 away from pins: 236 on 46 nets
+
 Flat insertion (576.2 ps against 600) and skew (92.1 and 95.3 ps against 100) now pass at both
 corners; run 49 had 188.9 and 137.2 ps of skew on the tree that the tapped tree replaced. The hold
 miss at FF is a partition output read by the top's link receiver: the top's sign-off reads it as
