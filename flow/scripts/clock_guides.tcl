@@ -84,7 +84,7 @@ foreach net [$block getNets] {
       }
       lappend segments [list $level $coords]
     } elseif {[dict exists $terminal_cells [lrange $coords 0 1]]} {
-      lappend stacks [list $level $coords [$guide isConnectedToTerm]]
+      lappend stacks [list $level $coords]
     }
   }
   if {$moved == 0} continue
