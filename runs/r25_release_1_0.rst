@@ -15,7 +15,7 @@ the slab of chain 38 was the east column, and its last flop, ``u_port_tx.smp_dat
 about 500 um from its port at the west end of the south edge: ``scan_out[38]`` missed by 93.0 ps
 at SS. The end flop is taken out of the slabs before they are cut, so the long wire now lies
 between two flops of the chain and is timed at the shift clock. A synchronizer's first stage
-never ends a chain. The code path was first run on the partition (scratch, three threads, to global
+never ends a chain. The code path was first run on the partition (run 62: scratch, three threads, to global
 placement, with ``SCAN_END_AT_PORT=1`` set by hand): each of the eight chains ended 2.1 to 3.7 um
 from its port. The partition's configuration does not set it, so the partition is stitched as
 before.

@@ -684,3 +684,14 @@ coloured by unit).
      - 
      - 
      - :doc:`r25_release_1_0`
+   * - 62
+     - 49b517a (scratch)
+     - partition
+     - synthesis to global placement at three threads with ``SCAN_END_AT_PORT=1`` set by hand, before run 60, to run the new chain-end code once
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r25_release_1_0`
