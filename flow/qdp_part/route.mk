@@ -48,6 +48,9 @@ export TNS_END_PERCENT = 20
 # and 20 took off under 10% of their violations from the fifth iteration on, at about 4 minutes
 # an iteration.
 export DETAILED_ROUTE_END_ITERATION = 12
+# The engineering change after routing repairs slew on the global routes' wire estimate with the
+# same margin (on run 60's global route it found nothing to repair).
+export ECO_SLEW_MARGIN = $(SLEW_MARGIN)
 # Once the ECO stage after routing changes a net, every wire is laid again: the router, started on
 # the routed partition, stopped on a pin without an access point (DRT-1231, run 50).
 export ECO_REROUTE_ALL = 1

@@ -56,6 +56,12 @@ export CLOCK_GUIDE_BLOCKS = qdp_part
 export DETAILED_ROUTE_END_ITERATION = 24
 # Repair after global routing aims 20% under the slew limit, since routed wires come out slower.
 export SLEW_MARGIN = 20
+# The engineering change after routing repairs slew on the global routes' wire estimate with the
+# margin of the repair after global routing: the estimate read 273 ps where the extracted wire
+# gave 328 ps (the port transmitter's output gate enable, run 60).
+export ECO_SLEW_MARGIN = $(SLEW_MARGIN)
+# Its threshold-voltage swaps time setup in sign-off's functional mode, where scan_en is held.
+export ECO_SETUP_SDC_FILES = $(project_root)/flow/sdc/qdp_top.func.sdc $(project_root)/flow/sdc/qdp_top.func_held.sdc
 # The engineering change after routing lays every wire again: routing only the nets it touched
 # stopped on a pin without an access point (DRT-1231, run 43).
 export ECO_REROUTE_ALL = 1

@@ -1,12 +1,13 @@
 # Procedures of the engineering change stage (eco_route.tcl, eco_vt.tcl and eco_apply.tcl)
 
 # Loads DATABASE from the results folder with the extracted wires of SPEF for each corner, then
-# the design's clocked constraints with propagated clocks. The port budgets refer to the register
+# the constraint files SDC_FILES (the design's clocked constraints when empty) with propagated
+# clocks. The port budgets refer to the register
 # clock pin nearest the mean arrival, which is chosen when the constraints are read: the written
 # constraints of the global route kept the pin chosen at the tree, and sign-off, which reads them
 # on the routed wires, chose another (scan_out[6] read +5.4 ps here and -3.37 ps in sign-off,
 # run 54).
-proc load_routed {database spef} {
+proc load_routed {database spef {sdc_files {}}} {
   source_env_var_if_exists PLATFORM_TCL
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_db $::env(RESULTS_DIR)/$database
@@ -19,7 +20,12 @@ proc load_routed {database spef} {
     read_spef -corner $corner $::env(RESULTS_DIR)/$spef
   }
   set ::clock_tree_built 1
-  uplevel #0 [list source $::env(CLOCKED_SDC_FILE)]
+  if {![llength $sdc_files]} {
+    set sdc_files [list $::env(CLOCKED_SDC_FILE)]
+  }
+  foreach sdc $sdc_files {
+    uplevel #0 [list source $sdc]
+  }
   set_propagated_clock [all_clocks]
 }
 

@@ -1,9 +1,9 @@
 # Engineering change with buffers on the routed database, ahead of fill (openroad, through the
 # flow's run target, after extract_routed.tcl with EXTRACT_SOURCE=5_2_route): slew and capacitance
-# repair, hold repair, and a buffer for each output port that misses setup behind a shared net, on
-# the extracted wires of 5_2_route.spef. Only the new and resized cells are legalized; every other
-# cell is locked. The wires of each net whose pins changed are taken out, and the router lays them
-# again. Writes 5_2_eco.odb, which fill reads.
+# repair on the global routes' wire estimate, then hold repair and a buffer for each output port
+# that misses setup behind a shared net, on the extracted wires of 5_2_route.spef. Only the new
+# and resized cells are legalized; every other cell is locked. The wires of each net whose pins
+# changed are taken out, and the router lays them again. Writes 5_2_eco.odb, which fill reads.
 # Without it, the flow left slew over the limit on long routed nets (a BUFx12f driving 109
 # scan-enable pins at 0.50 ns at SS, run 42) and hold misses that no repair after routing had seen
 # (-14.5 ps at FF on 190 endpoints, run 42). Setup is left to the threshold-voltage swaps that
@@ -49,8 +49,20 @@ if {![env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
 if {![env_var_exists_and_non_empty ECO_PORT_BUFFER]} {
   set ::env(ECO_PORT_BUFFER) BUFx4f_ASAP7_75t_SL
 }
+if {![env_var_exists_and_non_empty ECO_SLEW_MARGIN]} {
+  set ::env(ECO_SLEW_MARGIN) 0
+}
 global_route -start_incremental
-repair_design -slew_margin 0 -cap_margin 0 -verbose
+# The resizer judges slew and capacitance on its own wire estimate, never on the extracted wires:
+# without an estimate it counted pin loads alone, and left a BUFx2 driving 38.7 fF of routed wire
+# at 326 ps of slew at SS against the 320 ps limit (the port transmitter's output gate enable,
+# run 60). The global routes give that net 273 ps against 328 ps extracted, so the repair aims
+# under the limit by ECO_SLEW_MARGIN. Hold is then repaired on the extracted wires again.
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 0 -verbose
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # An output port that misses setup behind a driver with other loads gets a buffer beside that

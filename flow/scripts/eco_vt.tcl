@@ -9,7 +9,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
 source [file join [file dirname [info script]] eco_procs.tcl]
-load_routed 5_3_fillcell.odb 5_3_fillcell.spef
+# ECO_SETUP_SDC_FILES, when given, are sign-off's constraints of the mode that setup binds in: the
+# top's flow constraints leave scan_en free at the core period, where its paths read -142.7 ps
+# that neither sign-off mode has (it is held in the functional mode, and shift runs at 10 ns),
+# and the swaps never reached the functional misses behind them (run 60).
+set setup_sdc_files {}
+if {[env_var_exists_and_non_empty ECO_SETUP_SDC_FILES]} {
+  set setup_sdc_files $::env(ECO_SETUP_SDC_FILES)
+}
+load_routed 5_3_fillcell.odb 5_3_fillcell.spef $setup_sdc_files
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
