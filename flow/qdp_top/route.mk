@@ -60,7 +60,9 @@ export SLEW_MARGIN = 20
 # margin of the repair after global routing: the estimate read 273 ps where the extracted wire
 # gave 328 ps (the port transmitter's output gate enable, run 60).
 export ECO_SLEW_MARGIN = $(SLEW_MARGIN)
-# Its threshold-voltage swaps time setup in sign-off's functional mode, where scan_en is held.
+# Its setup repair and threshold-voltage swaps time setup in sign-off's functional mode, where
+# scan_en and test_mode are held at 0.
+export ECO_SETUP_HELD_PORTS = scan_en test_mode
 export ECO_SETUP_SDC_FILES = $(project_root)/flow/sdc/qdp_top.func.sdc $(project_root)/flow/sdc/qdp_top.func_held.sdc
 # The engineering change after routing lays every wire again: routing only the nets it touched
 # stopped on a pin without an access point (DRT-1231, run 43).

@@ -60,10 +60,87 @@ global_route -start_incremental
 # under the limit by ECO_SLEW_MARGIN. Hold is then repaired on the extracted wires again.
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 0 -verbose
+# The resizer splits a long net with the smallest buffer that its own sizing allows: on run 60's
+# global routes it put a BUFx2 on that enable net, which the estimate then read at 318.6 ps,
+# against 256 ps for the margin (a probe of this stage; an SDC limit of 256 ps gave 275.8 ps). A
+# buffer or inverter whose load pins the estimate still puts within the margin of their limit
+# takes the next drive strength of its kind, for up to six rounds.
+set strengths {
+  BUF {2 3 4f 6f 8 10 12f 16f 24}
+  INV {1 2 3 4 5 6 8 11 13}
+}
+proc slow_pins {margin} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_count 2000
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew]} {
+      if {$slew > $limit * (1 - $margin / 100.0)} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+for {set round 1} {$round <= 6} {incr round} {
+  set sized 0
+  set drivers {}
+  foreach pin [slow_pins $::env(ECO_SLEW_MARGIN)] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $pin]] \
+        -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      set name [get_full_name $inst]
+      if {$name in $drivers} {
+        continue
+      }
+      lappend drivers $name
+      # Clock tree cells keep their sizes.
+      if {[string match clk* $name]} {
+        continue
+      }
+      if {![regexp {^(BUF|INV)x([0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} [get_property $inst ref_name] -> kind size flavor]} {
+        continue
+      }
+      set ladder [dict get $strengths $kind]
+      set index [lsearch -exact $ladder $size]
+      if {$index < 0 || $index == [llength $ladder] - 1} {
+        continue
+      }
+      set next [lindex $ladder [expr {$index + 1}]]
+      replace_cell $inst [lindex [get_lib_cells */${kind}x${next}_$flavor] 0]
+      puts "eco_route: $name ${kind}x${size} -> ${kind}x${next}_$flavor for the slew at $pin"
+      incr sized
+    }
+  }
+  if {!$sized} {
+    break
+  }
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# With ECO_SETUP_HELD_PORTS, setup is repaired here too, in sign-off's functional mode: those
+# ports are held at 0 as there, and released again for a second hold repair. At the top, the
+# synchronized core reset reached the enables of the port transmitter's output clock gate 23.3 ps
+# late at SS (run 60), and the threshold-voltage swaps that follow only change a cell's flavor.
+if {[env_var_exists_and_non_empty ECO_SETUP_HELD_PORTS]} {
+  if {![env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
+    set ::env(ECO_SETUP_MARGIN) 3
+  }
+  set held [get_ports $::env(ECO_SETUP_HELD_PORTS)]
+  set_case_analysis 0 $held
+  report_eco "in the functional mode, before setup repair"
+  # Removing a buffer merges two nets, which the incremental global router could not follow
+  # (GRT-0013 on run 60's routing).
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
+    -verbose
+  report_eco "in the functional mode, after setup repair"
+  unset_case_analysis $held
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
 
 # An output port that misses setup behind a driver with other loads gets a buffer beside that
 # driver, in front of its port buffer: a chain-end scan flop 50 um from its port drove the wire
