@@ -12,10 +12,7 @@ set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks reg_c
 # The partition's timing views carry one arc an output, from its late arrival, also at the fast
 # corner: in run 60, link_data[237] left the partition 184.0 ps after its clock pin on the late
 # path and 176.7 ps on the early one (FF, routed wires), and flat timing read hold on it 10.7 ps
-# worse than the top did on the views (-4.0 against +6.7 ps). The flow's hold repair so takes
-# the partition's arcs 12% early rather than sign-off's 5%. Before the views are linked (top
-# synthesis) no partition cell is found, and the line sets nothing.
-set partition_cells [get_lib_cells -quiet */qdp_part]
-if {[llength $partition_cells]} {
-  set_timing_derate -early 0.88 -cell_delay $partition_cells
-}
+# worse than the top did on the views (-4.0 against +6.7 ps). Taking the partition's arcs 12%
+# early here made the placement stage's repair insert 342 hold buffers, four of which the
+# detailed placer could not legalize (DPL-0036, run 64), so the arcs are timed as the views give
+# them and that hold margin is left open.
