@@ -6,7 +6,7 @@ The architecture plan was reviewed before design work by working concrete cases 
 only faults that a case could show were kept. Each finding below changed the plan as stated, and
 R1 to R13 keep their numbers in the other documents. R14 to R17 were found in a second pass over
 the plan after the design was built, and the design already covered R15 and R17. None of the four
-changed the RTL. D1 to D5 are the changes found while designing. Testbench runs are named by their
+changed the RTL. D1 to D7 are the changes found while designing. Testbench runs are named by their
 ``+test`` argument. Flow entries name the run in the run table that tested them.
 
 T1 to T7 come from a review of the tapped top clock tree (``clock_taps.tcl``, the tap balance in
@@ -211,6 +211,32 @@ showed no fault.
        lanes-first order fails that), ``latency`` (each row of four kinds leaves as alone with an
        explicit message behind, on every sub-core), ``make test-variants`` (the lanes-first order in a copy of the
        RTL fails ``latency``)
+   * - D6
+     - A partition's timing model carries one arc for each output at each corner, taken from the
+       late path, also at FF. On run 60 the top's sign-off read hold at FF from the models as met
+       (+3.7 ps), while flat timing of both netlists read -4.0 ps on partition link data into the
+       top's link receivers (``link_data[237]`` leaves 184.0 ps after the clock pin on the late
+       path, 176.7 ps on the early one).
+     - serious
+     - The integration notes ask a user of the models for about 5% of the output arc as hold
+       margin. A 12% early derate of the partitions' arcs in the top's flow constraints was tried
+       and taken out: the placement stage's hold repair then put buffers on the partitions'
+       channel outputs beside their ports on the north edge, where no row stands, and detailed
+       placement stopped (DPL-0036, run 64).
+     - open: flat timing's hold at FF (pending row ``flat-timing``)
+   * - D7
+     - The ECO stage after routing repaired slew on pin loads alone and timed setup in the
+       flow's constraints, where ``scan_en`` is free and its paths read about -140 ps at the core
+       period. On run 60 it left the synchronized core reset's 190 um enable net to the port
+       transmitter's output clock gate behind a ``BUFx2`` at 326 ps of slew against 320 ps at SS,
+       and that path 23.3 ps short of setup in sign-off's functional mode.
+     - serious
+     - Slew repair on the global routes' wire estimate with the flow's slew margin, with drivers
+       of nets still within that margin of their limit taken a size up; setup repair with
+       ``scan_en`` and ``test_mode`` held at 0 as in sign-off's functional mode, then hold repair
+       again with them free.
+     - open: the top's sign-off after this ECO. Run 64's partition ran it (nothing to size, 4 hold
+       buffers, sign-off passes); its top stopped at global routing
    * - T1
      - The taps are balanced on placement estimates that take every clock wire at the minimum M6
        width, where each 115 um trunk stage carries about 14 ps of its own wire RC (1.36 kOhm and

@@ -326,9 +326,9 @@ to the register clock pin that the routed tree puts nearest the mean arrival at 
 A model carries one arc for each output at each corner, taken from the level's late path, also
 at FF. On run 60's partition at FF, ``link_data[237]`` leaves 184.0 ps after the clock pin on the
 late path and 176.7 ps on the early one, and the top read hold on that path 10.7 ps better from
-the models than flat timing did. The top's flow therefore repairs hold with the partition's arcs
-12% early (``flow/sdc/qdp_top.flow.sdc``). Hold read from these models on paths out of a level
-should keep about 5% of the output arc as margin, or be timed flat with the SPEF files.
+the models than flat timing did, which leaves flat hold at FF 4.0 ps short on that path (open).
+Hold read from these models on paths out of a level should keep about 5% of the output arc as
+margin, or be timed flat with the SPEF files.
 
 ``make handoff-timing`` times each level from these files alone in ``sta``. On run 60 it gives
 each level's sign-off figures: the partition +5.17 ps setup at SS and +4.15 ps hold at FF, the top

@@ -2,9 +2,9 @@
 Top: a north strip for the port buffers
 ========================================
 
-The flow of this run is kept on branch ``north-strip`` (commit ``de7d880``). Main keeps the
-ports wired straight to the partitions until global routing converges with the strip (section
-Global routing).
+The flow of this run was kept on branch ``north-strip`` (commit ``de7d880``), which this
+repository no longer holds: this record is what remains of its changes. Main keeps the ports wired
+straight to the partitions (section Global routing).
 
 Until run 47 the 1,296 sub-core channel ports of the top were wired straight to their partition
 pins 2.16 um below them, since no row stood between the partitions and the north edge, and

@@ -13,13 +13,13 @@ qdp_part,core_area_um2,13153.7
 qdp_part,die_area_um2,13656
 qdp_part,excepted_endpoints,0
 qdp_part,exceptions,4
-qdp_part,hold_slack_ns,0.004151
+qdp_part,hold_slack_ns,0.002576
 qdp_part,period_ns,0.909
-qdp_part,power_mw,59.125
-qdp_part,setup_slack_ns,0.00517
+qdp_part,power_mw,59.1247
+qdp_part,setup_slack_ns,0.003047
 qdp_part,synth_cells,36517
 qdp_part,timed_endpoints,24738
-qdp_part,wire_length_um,271854
+qdp_part,wire_length_um,271864
 qdp_top,bench_coarse_sample_cycles,12
 qdp_top,bench_fine_sample_cycles,16
 qdp_top,bench_kind_coarse_array_cycles,16

@@ -586,7 +586,7 @@ coloured by unit).
      - 
      - :doc:`r22_fanout_split_views`
    * - 53
-     - de7d880 (branch ``north-strip``)
+     - de7d880 (branch ``north-strip``, not kept)
      - top
      - north strip: floorplan to global routing from run 47's netlist with run 48's partition views; placed without the row blockages of ``channel_rows.tcl``; seven tries of global routing
      - -25.1 at SS at ``scan_out[29]`` after the tree (functional constraints, placement parasitics); -47.0 in the flow's constraints
@@ -695,3 +695,25 @@ coloured by unit).
      - 
      - 
      - :doc:`r25_release_1_0`
+   * - 63
+     - 7af3e25
+     - partition, top
+     - clean ``make -j2 signoff`` at twelve threads; lost with its machine in the partition's ECO stage, no results kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r26_eco_functional_setup`
+   * - 64
+     - 0ffdc9f (partition), 3f4e255 (top)
+     - partition, top
+     - clean ``make -j2 signoff``; partition at twelve threads to SIGNOFF PASS (its sign-off at three); the top's first placement stopped on DPL-0036 and the top ran again from synthesis at ``3f4e255``; its global routing did not converge and the run was stopped there
+     - partition +3.05 (sign-off); top -210.7 after the tree (flow constraints)
+     - 
+     - partition +2.58 at FF (sign-off); top +0.02 after the tree (flow)
+     - partition 0, router 0; top not converged (58 congested cells at the egress array's southwest corner after 60 passes of the second round)
+     - partition clean
+     - partition 13,656 die
+     - :doc:`r26_eco_functional_setup`

@@ -27,9 +27,16 @@ figures in `runs/signoff.csv`).
   report fails at both levels (clock trunk shapes off their layers); flat timing fails on the same
   setup path and on hold at FF (-4.0 ps).
 
-Later commits are records and docs, but for `bee9ae2`, which changes the flow: it moves the clock
-trunks' guides back to their layers after global routing (scratch run 61), so `make` at a later
-commit redoes both levels from global routing, and its results are not those of the release.
+Later commits change the flow, so `make` at a later commit redoes both levels and its results are
+not those of the release: `bee9ae2` moves the clock trunks' guides back to their layers after
+global routing; `7af3e25` and `0ffdc9f` make the ECO stage repair slew on the global routes' wire
+estimate, size up the drivers of nets near their slew limit, and repair the top's setup in
+sign-off's functional mode; `3f4e255` takes a trial hold derate out of the top's flow constraints.
+Run 64 (record `runs/r26_eco_functional_setup.rst`) built them from a clean checkout: the
+partition at `0ffdc9f` passes its sign-off again (setup +3.05 ps, hold +2.58 ps), but the top's
+global routing at `3f4e255` did not converge (58 congested cells at the egress array's southwest
+corner after a second round of extra passes), so no routed top exists at these commits and the ECO changes are
+untried at the top.
 
 ## Targets and results
 
@@ -53,7 +60,7 @@ estimates.
 | IR drop | 1.0% partition, 2.0% top | 0.37%, 1.67% |
 | DRC, LVS | clean | clean at both levels (DRC in sign-off's windows) |
 | port buffers at the top | every switching port | **1,296 channel ports without** |
-| rule report | clean | **trunk shapes off their layers: partition 107, top 236**; reserved tracks and padding pass |
+| rule report | clean | **trunk shapes off their layers: partition 107 (88 in run 64), top 236**; reserved tracks and padding pass |
 | partition / top cells (estimate, ceiling) | 25,000 / 15,000, at most 2x | 36,517 / 24,299 synthesised |
 | partition outline | 1:1.2, at most 13,660 um2 | 106.704 x 127.980 um, 13,656 um2 |
 | top outline, channels | about 3:1, at most 98,000 um2, channels at most 12 um | 546.480 x 176.040 um (96,202 um2), 3.104:1; 10.368 um |
@@ -66,13 +73,17 @@ Closed: the specification (`doc/spec.rst`, `doc/interface.rst`) and the review t
 the RTL of both levels with all 32 SRAMs; the self-checking testbench and its twelve runs, with the
 register handshake stepped across eight phases of `reg_clk`; the partition unit test and the RTL
 variants that the tests must catch; the constraints of both levels and modes; the flow of both
-levels to GDS from one `make`; the partition's sign-off; the hand-off views and the integration
+levels to GDS from one `make` at the release commit (at the current commit the top stops in
+global routing, below); the partition's sign-off; the hand-off views and the integration
 notes (`doc/integration.rst`).
 
-Open, each with its row in `signoff/pending`:
+Open, each with its row in `signoff/pending` but the first:
+- Top global routing at the current flow: run 64's top did not converge (congestion at the egress
+  array's southwest corner, where run 60 cleared after 18 extra passes), so the current commit
+  has no routed top and the ECO changes since the release are untried there.
 - Top setup (`qdp_top:slack`): the reset path above. The top's ECO stage times with the flow's
   constraints, where `scan_en` paths read -142.7 ps from the clock edge, so its swaps never reach
-  the real misses.
+  the real misses; the ECO changes since the release address this and are untried on a routed top.
 - Top boundary (`qdp_top:electrical`): the 1,296 channel ports have no buffer of their own; a
   north strip of rows for them (run 53) did not converge in global routing.
 - Rule report (`part-rule-report`, `top-rule-report`): clock trunk shapes below their layers, some
