@@ -119,7 +119,8 @@ both levels and the floorplan check, side by side with thread counts that follow
 with an empty HOME and the machine otherwise idle, `.ci/run` took 12 min 33 s at the default
 `CORES=8` (three threads a step, eight steps side by side; the lock comparison was not applicable
 in that clone); beside a twelve-thread top run it had
-taken 29 min 42 s (`CORES=3`, commit `523e6fb`).
+taken 29 min 42 s (`CORES=3`, commit `523e6fb`), and 23 min 49 s at commit `3f4e255` (`CORES=3`,
+beside the top's global routing of run 64 at twelve threads).
 
 The sign-off of both levels from a clean checkout, with the project's own checks and flat timing
 (4 h 2 min in run 60 at twelve threads: the partition's views after 1 h 47 min, the top's GDS
