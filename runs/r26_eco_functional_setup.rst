@@ -153,6 +153,10 @@ trunk guides), and so by its placement and repair. The corner was the limit of t
 seven tries (run 53) too: the top's global routing is marginal there, and the ECO changes of this
 record are untried on a routed top.
 
+Picture: ``pictures/qdp_top_run64_cts.png``, made by ``scripts/layout_picture.py`` from the top's
+``4_cts.odb`` of this run. The congested cells lie at the foot of the egress array's west column,
+where the south band of top logic (link receivers, issue order, egress writes) meets the SRAMs.
+
 Own checks and flat timing
 ==========================
 

@@ -35,8 +35,8 @@ sign-off's functional mode; `3f4e255` takes a trial hold derate out of the top's
 Run 64 (record `runs/r26_eco_functional_setup.rst`) built them from a clean checkout: the
 partition at `0ffdc9f` passes its sign-off again (setup +3.05 ps, hold +2.58 ps), but the top's
 global routing at `3f4e255` did not converge (58 congested cells at the egress array's southwest
-corner after a second round of extra passes), so no routed top exists at these commits and the ECO changes are
-untried at the top.
+corner after a second round of extra passes), so no routed top exists at these commits and the
+ECO changes are untried at the top.
 
 ## Targets and results
 
@@ -60,7 +60,7 @@ estimates.
 | IR drop | 1.0% partition, 2.0% top | 0.37%, 1.67% |
 | DRC, LVS | clean | clean at both levels (DRC in sign-off's windows) |
 | port buffers at the top | every switching port | **1,296 channel ports without** |
-| rule report | clean | **trunk shapes off their layers: partition 107 (88 in run 64), top 236**; reserved tracks and padding pass |
+| rule report | clean | **trunk shapes off their layers: partition 107 (88 in run 64 at `0ffdc9f`), top 236**; reserved tracks and padding pass |
 | partition / top cells (estimate, ceiling) | 25,000 / 15,000, at most 2x | 36,517 / 24,299 synthesised |
 | partition outline | 1:1.2, at most 13,660 um2 | 106.704 x 127.980 um, 13,656 um2 |
 | top outline, channels | about 3:1, at most 98,000 um2, channels at most 12 um | 546.480 x 176.040 um (96,202 um2), 3.104:1; 10.368 um |
