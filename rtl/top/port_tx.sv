@@ -1,7 +1,8 @@
-// Sampler port transmitter. It sends the message at the head of the issue order one port row
-// a cycle, as each row is complete in the egress buffer and a sampler credit is held, and never
-// starts another message before the last row. The next message comes from the issue order's
-// head register, so rows of consecutive messages leave back to back.
+// Sampler port transmitter. It reads the message at the head of the issue order from the egress
+// buffer one port row a cycle, as each row is complete, and never starts another message before
+// the last row. The row waits on the SRAM's read port until a sampler credit is held, so only the
+// credit input register and the output registers lie in the credit loop. The next message comes
+// from the issue order's head register, so rows of consecutive messages leave back to back.
 module port_tx #(
   parameter int SMP_CREDITS = 16
 ) (
@@ -40,6 +41,7 @@ module port_tx #(
   logic [1:0]              current_part;
   logic                    candidate_valid;
   logic [1:0]              candidate_part;
+  logic                    fetch;
   logic                    send;
   logic                    start;
   logic [3:0]              candidate_select;
@@ -58,28 +60,31 @@ module port_tx #(
   // row choice
   assign candidate_valid = current_valid | head_valid;
   assign candidate_part = current_valid ? current_part : head_part;
-  assign send = rst_n & candidate_valid & row_ready[candidate_part] & credit_available;
-  assign start = send & ~current_valid;
+  assign send = rst_n & read_valid & (credit_available | credit_in);
+  assign fetch = rst_n & candidate_valid & row_ready[candidate_part] & (~read_valid | send);
+  assign start = fetch & ~current_valid;
   assign candidate_select = 4'b0001 << candidate_part;
 
-  assign read_enable = send;
+  assign read_enable = fetch;
   assign read_part = candidate_part;
   assign issue_pop = start;
   assign header_pop = {4{start}} & candidate_select;
   assign header_credit = {4{start}} & candidate_select;
-  assign row_credit = {4{send}} & candidate_select;
+  assign row_credit = {4{fetch}} & candidate_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
       current_part <= 2'd0;
-    end else if (send) begin
+    end else if (fetch) begin
       current_valid <= ~row_last[candidate_part];
       current_part <= candidate_part;
     end
   end
 
   // sampler credits
+  // credit_available is the count being nonzero, registered, so a credit that has just arrived
+  // is taken from credit_in in the same cycle.
   assign credits_next = credits - CREDIT_WIDTH'(send) + CREDIT_WIDTH'(credit_in);
 
   always_ff @(posedge clk) begin
@@ -95,15 +100,19 @@ module port_tx #(
   end
 
   // read stage
+  // The SRAMs hold their read word until the next read, so a row read ahead of its credit waits
+  // there. The egress row is free once read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       read_first <= 1'b0;
       read_last <= 1'b0;
-    end else begin
-      read_valid <= send;
+    end else if (fetch) begin
+      read_valid <= 1'b1;
       read_first <= start;
-      read_last <= send & row_last[candidate_part];
+      read_last <= row_last[candidate_part];
+    end else if (send) begin
+      read_valid <= 1'b0;
     end
   end
 
@@ -133,9 +142,9 @@ module port_tx #(
       smp_first <= 1'b0;
       smp_last <= 1'b0;
     end else begin
-      smp_valid <= read_valid;
-      smp_first <= read_first;
-      smp_last <= read_last;
+      smp_valid <= send;
+      smp_first <= send & read_first;
+      smp_last <= send & read_last;
     end
   end
 
@@ -143,13 +152,13 @@ module port_tx #(
   // and stay zero while smp_valid is low.
   qdp_clock_gate u_gate_output (
     .clk       (clk),
-    .enable    (read_valid | smp_valid | ~rst_n),
+    .enable    (send | smp_valid | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (clock_output)
   );
 
   always_ff @(posedge clock_output) begin
-    if (read_valid & rst_n) begin
+    if (send) begin
       smp_header <= {message_header[93:62], 2'b00, message_header[61:0]};
       smp_data <= row_data;
     end else begin
