@@ -304,11 +304,19 @@ early-top: $(top_results)/1_2_yosys.v
 # Floorplan and scan targets
 check-floorplan: check-floorplan-part check-floorplan-top
 
+# The clock tree and routing stages run with route.mk, so their hooks are read from there. The
+# check must fail on a route.mk whose hooks leave out the cell padding.
 check-floorplan-part: $(part_results)/$(PLACED).odb
-	openroad -threads 1 -python -exit scripts/check_floorplan.py part $< flow/qdp_part/config.mk $(part)/floorplan.mk
+	openroad -threads 1 -python -exit scripts/check_floorplan.py part $< flow/qdp_part/config.mk \
+	  flow/qdp_part/route.mk $(part)/floorplan.mk
+	! openroad -threads 1 -python -exit scripts/check_floorplan.py part $< flow/qdp_part/config.mk \
+	  tests/cases/route_unpadded.mk $(part)/floorplan.mk > $(part)/check_floorplan_unpadded.log 2>&1
+	grep -q "FAIL padding set in PRE_CTS_TCL" $(part)/check_floorplan_unpadded.log
+	grep -q "FAIL padding set in PRE_GLOBAL_ROUTE_TCL" $(part)/check_floorplan_unpadded.log
 
 check-floorplan-top: $(top_results)/$(PLACED).odb
-	openroad -threads 1 -python -exit scripts/check_floorplan.py top $< flow/qdp_top/config.mk $(top)/floorplan.mk
+	openroad -threads 1 -python -exit scripts/check_floorplan.py top $< flow/qdp_top/config.mk \
+	  flow/qdp_top/route.mk $(top)/floorplan.mk
 
 model:
 	model/murphi/run.sh

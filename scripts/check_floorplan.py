@@ -90,23 +90,34 @@ def utilization(block):
     return area / (core.dx() * core.dy())
 
 
-def sets_padding(hook):
-    """A hook that is padding.tcl, or a flow script that sources it."""
+SOURCED = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]", re.M)
+
+
+def sets_padding(hook, seen=()):
+    """A hook that is padding.tcl, or a flow script that sources it, directly or through other scripts."""
     name = Path(hook).name
+    if name == "padding.tcl":
+        return True
     script = Path(__file__).resolve().parent.parent / "flow" / "scripts" / name
-    return name == "padding.tcl" or (name != "" and script.is_file() and "padding.tcl" in script.read_text())
+    if name == "" or name in seen or not script.is_file():
+        return False
+    return any(sets_padding(sourced, seen + (name,)) for sourced in SOURCED.findall(script.read_text()))
 
 
-def check_layers(settings, level):
+def check_layers(placement, routing, level):
     low, high = LEVELS[level]["layers"]
-    check(settings.get("MIN_ROUTING_LAYER") == low and settings.get("MAX_ROUTING_LAYER") == high,
-          f"routing layers {settings.get('MIN_ROUTING_LAYER')}-{settings.get('MAX_ROUTING_LAYER')} (target {low}-{high})")
+    for stage, settings in (("placement", placement), ("clock tree and routing", routing)):
+        check(settings.get("MIN_ROUTING_LAYER") == low and settings.get("MAX_ROUTING_LAYER") == high,
+              f"{stage}: routing layers {settings.get('MIN_ROUTING_LAYER')}-{settings.get('MAX_ROUTING_LAYER')} "
+              f"(target {low}-{high})")
     clock = LEVELS[level]["clock_layers"]
-    check(settings.get("MIN_CLK_ROUTING_LAYER") == clock,
-          f"clock trunks {settings.get('MIN_CLK_ROUTING_LAYER')}-{high} (target {clock}-{high})")
-    for hook in ("PRE_GLOBAL_PLACE_TCL", "PRE_DETAIL_PLACE_TCL", "PRE_REPAIR_TIMING_POST_PLACE_TCL", "PRE_CTS_TCL",
-                 "PRE_GLOBAL_ROUTE_TCL"):
-        check(sets_padding(settings.get(hook, "")), f"padding set in {hook}")
+    check(routing.get("MIN_CLK_ROUTING_LAYER") == clock,
+          f"clock trunks {routing.get('MIN_CLK_ROUTING_LAYER')}-{high} (target {clock}-{high})")
+    hooks = [("PRE_GLOBAL_PLACE_TCL", placement), ("PRE_DETAIL_PLACE_TCL", placement),
+             ("PRE_REPAIR_TIMING_POST_PLACE_TCL", placement), ("PRE_CTS_TCL", routing),
+             ("PRE_GLOBAL_ROUTE_TCL", routing)]
+    for hook, settings in hooks:
+        check(sets_padding(settings.get(hook, "")), f"padding set in {hook} ({Path(settings.get(hook, '')).name})")
 
 
 def clock_root(net, depth=0):
@@ -349,21 +360,25 @@ def check_top(block, settings):
 
 
 def main():
-    if len(sys.argv) != 5 or sys.argv[1] not in LEVELS:
-        sys.exit("usage: openroad -python check_floorplan.py part|top DATABASE CONFIG FLOORPLAN_SETTINGS")
-    level, database, config, floorplan = sys.argv[1:]
-    for path in (database, config, floorplan):
+    if len(sys.argv) != 6 or sys.argv[1] not in LEVELS:
+        sys.exit("usage: openroad -python check_floorplan.py part|top DATABASE CONFIG ROUTE_CONFIG FLOORPLAN_SETTINGS")
+    level, database, config, route, floorplan = sys.argv[1:]
+    for path in (database, config, route, floorplan):
         if not Path(path).is_file():
             sys.exit(f"check_floorplan: {path} is missing")
+    # The stages up to placement run with config.mk, the clock tree and routing with route.mk,
+    # which includes config.mk and sets its own hooks.
     settings = read_settings(config)
     settings.update(read_settings(floorplan))
+    routing = dict(settings)
+    routing.update(read_settings(route))
     tech = Tech()
     design = Design(tech)
     design.readDb(database)
     block = design.getBlock()
     print(f"{level}: {database}")
 
-    check_layers(settings, level)
+    check_layers(settings, routing, level)
     if level == "part":
         check_partition(block, settings)
     else:

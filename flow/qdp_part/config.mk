@@ -52,7 +52,3 @@ export POST_GLOBAL_PLACE_TCL = $(flow_scripts)/scan_stitch.tcl
 export SCAN_CHAINS = core_clk {0 1 2 3 4 5 6 7}
 export PRE_DETAIL_PLACE_TCL = $(flow_scripts)/padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(flow_scripts)/padding.tcl
-
-# Clock tree and routing
-export PRE_CTS_TCL = $(flow_scripts)/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(flow_scripts)/padding.tcl

@@ -70,7 +70,3 @@ export SRAM_CHANNEL_MARGIN = 1.7
 # legalizer's default reach from a row (DPL-0036 in run 18).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 300}
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(flow_scripts)/padding.tcl
-
-# Clock tree and routing
-export PRE_CTS_TCL = $(flow_scripts)/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(flow_scripts)/padding.tcl
