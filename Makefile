@@ -64,7 +64,7 @@ $(eval $(call stamp_rule,top_pins,$(scripts)/pins_top.tcl $(scripts)/partition_p
 $(eval $(call stamp_rule,top_macros,$(scripts)/macros_top.tcl))
 $(eval $(call stamp_rule,top_pdn,$(scripts)/pdn_top.tcl $(scripts)/pdn_top_ends.tcl $(scripts)/reserve_tracks.tcl $(scripts)/channel_rows.tcl))
 $(eval $(call stamp_rule,top_cts,flow/qdp_top/route.mk $(scripts)/clock_tree.tcl $(scripts)/clock_gates.tcl $(scripts)/sram_channels.tcl $(scripts)/clock_tree_repair.tcl $(scripts)/clock_leaves.tcl $(scripts)/partition_clock.tcl $(scripts)/sram_clock_buffers.tcl $(scripts)/cts_top.tcl $(scripts)/clock_taps.tcl $(scripts)/partition_insertion.tcl))
-$(eval $(call stamp_rule,top_grt,$(scripts)/routing_layers.tcl $(scripts)/clock_trunk.tcl $(scripts)/channel_ports.tcl $(scripts)/north_edge.tcl $(scripts)/gate_vias.tcl $(scripts)/clock_guides.tcl))
+$(eval $(call stamp_rule,top_grt,$(scripts)/routing_layers.tcl $(scripts)/route_capacity.tcl $(scripts)/clock_trunk.tcl $(scripts)/channel_ports.tcl $(scripts)/north_edge.tcl $(scripts)/gate_vias.tcl $(scripts)/clock_guides.tcl))
 $(eval $(call stamp_rule,top_final,$(scripts)/final_report_top.tcl))
 $(eval $(call stamp_rule,fill,$(scripts)/fill.tcl $(scripts)/extract_routed.tcl $(scripts)/eco_route.tcl $(scripts)/eco_vt.tcl $(scripts)/eco_procs.tcl $(scripts)/eco_apply.tcl $(scripts)/clock_guides.tcl))
 

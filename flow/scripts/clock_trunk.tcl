@@ -1,5 +1,7 @@
-# Cell padding
-source [file join [file dirname [info script]] padding.tcl]
+# Cell padding, global routing capacity and the clock gates' V1 keep-outs, as in the partition
+# Global routing at the placement's 0.25 above M1 did not converge at the egress array's
+# southwest corner, one track over on 58 gcells (run 64).
+source [file join [file dirname [info script]] route_capacity.tcl]
 
 # Sub-core channel ports
 source [file join [file dirname [info script]] channel_ports.tcl]
@@ -29,6 +31,3 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "Clock trunk rule on $trunks nets"
-
-# V1 keep-outs of the clock gates
-source [file join [file dirname [info script]] gate_vias.tcl]
