@@ -196,7 +196,7 @@ showed no fault.
        slack with ideal clocks.
      - serious
      - Those registers load through an enable mux. The other gates stay, split by the flow into
-       clones of at most 24 registers.
+       clones of at most 16 registers (specification, section Clock plan).
      - Clock tree trials of runs 6 and 7 (run record "Clock gate trials and enable fix"), the
        partition's clock tree of runs 8 to 10 (gate enables met), all bench runs
    * - D5

@@ -155,20 +155,15 @@ with the shift clocks.
 
    * - Port
      - Resets
-     - Minimum low time
    * - ``core_rst_n``
      - the core domain of both levels, registered once more at each partition's south edge
-     - 25 ns (five ``reg_clk`` periods, 28 ``core_clk`` cycles)
    * - ``reg_rst_n``
      - the register port front end in ``reg_clk``, and through a second synchronizer the
        core-side handshake flops in ``core_clk``
-     - 30 ns (six ``reg_clk`` periods)
 
-The interface document (section Resets) derives the ``core_rst_n`` figure. It gives none for
-``reg_rst_n``. Its two synchronizers take two edges each to assert, and the front end resets on
-the edge after, so three ``reg_clk`` periods (15 ns) is the least that can work. The testbench
-holds ``reg_rst_n`` low for six periods, and that is the length we ask for. Release may come in
-any order. In the functional mode each reset path is bounded to 6 ns with no hold check.
+The minimum low time of each reset is given and derived in the interface document, section
+Resets. Release may come in any order. In the functional mode each reset path is bounded to 6 ns
+with no hold check.
 
 Port budgets
 ============

@@ -43,6 +43,10 @@ Port                                        Width   Dir  Edge                   
 ``scan_out``                                40      out  south, west half          shift         4.0 ns
 ==========================================  ======  ===  ========================  ============  ===============
 
+In the functional mode ``scan_in`` and ``scan_out`` take the budgets of the other ports of their
+chain's clock, 410 ps in and 455 ps out on the ``core_clk`` chains and 2.0 ns on chain 39 in
+``reg_clk``.
+
 ``qdp_top`` has one parameter, ``SMP_CREDITS`` (default 16), the sampler credit count after
 reset. The ready outputs have no budget of their own in the requirements, so they take the
 sampler port's 455 ps.
@@ -50,33 +54,42 @@ sampler port's 455 ps.
 Partition ports
 ===============
 
-The north pins of a partition stand directly below their top ports, and the top adds only a
-wire of about 2 um to each, so they keep the top budgets. The south pins meet registers of the
-top that stand in the strip right below the partition, so they take the same half-cycle split
-(410 ps in, 455 ps out).
+Budgets are taken from the mean clock arrival at the partition's registers, and every minimum
+delay is 0 unless the table gives one. In shift mode every port is held to 4.0 ns in and out. The
+channel pins stand directly below their top ports and take the top budgets plus 30 ps for the
+drop between the pins. Their inputs keep hold margin for the 40 ps spread of the top's registers
+around the mean, since the top repairs no hold on those wires. The link outputs and
+``issue_valid`` leave the top's first ``link_rx`` stage 60 ps of setup, 30 ps of wire, 40 ps of
+spread and 120 ps for hold buffers. The credit and configuration inputs come from top registers
+beside the edge with 50 ps of clock to output, 30 ps of wire, 40 ps of spread and 80 ps for
+repair. ``rst_n`` crosses up to about 420 um of repeated wire from the top's reset synchronizer,
+and the scan ports take 410 ps in and 455 ps out plus up to 190 ps of wire from the west half of
+the top's south edge.
 
-=============================================  ======  =======  =============  ============  ===============
+=============================================  ======  =======  =============  ============  =================
 Port                                           Width   Dir      Edge           Clock         Budget
-=============================================  ======  =======  =============  ============  ===============
+=============================================  ======  =======  =============  ============  =================
 ``core_clk``                                   1       in       south, middle
-``rst_n``                                      1       in       south          ``core_clk``  410 ps
-``desc_valid``, ``desc_data``                  1, 64   in       north          ``core_clk``  410 ps
-``desc_ready``                                 1       out      north          ``core_clk``  455 ps
-``opnd_valid``, ``opnd_data``                  1, 256  in       north          ``core_clk``  410 ps
-``opnd_ready``                                 1       out      north          ``core_clk``  455 ps
-``link_valid``, ``link_first``, ``link_last``  1 each  out      south          ``core_clk``  455 ps
-``link_header``                                64      out      south          ``core_clk``  455 ps
-``link_data``                                  256     out      south          ``core_clk``  455 ps
-``issue_valid``                                1       out      south          ``core_clk``  455 ps
-``link_credit``, ``link_hdr_credit``           1 each  in       south          ``core_clk``  410 ps
-``cfg_default_fine``                           1       in       south          ``core_clk``  410 ps
+``rst_n``                                      1       in       south          ``core_clk``  350 ps
+``desc_valid``, ``desc_data``                  1, 64   in       north          ``core_clk``  440 ps, min -40 ps
+``desc_ready``                                 1       out      north          ``core_clk``  485 ps
+``opnd_valid``, ``opnd_data``                  1, 256  in       north          ``core_clk``  440 ps, min -40 ps
+``opnd_ready``                                 1       out      north          ``core_clk``  485 ps
+``link_valid``, ``link_first``, ``link_last``  1 each  out      south          ``core_clk``  250 ps
+``link_header``                                64      out      south          ``core_clk``  250 ps
+``link_data``                                  256     out      south          ``core_clk``  250 ps
+``issue_valid``                                1       out      south          ``core_clk``  250 ps
+``link_credit``, ``link_hdr_credit``           1 each  in       south          ``core_clk``  200 ps
+``cfg_default_fine``                           1       in       south          ``core_clk``  200 ps
 ``scan_en``, ``test_mode``                     1 each  in       south          static        4.0 ns in shift
-``scan_in``, ``scan_out``                      8, 8    in, out  south          shift         4.0 ns
-=============================================  ======  =======  =============  ============  ===============
+``scan_in``                                    8       in       south          ``core_clk``  600 ps
+``scan_out``                                   8       out      south          ``core_clk``  645 ps
+=============================================  ======  =======  =============  ============  =================
 
 ``qdp_part`` has one parameter, ``SUBTRACTORS`` (default 4, legal 2 to 6), which the top does not
-override. ``cfg_default_fine`` is static configuration. It changes only after a register
-write, and the partition takes it when it decodes a descriptor.
+override. ``cfg_default_fine`` is static configuration and changes only after a register write.
+A descriptor accepted in the cycle in which it changes, or later, is resolved with the new value,
+and one accepted earlier may take either.
 
 Descriptor
 ==========
@@ -129,8 +142,9 @@ this order, four beats each.
 
 Operand beats belong to descriptors in acceptance order, counted afresh after each core reset
 (section Resets). A descriptor with every lane a helper still takes all its operand beats, and
-their values are dropped. The descriptor and operand channels are independent, and a beat may be
-accepted before its descriptor.
+their values are dropped. The descriptor and operand channels are independent. A sender offers
+each descriptor without waiting for its operand beats to be taken, and the partition takes at
+most two beats ahead of their descriptor.
 
 Headers
 =======
@@ -174,9 +188,9 @@ Sub-core ports
 
 Both channels use valid/ready. A beat or descriptor is transferred in each cycle where valid
 and ready are both high. Ready comes straight from flops and may be low in any cycle. Once valid
-is raised, it and the data must stay until the transfer. The partition buffers up to three
-descriptors (input register and two skid entries) and stalls the operand channel while it works
-through a message at its rate.
+is raised, it and the data must stay until the transfer. The partition takes up to five
+descriptors ahead of its 16 message slots (the input register and one skid entry, then three
+decode stages) and stalls the operand channel while it works through a message at its rate.
 
 Sampler port
 ============
@@ -188,9 +202,9 @@ In every cycle without ``smp_valid``, ``smp_first``, ``smp_last``, ``smp_header`
 are zero. Messages leave in issue order, which is the cycle of the descriptor handshake at the
 top port, the lower sub-core first on a tie.
 
-Credits count port beats. The block holds ``SMP_CREDITS`` (16) after a core reset, sends a beat
-only while it holds a credit, and takes one per beat. Each cycle with ``smp_credit`` high returns
-one credit, and a return in the same cycle as a beat is counted too. The sampler must not return
+Credits count port beats. The block holds ``SMP_CREDITS`` (16) after a core reset and takes one
+per beat. Each cycle with ``smp_credit`` high returns one credit, which can carry a beat two
+cycles later, and a return in the same cycle as a beat is counted too. The sampler must not return
 more credits than it has received beats, so the count stays at or below its reset value. The port
 runs at full rate when the sampler returns each credit within about 14 cycles of the beat, since
 the input and output registers of the block take the other two cycles of the loop.
@@ -205,13 +219,16 @@ The link carries beats from ``link_tx`` to ``link_rx`` with no ready signal. A m
 beats, ``link_first`` set on beat 0 together with the header, ``link_last`` on beat 4R-1. The
 four beats of a port row are always sent in consecutive cycles, and an assertion in the top's
 egress buffer checks that ``link_valid`` stays high inside a row. Between rows the link may idle.
+``link_first``, ``link_last``, ``link_header`` and ``link_data`` are free while ``link_valid`` is
+low.
 
 ``link_tx`` holds 16 row credits and 4 header credits after reset. It takes a row credit at the
 first beat of each port row and a header credit at the first beat of each message, and it
 starts a row or a message only while it holds the credit. One ``link_credit`` pulse returns one
-row, sent by ``port_tx`` when that row leaves the block. One ``link_hdr_credit`` pulse returns
-one header, sent when ``port_tx`` takes the header at the start of the message. Both pass two
-register stages in ``link_rx``.
+row, sent by ``port_tx`` when it reads that row from the egress buffer, which can be before a
+sampler credit is held. One ``link_hdr_credit`` pulse returns one header, sent when ``port_tx``
+reads the first row of the message and takes its header. Both pass two register stages in
+``link_rx``.
 
 ``issue_valid`` is a one-cycle pulse in the cycle after each descriptor handshake at
 ``desc_valid`` and ``desc_ready``, whatever the partition is doing.
@@ -267,14 +284,16 @@ reset does not clear it.
      - Writes are ignored
 
 A write to ID is ignored. DERIV_CTRL reaches the partitions through two register stages of
-``cfg_fanout``, and HDR_TAG is sampled by ``port_tx`` when a message starts at the port.
+``cfg_fanout``, and HDR_TAG is sampled by ``port_tx`` when it reads the first row of a message.
 
 Resets
 ======
 
 While a domain is in reset, no port behind it accepts a transfer. ``sc{k}_desc_ready``,
 ``sc{k}_opnd_ready`` and ``smp_valid`` are low, no new ``reg_ack`` is given, and credits are
-ignored.
+ignored. After ``core_rst_n`` falls, the ready outputs can be high at the first four ``core_clk``
+edges and ``smp_valid`` at the first three, and transfers at those edges are lost with the rest.
+``reg_ack`` falls by the third ``reg_clk`` edge after ``reg_rst_n`` falls.
 
 A core reset alone (``core_rst_n`` low) clears both levels of the core domain. Every message not
 yet fully sent is dropped, ``issue_order`` and the egress buffer empty, the link credit counts
@@ -296,7 +315,8 @@ warp. For example, if the descriptor and three of the eight beats of a coarse wa
 before the reset, beats 4 to 8 would become beats 1 to 5 of the next warp.
 
 ``core_rst_n`` must stay low for at least 25 ns (five ``reg_clk`` periods, 28 ``core_clk``
-cycles). Two things set this minimum:
+cycles) and ``reg_rst_n`` for at least 30 ns (six ``reg_clk`` periods). ``core_rst_n`` has no
+minimum high time. Two things set the minimum of ``core_rst_n``:
 
 * The reset is synchronized at the top and registered once more in each partition, so it
   reaches the partitions one cycle after the top's own logic. Below 3 ``core_clk`` cycles a link
@@ -313,8 +333,8 @@ cycles). Two things set this minimum:
   The phase of ``reg_clk`` against ``core_clk`` is free. The three ``reg_clk`` periods above
   are its worst phase, so the minimum holds for every phase.
 
-Transfers taken in the two or three cycles between ``core_rst_n`` falling and the synchronized
-reset reaching the logic are lost with the rest.
+Three ``reg_clk`` periods would cover the synchronizers of ``reg_rst_n`` and the reset of the
+front end, and the testbench holds it low for the six periods given.
 
 The core-side handshake flops of the register port are reset by ``reg_rst_n`` synchronized into
 ``core_clk``, never by ``core_rst_n`` (review finding R6). So a core reset cannot replay a
@@ -344,7 +364,7 @@ A register reset alone (``reg_rst_n`` low) drops ``reg_ack`` and clears the hand
 both sides of the crossing. The register values and all core traffic are kept. A write in a
 handshake cut by the reset may or may not have been made. A request raised in the first
 ``reg_clk`` cycle after ``reg_rst_n`` rises is held by the host until ``reg_ack`` and is handled
-normally.
+normally, and a request held through the reset is handled as one raised in that cycle.
 
 Concurrent requests
 ===================
@@ -356,9 +376,11 @@ Concurrent requests
      - Outcome
    * - Register write and descriptors in flight
      - A descriptor accepted after ``reg_ack`` of a DERIV_CTRL write has risen at the port is
-       resolved with the new value, and a message whose descriptor was accepted after
-       ``reg_ack`` of an HDR_TAG write carries the new tag. A message that started at the port
-       before ``reg_req`` rose carries the old tag. Between those points the order is free.
+       resolved with the new value, and one accepted before may be resolved with either. The
+       descriptors of one sub-core are resolved in acceptance order. A message whose descriptor
+       was accepted after ``reg_ack`` of an HDR_TAG write carries the new tag, and a message that
+       started at the port before ``reg_req`` rose carries the old tag. Between those points the
+       tag is free.
    * - Two or more sub-cores hand over descriptors in the same cycle
      - The messages have the same issue age and leave the port in sub-core order, the lower
        first.

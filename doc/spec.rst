@@ -45,7 +45,7 @@ Data flows north to south in a partition. Each unit below is one module file.
    * - Unit
      - Function
    * - ``part_ingress``
-     - Descriptor and operand input registers, each followed by a two-entry skid buffer. Ready
+     - Descriptor and operand input registers, each followed by a one-entry skid buffer. Ready
        comes from flops. Reports each descriptor handshake as ``issue_valid`` one cycle later.
    * - ``part_sequencer``
      - Decodes the descriptor, resolves the default kind, computes the live mask, the record
@@ -80,10 +80,11 @@ Data flows north to south in a partition. Each unit below is one module file.
      - 128-entry FIFO of partition numbers in descriptor acceptance order.
    * - ``egress_buffer``
      - Sixteen ``sram_64x64`` wrappers in four groups of four. Each group holds one 256-bit
-       quarter of a port row. Partition p owns rows 16p to 16p+15 as a ring.
+       quarter of a port row. Partition p owns rows 16p to 16p+15 as a ring, and a row is free
+       once read. An SRAM holds its read word on the read port until the next read.
    * - ``port_tx``
-     - Sends the head message of ``issue_order`` row by row, turning each row back to link
-       order, under sampler credits.
+     - Reads the head message of ``issue_order`` from the egress buffer row by row, turns each
+       row back to link order and sends it under sampler credits.
    * - ``reg_port``
      - ``reg_clk`` front end, four-phase crossing, register file in ``core_clk``.
    * - ``cfg_fanout``
@@ -171,9 +172,9 @@ infinity minus infinity) is the single quiet NaN 0x7FC0_0000. Exact zero results
 IEEE rules, so x - x is +0 and (-0) - (+0) is -0.
 
 The array layer becomes an unsigned integer in the low 16 bits of its word, rounded to nearest
-even. NaN, every negative value (-0 included) and every denormal give 0, and values above 65,535
-(+infinity included) give 65,535. For example, 2.5 gives 2, 3.5 gives 4 and 70,000.0 gives
-65,535. The reference model matches these rules bit for bit.
+even, and bits 31:16 are zero. NaN, every negative value (-0 included) and every denormal give 0,
+and values above 65,535 (+infinity included) give 65,535. For example, 2.5 gives 2, 3.5 gives 4
+and 70,000.0 gives 65,535. The reference model matches these rules bit for bit.
 
 Words, beats and rows
 ---------------------
@@ -322,7 +323,8 @@ Four banks of 64 bits take eight 32-bit words a cycle, and each message word is 
 so a message cannot leave a partition faster than its word count divided by eight. The
 schedule reaches that bound for all six kinds.
 
-Cycles per message with all lanes live:
+Cycles per message with all lanes live, in a stream of one kind (the rate of a stream that
+changes kind is not specified):
 
 ===================  =====  =============  ==================
 Kind                 Words  Operand beats  Cycles per message
@@ -397,21 +399,26 @@ handshake, straight from its ingress register, and ``link_rx`` passes it through
 register stages for every partition. So each handshake reaches ``issue_order`` three
 cycles after it happened, whatever the partition or its backpressure (review finding R8).
 ``issue_order`` accepts up to four pushes a cycle in sub-core order and is popped when
-``port_tx`` starts a message.
+``port_tx`` reads the first row of a message.
 
-``port_tx`` sends the head message of ``issue_order`` row by row, each row once it is complete in
-the egress buffer and a sampler credit is held, and does not interleave messages. It must sustain
-one row per cycle across message boundaries, since a coarse workload on all four sub-cores needs
-the full port. For each row sent it returns a row credit to the partition, and at every message
-start it takes the header from the header FIFO of that partition and returns a header credit.
+``port_tx`` sends the head message of ``issue_order`` row by row and does not interleave
+messages. It reads each row from the egress buffer as soon as the row is complete and its read
+stage is free, before a sampler credit is held. The row then waits on the SRAMs' read port and
+leaves as a beat in the cycle after one in which a credit is held, where a credit registered at
+the input in that cycle counts. It must sustain one row per cycle across message boundaries,
+since a coarse workload on all four sub-cores needs the full port. For each row read it returns a
+row credit to the partition, and with the first row of a message it takes the header from the
+header FIFO of that partition and returns a header credit.
 
-A head message can always complete. Its older messages from the same partition have left, so its
-rows are the oldest in the ring of its partition, and the longest message (seven rows) fits in the
-sixteen rows of the ring.
+A head message can always complete. Its older messages from the same partition have been read,
+so its rows are the oldest in the ring of its partition, and the longest message (seven rows)
+fits in the sixteen rows of the ring.
 
-``issue_order`` holds at most the descriptors of one partition that are in its ingress (three),
-in its message slots (16) and past ``link_tx`` but not started at the port (bounded by the four
-header credits). That is 23 per partition and 92 in all, which the 128 entries cover.
+``issue_order`` holds at most the descriptors of one partition that are ahead of its message
+slots (five: the ingress input register and skid entry, then the sequencer's decode, count and
+ready registers), in its message slots (16) and past ``link_tx`` but with no row read by
+``port_tx`` (bounded by the four header credits). That is 25 per partition and 100 in all, which
+the 128 entries cover.
 
 Headers
 -------
@@ -601,12 +608,13 @@ Clock plan
 ``core_clk`` enters on the west edge at y = 2.028 um and ``reg_clk`` beside it at y = 2.988 um,
 both on M4. Each level builds its tree from ``BUFx12`` buffers with sink clustering, and only on
 its port clocks: before the tree, every clock gate is split into clones of at most 16 registers
-grouped by location (``ICGx8DC`` in the partition, ``ICGx5`` at the top), and each clone drives
-its registers with no tree of its own. A clone of 24 registers gave 90 ps of clock slew at TT
-(run 16), over the 60 ps limit. The SRAM clock pins leave the tree before it is built, and each
-SRAM then gets a ``BUFx12`` of its own at its clock pins, fed from the net above the nearest leaf
-buffer, so that it is clocked like a leaf. The tree's wire estimate takes the resistance of the
-level's trunk layer (M5 in the partition, M6 at the top), under half the platform's figure.
+grouped by location (``ICGx8DC`` in the partition, ``ICGx5`` at the top, where a group whose
+width and height add up to more than 30 um is split again), and each clone drives its registers
+with no tree of its own. A clone of 24 registers gave 90 ps of clock slew at TT (run 16), over
+the 60 ps limit. The SRAM clock pins leave the tree before it is built, and each SRAM then gets a
+``BUFx12`` of its own at its clock pins, fed from the net above the nearest leaf buffer, so that
+it is clocked like a leaf. The tree's wire estimate takes the resistance of the level's trunk
+layer (M5 in the partition, M6 at the top), under half the platform's figure.
 
 At the top, ``core_clk`` runs on one trunk of ``BUFx12`` stages at most 120 um apart, from the
 port along the strip under the partitions to the east column (``clock_taps.tcl``). Each partition
@@ -707,14 +715,13 @@ header FIFOs, register file). A gate is clocked ahead of its registers by at lea
 about 100 ps at SS once the tree is built, and its enable loses that much of the cycle. The
 subtractor stages, their tags and the scheduler queue entries take enables built from
 ``advance`` and ``queue_push``, which settle late, so they load through an enable mux instead.
-Before the tree is built, the flow splits every gate into ``ICGx4`` clones of at most 24
-registers each, grouped by location, which drive their registers without a tree of their own. Flops become ``SDFHx1`` after
-floorplan and are stitched by location after global placement, using QN, so the chains invert.
-Each partition has 8 chains. The top adds seven ``core_clk`` chains and one ``reg_clk`` chain of
-its own, and no chain mixes domains. Each chain takes a slab of its domain's flops from west to
-east. A top chain then ends on the flop of its domain nearest its ``scan_out`` port, so that the
-long wire from a far slab lies between two flops, timed at the shift clock, and not between the
-last flop and the port.
+Before the tree is built, the flow splits every gate into clones (section Clock plan). Flops
+become ``SDFHx1`` after floorplan and are stitched by location after global placement, using QN,
+so the chains invert. Each partition has 8 chains. The top adds seven ``core_clk`` chains and
+one ``reg_clk`` chain of its own, and no chain mixes domains. Each chain takes a slab of its
+domain's flops from west to east. A top chain then ends on the flop of its domain nearest its
+``scan_out`` port, so that the long wire from a far slab lies between two flops, timed at the
+shift clock, and not between the last flop and the port.
 
 Flops and clock buffers are LVT. RVT and SLVT are allowed in repair, with SLVT at most 35% of the
 cells at each level.

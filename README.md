@@ -96,7 +96,6 @@ Open, each with its row in `signoff/pending` but the first:
   write at a legal subtractor count, or need a cycle-exact model, or are reset terms that reload
   within three cycles. These are arguments backed by simulation and the schedule check, not
   proofs.
-- The minimum low time of `reg_rst_n` is not specified; the integration notes ask for 30 ns.
 
 ## RTL freeze
 
