@@ -60,6 +60,7 @@
     "plusargs": [
       "+test=workload",
       "+test=fine",
+      "+test=credit_return",
       "+test=latency",
       "+test=random +seed=1",
       "+test=random +seed=2",

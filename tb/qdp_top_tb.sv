@@ -11,6 +11,7 @@ module qdp_top_tb;
   localparam int MESSAGE_DEPTH = 1024;
   localparam int HIST_DEPTH = 256;
   localparam int LOG_DEPTH = 128;
+  localparam int PORT_LOG_DEPTH = 512;
   localparam int RESET_SETTLE = 10;
   localparam int CORE_RESET_CYCLES = 40;
   localparam int ACK_WINDOW_STEPS = 26;
@@ -20,6 +21,8 @@ module qdp_top_tb;
   localparam int LATENCY_LIMIT = 18;
   localparam int HEADER_ONLY_RUN = 136;
   localparam int ARRAY_STREAM = 100;
+  localparam int RATE_SKIP = 4;
+  localparam int RATE_CREDIT_DELAY = 14;
 
   localparam int COARSE = 0;
   localparam int FINE = 1;
@@ -183,12 +186,18 @@ module qdp_top_tb;
   int beat_count;
   int start_log [SUBCORES][LOG_DEPTH];
   int start_count [SUBCORES];
+  int port_start_cycle [PORT_LOG_DEPTH];
+  int port_start_beat [PORT_LOG_DEPTH];
+  int port_start_count;
   int last_latency;
   int kind_count [8];
 
   // sampler
+  // The credit delay counts from the edge at which a beat is sampled to the edge at which the
+  // block samples its credit, so a delay of 1 returns each credit at once.
   int credits;
-  int credits_owed;
+  int credit_delay;
+  int credit_due [$];
   bit credit_hold;
   int credit_gap_percent;
   bit credit_pulse_in_reset;
@@ -894,6 +903,11 @@ module qdp_top_tb;
     if (start_count[sub] < LOG_DEPTH)
       start_log[sub][start_count[sub]] = cycle;
     start_count[sub] = start_count[sub] + 1;
+    if (port_start_count < PORT_LOG_DEPTH) begin
+      port_start_cycle[port_start_count] = cycle;
+      port_start_beat[port_start_count] = beat_count - 1;
+    end
+    port_start_count = port_start_count + 1;
     kind_count[int'(desc[33:32]) * 2 + int'(desc[34])] = kind_count[int'(desc[33:32]) * 2 + int'(desc[34])] + 1;
     if (expected_word_count == 0)
       header_only_count = header_only_count + 1;
@@ -909,7 +923,7 @@ module qdp_top_tb;
       fail("smp_valid without a sampler credit");
     else
       credits = credits - 1;
-    credits_owed = credits_owed + 1;
+    credit_due.push_back(cycle + credit_delay - 1);
 
     if (smp_first) begin
       if (in_message)
@@ -981,7 +995,7 @@ module qdp_top_tb;
     order_head = order_tail;
     in_message = 1'b0;
     credits = SAMPLER_CREDITS;
-    credits_owed = 0;
+    credit_due.delete();
     push_tag(32'd0);
     push_deriv(32'd0);
     core_reset_count = core_reset_count + 1;
@@ -1119,13 +1133,16 @@ module qdp_top_tb;
     end
 
     // sampler credit return
+    // Each entry of credit_due is the cycle in which that credit is driven, one before the edge at
+    // which the block samples it. A late credit holds back the ones behind it, to keep beat order.
     smp_credit <= 1'b0;
     if (core_reset_left > 0) begin
       if (credit_pulse_in_reset && core_reset_age > 4)
         smp_credit <= drive_random(2) == 1;
-    end else if (credits_owed > 0 && !credit_hold && drive_random(100) >= credit_gap_percent) begin
+    end else if (credit_due.size() > 0 && credit_due[0] <= cycle && !credit_hold
+                 && drive_random(100) >= credit_gap_percent) begin
       smp_credit <= 1'b1;
-      credits_owed = credits_owed - 1;
+      void'(credit_due.pop_front());
       credits = credits + 1;
       if (credits > SAMPLER_CREDITS)
         fail("sampler credit count above its reset value");
@@ -1282,7 +1299,7 @@ module qdp_top_tb;
     for (int sub = 0; sub < SUBCORES; sub++)
       if (desc_head[sub] != desc_tail[sub] || beat_head[sub] != beat_tail[sub] || desc_valid[sub] || opnd_valid[sub])
         return 1'b0;
-    return order_head == order_tail && !in_message && credits_owed == 0 && core_reset_left == 0;
+    return order_head == order_tail && !in_message && credit_due.size() == 0 && core_reset_left == 0;
   endfunction
 
   task automatic drain(input int limit, input string where);
@@ -1308,6 +1325,7 @@ module qdp_top_tb;
   task automatic clear_start_log();
     for (int sub = 0; sub < SUBCORES; sub++)
       start_count[sub] = 0;
+    port_start_count = 0;
   endtask
 
   function automatic real mean_interval(input int sub, input int skip);
@@ -1327,12 +1345,13 @@ module qdp_top_tb;
   endfunction
 
   // all four sub-cores start in one cycle and are never starved
-  task automatic measure_rate(input int kind, input bit array, input int count, output real worst);
+  task automatic measure_rate(input int kind, input bit array, input int count, input int delay, output real worst);
     real interval;
     set_gaps(0, 0);
     credit_gap_percent = 0;
     credit_hold = 1'b0;
     drain(20000, "before the rate run");
+    credit_delay = delay;
     traffic_go = 1'b0;
     for (int i = 0; i < count; i++)
       for (int sub = 0; sub < SUBCORES; sub++)
@@ -1343,22 +1362,61 @@ module qdp_top_tb;
     drain(count * 40 + 500, kind_name(kind, array));
     worst = 0.0;
     for (int sub = 0; sub < SUBCORES; sub++) begin
-      interval = mean_interval(sub, 4);
+      interval = mean_interval(sub, RATE_SKIP);
       $display("rate %s: sub-core %0d %0.2f cycles per message over %0d messages", kind_name(kind, array), sub,
-               interval, start_count[sub] - 4);
+               interval, start_count[sub] - RATE_SKIP);
       if (interval > worst)
         worst = interval;
     end
     if (worst > $itor(stated_cycles(kind, array)))
-      fail($sformatf("%s takes %0.2f cycles per message, stated %0d", kind_name(kind, array), worst,
-                     stated_cycles(kind, array)));
+      fail($sformatf("%s takes %0.2f cycles per message at credit delay %0d, stated %0d", kind_name(kind, array),
+                     worst, delay, stated_cycles(kind, array)));
+  endtask
+
+  // Port rows a cycle of the last rate run, from the first message start after the skipped ones
+  // to the last message start. A full port may lose one cycle to where the window ends.
+  task automatic check_port_load(input bit full, output real rows_per_cycle);
+    int count;
+    int first;
+    int rows;
+    int cycles;
+    count = (port_start_count < PORT_LOG_DEPTH) ? port_start_count : PORT_LOG_DEPTH;
+    first = RATE_SKIP * SUBCORES;
+    rows_per_cycle = 0.0;
+    if (count < first + 2) begin
+      fail($sformatf("port load not measured, %0d messages started", port_start_count));
+      return;
+    end
+    rows = port_start_beat[count - 1] - port_start_beat[first];
+    cycles = port_start_cycle[count - 1] - port_start_cycle[first];
+    rows_per_cycle = $itor(rows) / $itor(cycles);
+    $display("port: %0.3f rows a cycle (%0d rows in %0d cycles) at credit delay %0d", rows_per_cycle, rows, cycles,
+             credit_delay);
+    if (full && rows + 1 < cycles)
+      fail($sformatf("the sampler port carries %0.3f rows a cycle at credit delay %0d, expected 1", rows_per_cycle,
+                     credit_delay));
   endtask
 
   // tests
   task automatic test_workload(input int kind, input string figure);
     real worst;
-    measure_rate(kind, 1'b0, 48, worst);
+    real rows_per_cycle;
+    measure_rate(kind, 1'b0, 48, RATE_CREDIT_DELAY, worst);
+    check_port_load(kind == COARSE, rows_per_cycle);
     $display("FIGURE %s %0.2f", figure, worst);
+  endtask
+
+  // coarse workload at credit delays of 1 to 14 cycles
+  task automatic test_credit_return();
+    int delays [5];
+    real worst;
+    real rows_per_cycle;
+    delays = '{1, 2, 8, 13, RATE_CREDIT_DELAY};
+    foreach (delays[i]) begin
+      measure_rate(COARSE, 1'b0, 24, delays[i], worst);
+      check_port_load(1'b1, rows_per_cycle);
+      $display("credit delay %0d: %0.3f rows a cycle, %0.2f cycles per message", delays[i], rows_per_cycle, worst);
+    end
   endtask
 
   task automatic latency_case(input int sub, input int kind, input bit array, input logic [31:0] helper, inout int worst);
@@ -1462,7 +1520,7 @@ module qdp_top_tb;
     // streams to meet every overlap.
     for (int kind = 0; kind < 3; kind++) begin
       for (int array = 0; array < 2; array++) begin
-        measure_rate(kind, array == 1, (array == 1 && kind != EXPLICIT) ? ARRAY_STREAM : 12, worst);
+        measure_rate(kind, array == 1, (array == 1 && kind != EXPLICIT) ? ARRAY_STREAM : 12, 1, worst);
         $display("FIGURE kind_%s_cycles %0.2f", kind_name(kind, array == 1), worst);
       end
     end
@@ -2052,9 +2110,11 @@ module qdp_top_tb;
     header_only_count = 0;
     strict_default_count = 0;
     beat_count = 0;
+    port_start_count = 0;
     last_latency = 0;
     credits = SAMPLER_CREDITS;
-    credits_owed = 0;
+    credit_delay = 1;
+    credit_due.delete();
     credit_hold = 1'b0;
     credit_gap_percent = 0;
     credit_pulse_in_reset = 1'b0;
@@ -2103,6 +2163,7 @@ module qdp_top_tb;
     case (test_name)
       "workload": test_workload(COARSE, "coarse_sample_cycles");
       "fine": test_workload(FINE, "fine_sample_cycles");
+      "credit_return": test_credit_return();
       "latency": test_latency();
       "random": test_random();
       "backpressure": test_backpressure();
