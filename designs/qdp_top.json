@@ -60,7 +60,6 @@
     "plusargs": [
       "+test=workload",
       "+test=fine",
-      "+test=credit_return",
       "+test=latency",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -1406,12 +1406,12 @@ module qdp_top_tb;
     $display("FIGURE %s %0.2f", figure, worst);
   endtask
 
-  // coarse workload at credit delays of 1 to 14 cycles
+  // coarse workload at the shorter credit delays, after the figure at 14 cycles
   task automatic test_credit_return();
-    int delays [5];
+    int delays [4];
     real worst;
     real rows_per_cycle;
-    delays = '{1, 2, 8, 13, RATE_CREDIT_DELAY};
+    delays = '{1, 2, 8, 13};
     foreach (delays[i]) begin
       measure_rate(COARSE, 1'b0, 24, delays[i], worst);
       check_port_load(1'b1, rows_per_cycle);
@@ -2161,9 +2161,11 @@ module qdp_top_tb;
     wait_cycles(20);
 
     case (test_name)
-      "workload": test_workload(COARSE, "coarse_sample_cycles");
+      "workload": begin
+        test_workload(COARSE, "coarse_sample_cycles");
+        test_credit_return();
+      end
       "fine": test_workload(FINE, "fine_sample_cycles");
-      "credit_return": test_credit_return();
       "latency": test_latency();
       "random": test_random();
       "backpressure": test_backpressure();
