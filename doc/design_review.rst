@@ -223,7 +223,7 @@ showed no fault.
        and taken out: the placement stage's hold repair then put buffers on the partitions'
        channel outputs beside their ports on the north edge, where no row stands, and detailed
        placement stopped (DPL-0036, run 64).
-     - open: flat timing's hold at FF (pending row ``flat-timing``)
+     - Flat timing of run 65: hold at FF +0.1 ps, met with no margin left
    * - D7
      - The ECO stage after routing repaired slew on pin loads alone and timed setup in the
        flow's constraints, where ``scan_en`` is free and its paths read about -140 ps at the core
@@ -235,8 +235,8 @@ showed no fault.
        of nets still within that margin of their limit taken a size up; setup repair with
        ``scan_en`` and ``test_mode`` held at 0 as in sign-off's functional mode, then hold repair
        again with them free.
-     - open: the top's sign-off after this ECO. Run 64's partition ran it (nothing to size, 4 hold
-       buffers, sign-off passes); its top stopped at global routing
+     - Run 65's top sign-off: max slew 317.9 ps at SS, passes. Setup on the same path is open at
+       -2.41 ps (pending row ``qdp_top:slack:setup/func/SS``), with every cell of the path SLVT
    * - T1
      - The taps are balanced on placement estimates that take every clock wire at the minimum M6
        width, where each 115 um trunk stage carries about 14 ps of its own wire RC (1.36 kOhm and

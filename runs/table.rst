@@ -717,3 +717,14 @@ coloured by unit).
      - partition clean
      - partition 13,656 die
      - :doc:`r26_eco_functional_setup`
+   * - 65
+     - 463d585
+     - partition, top
+     - ``make views-part`` then ``make -j2 signoff`` in an empty build folder, partition at twelve threads (its sign-off at three), top at twelve; partition SIGNOFF PASS, top SIGNOFF OPEN (setup, port buffers)
+     - partition +3.05, top -2.41 (sign-off)
+     - top -2.99
+     - partition +2.58, top +0.14 at FF (sign-off)
+     - top 0 after 3 extra passes
+     - 0 at both levels, router 0
+     - partition 13,656, top 96,202 die
+     - :doc:`r27_sampler_credit_loop`

@@ -9,88 +9,81 @@ SRAMs. The top merges the four partition links in issue order through a sixteen-
 buffer onto a 1,024-bit credit-controlled sampler port, and holds a small register file behind
 a request/acknowledge port. The target is ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C).
 
-![Routed top level, release 1.0 (run 60)](runs/pictures/qdp_top_release.png)
+![Routed top level, run 65](runs/pictures/qdp_top_run65.png)
 
-## Release 1.0
+## State at commit `463d585`
 
-Release 1.0 is run 60: `make -j2 signoff PART_CORES=12 TOP_CORES=12` from a clean checkout of
-commit `3118a44` with an empty build folder, 4 h 2 min (record `runs/r25_release_1_0.rst`,
-figures in `runs/signoff.csv`).
+Run 65 built both levels from an empty build folder at commit `463d585` (`make views-part
+PART_CORES=12`, then `make -j2 signoff PART_CORES=3 TOP_CORES=12`, 3 h 44 min; record
+`runs/r27_sampler_credit_loop.rst`, figures in `runs/signoff.csv`). Later commits change only
+documents, run records and `signoff/pending`.
 
 - **`qdp_part`: SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and
   record not applicable).
-- **`qdp_top`: not signed off, SIGNOFF FAIL**: `slack` fails, setup -23.3 ps at SS on 3 of 13,402
-  endpoints (the synchronized core reset to the enables of the port transmitter's output clock gate
-  and its clone); `electrical` is open under its pending row (the channel ports' buffers, and
-  326 ps of slew against 320 on the same two enables). Every other check passes.
+- **`qdp_top`: not signed off, SIGNOFF OPEN**: setup misses by 2.41 ps at SS on 2 of 13,524
+  endpoints (the synchronized core reset to the enables of the port transmitter's output clock
+  gate clones), and the 1,296 channel ports have no buffer of their own. Both are open under their
+  rows in `signoff/pending`. Every other check passes.
 - Own checks: scan shift, reset simulation, figures and the checks' negative tests pass; the rule
   report fails at both levels (clock trunk shapes off their layers); flat timing fails on the same
-  setup path and on hold at FF (-4.0 ps).
+  setup path.
 
-Later commits change the flow, so `make` at a later commit redoes both levels and its results are
-not those of the release: `bee9ae2` moves the clock trunks' guides back to their layers after
-global routing; `7af3e25` and `0ffdc9f` make the ECO stage repair slew on the global routes' wire
-estimate, size up the drivers of nets near their slew limit, and repair the top's setup in
-sign-off's functional mode; `3f4e255` takes a trial hold derate out of the top's flow constraints.
-Run 64 (record `runs/r26_eco_functional_setup.rst`) built them from a clean checkout: the
-partition at `0ffdc9f` passes its sign-off again (setup +3.05 ps, hold +2.58 ps), but the top's
-global routing at `3f4e255` did not converge (58 congested cells at the egress array's southwest
-corner after a second round of extra passes), so no routed top exists at these commits and the
-ECO changes are untried at the top.
+Release 1.0 was run 60 at commit `3118a44` (record `runs/r25_release_1_0.rst`): the partition
+passed, the top failed setup by 23.3 ps on the same path. Since then the port transmitter reads
+each row ahead of its sampler credit (`7b06c57`), the ECO stage repairs slew on the global
+routes' estimate and setup in sign-off's functional mode (`7af3e25`, `0ffdc9f`), and the top's
+global routing takes the partition's capacity (`4f6f824`).
 
 ## Targets and results
 
-Setup at SS (0.63 V, 100 C) with 5% derates and 27 ps uncertainty, hold at FF, all from run 60
-unless named. Paths through the SRAMs use their typical-only views, the top is timed on the
-partition's views, and power and IR rest on the SRAMs' stated power, so those figures are
-estimates.
+Setup at SS (0.63 V, 100 C) with 5% derates and 27 ps uncertainty, hold at FF, all from run 65.
+Paths through the SRAMs use their typical-only views, the top is timed on the partition's views,
+and power and IR rest on the SRAMs' stated power, so those figures are estimates.
 
 | target | goal | result |
 |---|---|---|
-| coarse / fine sample, all four sub-cores | at most 12 / 16 cycles | 12 / 16 (sign-off bench) |
+| coarse / fine sample, all four sub-cores, each sampler credit returned 14 cycles after its beat | at most 12 / 16 cycles | 12 / 16 (sign-off bench), one port row a cycle |
 | last operand beat to first `smp_valid` | at most 18 cycles | 18 |
 | coarse+array, fine+array, explicit, explicit+array | 16, 20, 24, 28 cycles | 16, 20, 24, 28 |
 | RTL line / branch coverage | at least 90% | partition 100% / 99.6%, top 100% / 99.4% |
 | mutants caught, all / control | 85% / 70% | partition 96.7% / 90%, top 93.3% / 90% |
-| partition setup / hold | 0 or more | +5.2 ps / +4.2 ps |
-| top setup / hold | 0 or more | **-23.3 ps** (3 endpoints) / +3.7 ps |
-| flat timing, both levels | slack 0 or more | **setup -23.3 ps at SS, hold -4.0 ps at FF** |
-| flat insertion / skew of `core_clk` | 600 ps / 100 ps at SS and FF | 576.2 ps / 92.1 ps (SS), 95.3 ps (FF) |
-| clock slew at TT / sampler port skew | 60 ps / 45.45 ps | partition 32.3 / 41.5 ps; top 38.6 / 33.8 ps |
+| partition setup / hold | 0 or more | +3.05 ps / +2.58 ps |
+| top setup / hold | 0 or more | **-2.41 ps** (2 endpoints) / +0.14 ps |
+| flat timing, both levels | slack 0 or more | **setup -2.4 ps at SS**, hold +0.1 ps at FF |
+| flat insertion / skew of `core_clk` | 600 ps / 100 ps at SS and FF | 539.6 ps / 65.0 ps (SS), 66.0 ps (FF) |
+| clock slew at TT / sampler port skew | 60 ps / 45.45 ps | partition 31.5 / 42.0 ps; top 46.7 / 23.1 ps |
 | IR drop | 1.0% partition, 2.0% top | 0.37%, 1.67% |
 | DRC, LVS | clean | clean at both levels (DRC in sign-off's windows) |
 | port buffers at the top | every switching port | **1,296 channel ports without** |
-| rule report | clean | **trunk shapes off their layers: partition 107 (88 in run 64 at `0ffdc9f`), top 236**; reserved tracks and padding pass |
-| partition / top cells (estimate, ceiling) | 25,000 / 15,000, at most 2x | 36,517 / 24,299 synthesised |
+| rule report | clean | **trunk shapes off their layers: partition 88 on 24 nets, top 168 on 38**; reserved tracks and padding pass |
+| partition / top cells (estimate, ceiling) | 25,000 / 15,000, at most 2x | 36,517 / 24,296 synthesised |
 | partition outline | 1:1.2, at most 13,660 um2 | 106.704 x 127.980 um, 13,656 um2 |
 | top outline, channels | about 3:1, at most 98,000 um2, channels at most 12 um | 546.480 x 176.040 um (96,202 um2), 3.104:1; 10.368 um |
-| SLVT share | at most 35% | partition 14.0%, top 2.4% |
+| SLVT share | at most 35% | partition 14.0%, top 3.3% |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`) and the review table
 (`doc/design_review.rst`); the Python reference model and the Murphi model of the egress merge;
 the RTL of both levels with all 32 SRAMs; the self-checking testbench and its twelve runs, with the
-register handshake stepped across eight phases of `reg_clk`; the partition unit test and the RTL
-variants that the tests must catch; the constraints of both levels and modes; the flow of both
-levels to GDS from one `make` at the release commit (at the current commit the top stops in
-global routing, below); the partition's sign-off; the hand-off views and the integration
-notes (`doc/integration.rst`).
+register handshake stepped across eight phases of `reg_clk` and the sampler's credits returned 14
+cycles after each beat in the rate runs; the partition unit test and the RTL variants that the
+tests must catch; the constraints of both levels and modes; the flow of both levels to GDS from
+one `make`; the partition's sign-off; the hand-off views and the integration notes
+(`doc/integration.rst`).
 
-Open, each with its row in `signoff/pending` but the first:
-- Top global routing at the current flow: run 64's top did not converge (congestion at the egress
-  array's southwest corner, where run 60 cleared after 18 extra passes), so the current commit
-  has no routed top and the ECO changes since the release are untried there.
-- Top setup (`qdp_top:slack`): the reset path above. The top's ECO stage times with the flow's
-  constraints, where `scan_en` paths read -142.7 ps from the clock edge, so its swaps never reach
-  the real misses; the ECO changes since the release address this and are untried on a routed top.
-- Top boundary (`qdp_top:electrical`): the 1,296 channel ports have no buffer of their own; a
-  north strip of rows for them (run 53) did not converge in global routing.
-- Rule report (`part-rule-report`, `top-rule-report`): clock trunk shapes below their layers, some
-  from the global router's overflow passes (moved back by `bee9ae2`, not yet in a full run), the
-  rest from the detailed router's runs between pins.
-- Flat hold at FF (`flat-timing`): -4.0 ps on partition link data into the top's receivers, which
-  the top's sign-off on the views reads as met.
+Open, each with its row in `signoff/pending`:
+- Top setup (`qdp_top:slack:setup/func/SS`): -2.41 ps on the reset path above. The reset leaves
+  its one synchronizer in the southwest and crosses about 480 um of repeaters to the gate clones
+  in the east column, whose clock arrives 87 ps earlier. Every cell of the path is SLVT after the
+  ECO, so what is left needs a reset copy near the port transmitter, an RTL change with its own
+  reset timing.
+- Top boundary (`qdp_top:electrical:port_buffers`): the 1,296 channel ports have no buffer of
+  their own; a north strip of rows for them (run 53) did not converge in global routing.
+- Rule report (`part-rule-report`, `top-rule-report`): clock trunk shapes below their layers, from
+  the detailed router's runs between buffer pins.
+- Flat timing (`flat-timing`): the same setup path. Flat hold at FF passes at +0.1 ps, which
+  leaves no margin.
 - Surviving mutants (partition 18, 102, 103; top 18, 24, 95, 102): partition 103 is caught by the
   unit test at five subtractors, which the sign-off bench cannot run; the others cannot change a
   write at a legal subtractor count, or need a cycle-exact model, or are reset terms that reload
@@ -99,11 +92,13 @@ Open, each with its row in `signoff/pending` but the first:
 
 ## RTL freeze
 
-The RTL was frozen from commit `d217604`. Since then one change was made, with run 48's timing
-report as its reason: commits `1e14b8a` and `596e917` give the scheduler's `beat_has_groups`
+The RTL was frozen from commit `d217604`. Since then two changes were made. With run 48's timing
+report as the reason, commits `1e14b8a` and `596e917` give the scheduler's `beat_has_groups`
 twelve kept copies for the lane muxes and the subtractors' selects, whose single register reached
-them through a 62-load buffer tree and a 102 ps wire at SS. The partition outline stays at its
-frozen size (`FROZEN_CORE` in `flow/floorplan.py`).
+them through a 62-load buffer tree and a 102 ps wire at SS. With the bench's rate runs at a
+14-cycle credit return as the reason (0.89 port rows a cycle), commit `7b06c57` has `port_tx`
+read each row ahead of its sampler credit. The partition outline stays at its frozen size
+(`FROZEN_CORE` in `flow/floorplan.py`).
 
 ## Building and testing
 
@@ -122,8 +117,8 @@ taken 29 min 42 s (`CORES=3`, commit `523e6fb`), and 23 min 49 s at commit `3f4e
 beside the top's global routing of run 64 at twelve threads).
 
 The sign-off of both levels from a clean checkout, with the project's own checks and flat timing
-(4 h 2 min in run 60 at twelve threads: the partition's views after 1 h 47 min, the top's GDS
-after 3 h 29 min):
+(3 h 44 min in run 65: the partition's views after 1 h 45 min at twelve threads, the top's GDS
+1 h 24 min later at twelve threads beside the partition's sign-off at three):
 
     make -j2 signoff PART_CORES=12 TOP_CORES=12
 
