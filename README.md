@@ -109,12 +109,11 @@ The test command, which `.ci/run` calls on a clean checkout:
 It runs the model's tests, the unit tests, the testbench with the RTL's assertions and its
 deliberate failures, the RTL variants, `signoff run --only lock,design,bench,coverage,mutants` on
 both levels, the partition flow through global placement with its checks, `signoff run --early` on
-both levels and the floorplan check, side by side with thread counts that follow from `CORES`. On a clean clone of commit `59b73ff`,
-with an empty HOME and the machine otherwise idle, `.ci/run` took 12 min 33 s at the default
-`CORES=8` (three threads a step, eight steps side by side; the lock comparison was not applicable
-in that clone); beside a twelve-thread top run it had
-taken 29 min 42 s (`CORES=3`, commit `523e6fb`), and 23 min 49 s at commit `3f4e255` (`CORES=3`,
-beside the top's global routing of run 64 at twelve threads).
+both levels and the floorplan check with its negative case, side by side with thread counts that
+follow from `CORES`. On a clean clone of commit `28dd76c`, with an empty HOME, `.ci/run` took
+11 min 13 s at the default `CORES=8` (three threads a step, eight steps side by side; the lock
+comparison is not applicable in such a clone), beside a four-thread sign-off session for its first
+five minutes.
 
 The sign-off of both levels from a clean checkout, with the project's own checks and flat timing
 (3 h 44 min in run 65: the partition's views after 1 h 45 min at twelve threads, the top's GDS
