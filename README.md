@@ -150,6 +150,8 @@ Verilator, Icarus Verilog, KLayout, Python 3 with numpy and pytest, and rumur fo
 `build/handoff/qdp_part` and `build/handoff/qdp_top`, one OpenROAD session for each corner and
 each mode, after `make final-part views-part final-top` (it starts no flow stage). On run 60's
 databases at twelve threads it took 12 min, and its completeness check passed at both levels.
+It has not been run on run 65's databases, so the figures of the hand-off views and of the
+integration notes are still those of release 1.0 (run 60).
 The check compares the ports of the abstract, the netlist and every Liberty file, and requires
 the top's reserved M7 tracks to be open in the abstract. `make test-handoff` feeds it nine bad
 copies and the two good folders. `make handoff-timing` times each level from its hand-off views
